@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# setup only: the slow corner is the only one loaded, and hold waits for the clock tree
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+file mkdir $::env(STAGE_DIR)
+write_db $::env(STAGE_DIR)/detail_place.odb
+write_def $::env(STAGE_DIR)/detail_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(STAGE_DIR)/detail_place.v
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(STAGE_DIR)/setup_paths.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                    OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                    SEQ_${vt}_SS_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$lib
+  }
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
+
+if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
+  read_verilog $::env(STAGE_INPUT)
+  link_design $::env(TOP)
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+
+set sdc_messages ""
+foreach sdc $::env(SDC) {
+  with_output_to_variable text { read_sdc $sdc }
+  puts -nonewline $text
+  append sdc_messages $text
+}
+source $platform/setRC.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDFL*}
+
+# scan_en is held by case analysis at sign-off; layout leaves it free and timed,
+# so that repair gives it a buffer tree and the scan paths get hold repair
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk [expr {0.3 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
