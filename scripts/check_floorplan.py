@@ -1,0 +1,382 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
+import argparse
+import glob
+import os
+import re
+import sys
+
+ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MYR90", "FE": "MXR90"}
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_LAYERS = ["M8", "M9"]
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_pin_order(path):
+    sides = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        for word in words[2:]:
+            match = re.match(r"^(\w+)\[(\d+):(\d+)\]$", word)
+            if match:
+                base, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+                step = -1 if first > last else 1
+                for bit in range(first, last + step, step):
+                    sides[f"{base}[{bit}]"] = words[0]
+            else:
+                sides[word] = words[0]
+    return sides
+
+
+def read_lef_sizes(folder):
+    sizes = {}
+    for path in glob.glob(os.path.join(folder, "*.lef")):
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:1] == ["CLASS"]:
+                sizes.setdefault("class:" + name, " ".join(words[1:]).rstrip(" ;"))
+    return sizes
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": {}}
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((int(x), int(y), int(count_x) * int(step_x), site))
+
+    def section(name):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    for entry in section("COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", rest)
+        design["components"][unescape(name)] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "orient": ORIENT.get(place.group(4), place.group(4)) if place else None,
+            "halo": tuple(int(value) for value in halo.groups()) if halo else None,
+        }
+    for entry in section("PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", rest)
+        use = re.search(r"\+\s+USE\s+(\S+)", rest)
+        design["pins"].setdefault(unescape(name), []).append({
+            "net": unescape(net),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "direction": direction.group(1) if direction else None,
+            "use": use.group(1) if use else "SIGNAL",
+        })
+    for entry in section("NETS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        rest = rest.split("+")[0]
+        design["nets"][unescape(name)] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
+    for entry in section("SPECIALNETS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", match.group(2)))
+            design["special_layers"].setdefault(match.group(1), set()).update(layers)
+    return design
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.passes = []
+
+    def check(self, ok, what):
+        (self.passes if ok else self.failures).append(what)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    pin_sides = read_pin_order(args.pins)
+    sizes = read_lef_sizes(args.lef_dir)
+    design = read_def(args.def_file)
+    unit = design["units"]
+    report = Report()
+
+    # core and outline
+    rows = design["rows"]
+    report.check(bool(rows), "the layout has placement rows")
+    if not rows:
+        return finish(report)
+    row_height = sizes.get("asap7sc7p5t", (0.054, 0.27))[1] * unit
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + row_height)
+    core_width = (core[2] - core[0]) / unit
+    core_height = (core[3] - core[1]) / unit
+    ratio = core_width / core_height
+    aspect = float(settings["aspect_ratio"])
+    report.check(abs(ratio - aspect) <= 0.02 * aspect, f"core outline {core_width:.2f} x {core_height:.2f} um, ratio {ratio:.3f} against {aspect}")
+
+    # utilization: cells, taps and macros over the core
+    area = 0.0
+    missing = set()
+    for name, component in design["components"].items():
+        if component["master"] not in sizes:
+            missing.add(component["master"])
+            continue
+        if sizes.get("class:" + component["master"], "").startswith("CORE SPACER"):
+            continue
+        width, height = sizes[component["master"]]
+        area += width * height
+    report.check(not missing, f"every master has a LEF size ({', '.join(sorted(missing)) or 'none missing'})")
+    utilization = 100 * area / (core_width * core_height)
+    target = 100 * float(settings["utilization"])
+    report.check(abs(utilization - target) <= 4.0, f"utilization {utilization:.1f}% against {target:.0f}% (4 points allowed for repair buffers)")
+
+    # macros: columns and orientations of the floorplan plan
+    macros = {name: c for name, c in design["components"].items() if sizes.get("class:" + c["master"], "").startswith("BLOCK")}
+    report.check(len(macros) == 13, f"{len(macros)} macros, 13 expected")
+
+    def find(master, pattern):
+        found = {}
+        for name, component in macros.items():
+            match = re.search(pattern, name)
+            if component["master"] == master and match:
+                found[match.group(1)] = dict(component, name=name)
+        return found
+
+    p0 = find("fakeram7_64x28", r"p0_table\D*(\d+)")
+    p1 = find("fakeram7_256x32", r"p1_table\D*(\d+)")
+    p23 = find("fakeram_256x128", r"(p[23])_table")
+    bitmaps = find("fakeram_256x64", r"bitmap_([ab])")
+    report.check(sorted(p0) == [str(k) for k in range(6)] and sorted(p1) == ["0", "1", "2"]
+                 and sorted(p23) == ["p2", "p3"] and sorted(bitmaps) == ["a", "b"],
+                 "macros found by name: p0_table[0..5], p1_table[0..2], p2_table, p3_table, bitmap_a, bitmap_b")
+    if len(p0) == 6 and len(p1) == 3 and len(p23) == 2 and len(bitmaps) == 2:
+        def box(component):
+            width, height = sizes[component["master"]]
+            if component["orient"] in ("R90", "R270", "MYR90", "MXR90"):
+                width, height = height, width
+            return (component["x"], component["y"], component["x"] + width * unit, component["y"] + height * unit)
+
+        expect = {**{p0[k]["name"]: "MY" for k in p0}, p1["2"]["name"]: "MY", p1["0"]["name"]: "R0", p1["1"]["name"]: "R0",
+                  p23["p2"]["name"]: "MY", p23["p3"]["name"]: "R0", bitmaps["a"]["name"]: "MY", bitmaps["b"]["name"]: "R0"}
+        for name, orient in sorted(expect.items()):
+            report.check(macros[name]["orient"] == orient, f"{name} orientation {macros[name]['orient']}, plan {orient} (pins toward the logic that drives them)")
+            report.check(macros[name]["status"] in ("FIXED", "FIRM", "COVER"), f"{name} is fixed ({macros[name]['status']})")
+        boxes = {name: box(macros[name]) for name in macros}
+        for name, (x0, y0, x1, y1) in sorted(boxes.items()):
+            report.check(x0 >= core[0] and y0 >= core[1] and x1 <= core[2] and y1 <= core[3], f"{name} lies inside the core")
+        names = sorted(boxes)
+        for i, a in enumerate(names):
+            for b in names[i + 1:]:
+                overlap = boxes[a][0] < boxes[b][2] and boxes[a][2] > boxes[b][0] and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]
+                if overlap:
+                    report.check(False, f"{a} overlaps {b}")
+
+        west = [boxes[p0[k]["name"]] for k in sorted(p0)] + [boxes[p1["2"]["name"]]]
+        report.check(all(b[0] == core[0] for b in west), "west column: phase-0 tables and phase-1 table 2 flush with the west core edge")
+        tops = [boxes[p0[str(k)]["name"]][1] for k in range(6)]
+        report.check(tops == sorted(tops, reverse=True) and boxes[p0["0"]["name"]][3] >= core[3] - row_height,
+                     "west column: phase-0 tables 0 to 5 stacked from the north edge")
+        report.check(boxes[p1["2"]["name"]][1] == core[1], "west column: phase-1 table 2 on the south edge")
+        p1_column = [boxes[p1["0"]["name"]], boxes[p1["1"]["name"]]]
+        report.check(p1_column[0][0] == p1_column[1][0] and p1_column[0][1] > p1_column[1][3],
+                     "phase-1 column: table 0 stacked above table 1")
+        west_edge = max(b[2] for b in west)
+        report.check(p1_column[0][0] > west_edge, "phase-1 column east of the west channel")
+        bitmap_a, bitmap_b = boxes[bitmaps["a"]["name"]], boxes[bitmaps["b"]["name"]]
+        p2, p3 = boxes[p23["p2"]["name"]], boxes[p23["p3"]["name"]]
+        report.check(bitmap_a[1] == core[1] and bitmap_b[1] == core[1], "bitmap macros on the south edge")
+        report.check(p1_column[0][2] < bitmap_a[0] < bitmap_a[2] < bitmap_b[0] < bitmap_b[2] < p2[0],
+                     "middle: bitmap_a west of bitmap_b, between the phase-1 column and phase 2")
+        report.check(p2[2] < p3[0] and p3[2] < core[2], "east columns: phase 2 west of phase 3, with a strip east of phase 3")
+
+        # keep-outs: a halo on each macro, and no cell inside one
+        halo = round(float(settings["macro_halo"]) * unit)
+        for name in sorted(macros):
+            component = macros[name]
+            report.check(component["halo"] is not None and min(component["halo"]) >= halo,
+                         f"{name} has a halo of at least {settings['macro_halo']} um")
+        keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+        intruders = []
+        for name, component in design["components"].items():
+            if name in macros or component["x"] is None or component["master"] not in sizes:
+                continue
+            width, height = sizes[component["master"]]
+            x0, y0 = component["x"], component["y"]
+            x1, y1 = x0 + width * unit, y0 + height * unit
+            for k in keepouts:
+                if x0 < k[2] and x1 > k[0] and y0 < k[3] and y1 > k[1]:
+                    intruders.append(name)
+                    break
+        report.check(not intruders, f"no cell inside a macro keep-out ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
+
+    # pins: every port on the edge of the pin-order file, on a signal layer
+    die = design["die"]
+    placed_sides = {}
+    for name, shapes in design["pins"].items():
+        shape = shapes[0]
+        if shape["use"] in ("POWER", "GROUND"):
+            continue
+        distances = {"west": shape["x"] - die[0], "east": die[2] - shape["x"], "south": shape["y"] - die[1], "north": die[3] - shape["y"]}
+        placed_sides[name] = min(distances, key=distances.get)
+        report.check(shape["layer"] in SIGNAL_LAYERS, f"port {name} on {shape['layer']}, a signal layer")
+    wrong = [f"{name} on {placed_sides.get(name)} (file: {side})" for name, side in pin_sides.items() if placed_sides.get(name) != side]
+    report.check(not wrong, f"ports on the edges of the pin-order file ({len(wrong)} wrong{': ' + '; '.join(wrong[:5]) if wrong else ''})")
+    unlisted = sorted(set(placed_sides) - set(pin_sides))
+    report.check(not unlisted, f"every port is in the pin-order file ({', '.join(unlisted[:5]) or 'all listed'})")
+
+    # layers: signals M1 to M7, M8 and M9 carry the supply
+    low, high = settings["signal_layers"].split("-")
+    report.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, f"signal routing layers {settings['signal_layers']} within M1 to M7")
+    low, high = settings["clock_layers"].split("-")
+    report.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, f"clock routing layers {settings['clock_layers']} within M1 to M7")
+    for net in ("VDD", "VSS"):
+        layers = design["special_layers"].get(net, set())
+        report.check(set(SUPPLY_LAYERS) <= layers, f"{net} has straps on M8 and M9 ({', '.join(sorted(layers)) or 'no wires'})")
+        supply_pins = [shape for shapes in design["pins"].values() for shape in shapes if shape["net"] == net]
+        report.check(bool(supply_pins) and all(shape["layer"] == "M9" for shape in supply_pins), f"{net} block pins on M9 ({len(supply_pins)} found)")
+
+    check_chains(design, report)
+    return finish(report)
+
+
+def check_chains(design, report):
+    """Eight chains from scan_in[i] to scan_out[i]: 0 to 6 on clk, 7 on hclk, none mixing clocks or ending on a synchronizer's first stage."""
+    terms = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            terms[(inst, pin)] = net
+    pin_net = {}
+    for name, shapes in design["pins"].items():
+        pin_net[name] = shapes[0]["net"]
+    masters = {name: c["master"] for name, c in design["components"].items()}
+
+    def driver(net):
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                if design["pins"].get(pin, [{}])[0].get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif pin in ("Y", "GCLK", "QN", "Q", "CON", "SN", "H", "L"):
+                return (inst, pin)
+        return None
+
+    def root_clock(inst):
+        net = terms.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            source = driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            cell = masters.get(source[0], "")
+            if cell.startswith("ICG"):
+                net = terms.get((source[0], "CLK"))
+            elif re.match(r"(BUF|INV|HB)", cell):
+                net = terms.get((source[0], "A"))
+            else:
+                return None
+        return None
+
+    flops = [name for name, master in masters.items() if master.startswith("SDF")]
+    plain = [name for name, master in masters.items() if re.match(r"DFF|DHL|DLL", master)]
+    report.check(not plain, f"every flop is a scan flop ({len(plain)} plain{': ' + ', '.join(plain[:3]) if plain else ''})")
+    domain = {name: root_clock(name) for name in flops}
+    seen = set()
+    def reach(net):
+        """SI pins and ports that a net reaches through buffers and inverters."""
+        found, ports, todo, done = [], [], [net], set()
+        while todo:
+            current = todo.pop()
+            if current in done or current is None:
+                continue
+            done.add(current)
+            for inst, pin in design["nets"].get(current, []):
+                if inst == "PIN":
+                    ports.append(pin)
+                elif pin == "SI":
+                    found.append(inst)
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                    todo.append(terms.get((inst, "Y")))
+        return found, ports
+
+    for index in range(8):
+        want = "clk" if index < 7 else "hclk"
+        net = pin_net.get(f"scan_in[{index}]")
+        chain = []
+        ports = []
+        while net is not None:
+            loads, ports = reach(net)
+            if len(loads) != 1:
+                break
+            chain.append(loads[0])
+            if loads[0] in seen or len(chain) > len(flops):
+                break
+            seen.add(loads[0])
+            net = terms.get((loads[0], "QN")) or terms.get((loads[0], "Q"))
+        ends = f"scan_out[{index}]" in ports
+        report.check(bool(chain) and ends, f"chain {index}: scan_in[{index}] through {len(chain)} flops to scan_out[{index}]")
+        clocks = sorted({str(domain.get(inst)) for inst in chain})
+        report.check(clocks == [want], f"chain {index}: clocked by {', '.join(clocks) or 'nothing'}, {want} expected")
+        if chain:
+            last = chain[-1]
+            first_stage = re.search(r"\.stage1(\[|$|\$)", last) is not None
+            d_net = terms.get((last, "D"))
+            source = driver(d_net) if d_net else None
+            if source and source[0] in domain and domain[source[0]] != domain.get(last):
+                first_stage = True
+            report.check(not first_stage, f"chain {index}: ends on {last}, no synchronizer's first stage")
+    report.check(len(seen) == len(flops), f"every scan flop is on a chain ({len(seen)} of {len(flops)})")
+
+
+def finish(report):
+    for line in report.failures:
+        print(f"FAIL {line}")
+    print(f"check_floorplan: {len(report.passes)} passed, {len(report.failures)} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
