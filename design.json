@@ -41,7 +41,7 @@
   "model": "model/rfc_model.py",
   "macros": ["fakeram7_64x28", "fakeram7_256x32", "fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rfc_engine_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rfc_engine_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,121 @@
+include tools/tools.mk
+
+TOP := rfc_engine
+BUILD := build/$(TOP)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS := fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128
+SDC_FUNC := constraints/rfc_engine_func.sdc
+SDC_ALL := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
+GLOBAL_DB := $(BUILD)/global_place/global_place.odb
+PLACE_DB := $(BUILD)/detail_place/detail_place.odb
+PLACE_DEF := $(BUILD)/detail_place/detail_place.def
+
+STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
+
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# input stamps: a stage reruns only when the content of its inputs changes, not their dates
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(BUILD)/synth/inputs.sha: $(RTL) tools/synth.tcl tools/tools.mk $(SDC_ALL) FORCE
+	$(call stamp,$(TOP) $(MACROS) $(THREADS))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) MACROS="$(MACROS)" RTL_FILES="$(RTL)" SDC="$(SDC_FUNC)" \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|Chip area" $(@D)/synth.log
+
+# floorplan: outline, macros, pins, taps, power grid, scan flops
+floorplan: $(FLOORPLAN_DB)
+
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+		flow/pin_order.cfg flow/power.tcl flow/scan.tcl tools/tools.mk $(SDC_ALL) FORCE
+	$(call stamp,$(THREADS))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
+	$(STAGE_ENV) STAGE_INPUT=$(SYNTH_NETLIST) STAGE_DIR=$(@D) \
+	  $(ROUTER) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+	grep -E "^floorplan:|^scan:" $(@D)/floorplan.log
+
+# global placement with scan chains stitched by location
+$(BUILD)/global_place/inputs.sha: $(FLOORPLAN_DB) $(FLOW_COMMON) flow/global_place.tcl flow/scan.tcl tools/tools.mk $(SDC_ALL) FORCE
+	$(call stamp,$(THREADS))
+
+$(GLOBAL_DB): $(BUILD)/global_place/inputs.sha
+	$(STAGE_ENV) STAGE_INPUT=$(FLOORPLAN_DB) STAGE_DIR=$(@D) \
+	  $(ROUTER) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || { tail -30 $(@D)/global_place.log; exit 1; }
+	grep -E "^scan:" $(@D)/global_place.log
+
+# repair and detailed placement at the slow corner
+place: $(PLACE_DB)
+
+$(BUILD)/detail_place/inputs.sha: $(GLOBAL_DB) $(FLOW_COMMON) flow/detail_place.tcl tools/tools.mk $(SDC_ALL) FORCE
+	$(call stamp,$(THREADS))
+
+$(PLACE_DB): $(BUILD)/detail_place/inputs.sha
+	$(STAGE_ENV) STAGE_INPUT=$(GLOBAL_DB) STAGE_DIR=$(@D) \
+	  $(ROUTER) flow/detail_place.tcl > $(@D)/detail_place.log 2>&1 || { tail -30 $(@D)/detail_place.log; exit 1; }
+	grep -E "^worst slack|^tns|^Design area" $(@D)/detail_place.log
+
+$(PLACE_DEF): $(PLACE_DB)
+
+# layout picture, drawn by OpenROAD from the DEF
+picture: $(BUILD)/detail_place/detail_place.png
+
+$(BUILD)/detail_place/detail_place.png: $(PLACE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE=$@ \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	test -s $@
+
+# continuous integration: synthesis through global placement, then the constraint, macro and supply checks
+ci-flow: $(BUILD)/ci/checks.ok
+
+$(BUILD)/ci/checks.ok: $(GLOBAL_DB) $(FLOW_COMMON) flow/checks.tcl $(SDC_ALL)
+	mkdir -p $(@D)
+	$(STAGE_ENV) STAGE_INPUT=$(GLOBAL_DB) $(ROUTER) flow/checks.tcl > $(@D)/checks.log 2>&1 || { grep -E "^FAIL|^checks|Error" $(@D)/checks.log; exit 1; }
+	grep "^checks:" $(@D)/checks.log
+	touch $@
+
+# equivalence of the last netlist of ci-flow with the RTL, scan held off
+eqcheck: $(BUILD)/eqcheck/eqcheck.ok
+
+$(BUILD)/eqcheck/eqcheck.ok: $(GLOBAL_DB) $(RTL) tools/eqcheck_job.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(EQUIVALENCE_JOB) --top $(TOP) --netlist $(BUILD)/global_place/global_place.v --stages $(BUILD)/synth/stages \
+	  --macros "$(MACROS)" --out $(@D) $(RTL)
+	cd $$(realpath $(@D)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $@
+
+# early sign-off: constraints and taps of the placed design
+early: $(PLACE_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/signoff_early
+
+# floorplan and scan targets held against the placed design
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl --pins flow/pin_order.cfg
+
+# the same check on a small bad layout must fail
+check-floorplan-fails:
+	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \
+	  --pins flow/pin_order.cfg
+
+tool-versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD) build/signoff_early
