@@ -1,0 +1,79 @@
+Design review
+=============
+
+Each row is a fault that a review of the specification showed with a worked case, with its severity, the fix now in the Bokaro-RFC specification and the bench run or layout run that is to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Rule 0 (0 to 127 in every chunk) is inserted and then deleted. The delete sends values 0 to 127 back to class 0, which is already live, so no class is new. A switch that rewrote only values moving to new classes left every phase-0 word as it was, class 1 was freed while entries still led to it, and rule 0 kept matching. A later insert of rule 5 (200 to 255) reused ID 1 under those entries.
+     - serious
+     - The remap marks every class whose values change, to a new class or to one already live, and the switch rewrites every phase-0 word that holds such a value.
+     - trace (case review) after each walk, consistency during each walk, with key 0x05 in every chunk
+   * - 2
+     - Candidates were only pairs of two classes live before or two live after. In the switch of the third of three inserts, key K (chunk 0 = 0x80, the others 0xFF) read a phase-1 entry for a new class paired with a dying one, which had never been written, and got rule 0 as a hit, which neither rule set gives.
+     - serious
+     - Every pair of classes live before or after is a candidate, mixed pairs included. Words with such entries are rewritten whole, and only pairs live after are counted.
+     - consistency (K looked up in every cycle of the third switch), walk model
+   * - 3
+     - A fabric reset at walk cycle 5,000 cleared busy and the request while the acknowledge was still low, so a delete written straight after was accepted, took the insert's acknowledge as its own answer and never ran. A fabric reset just after the request rose could also change the command fields while the core was reading them.
+     - serious
+     - Idle reaches ``hclk`` through its own synchronizer, busy reads as the request or not idle, and no request starts until idle is seen. The held command fields have no reset.
+     - resets (fabric reset in mid-walk, then a command), handshake model
+   * - 4
+     - ``rst_n`` asserted asynchronously into flip-flops with synchronous reset was seen one edge apart by different flip-flops, so ``result_valid`` could leave high with a partly cleared rule and tag, and an acknowledge could be cleared together with its result.
+     - serious
+     - Both resets are synchronous to their own clocks and timed as inputs. Only control and valid registers are reset, and ``result_hit`` is low whenever ``result_valid`` is low.
+     - resets (core reset at each cycle offset of a lookup stream), four-state simulation after reset
+   * - 5
+     - Behind a two-flop reset synchronizer, an AHB transfer in the first cycle after ``hresetn`` rose got OKAY and was lost, and lookups in the first two cycles after ``rst_n`` rose were dropped.
+     - serious
+     - The resets drive the synchronous resets directly, so the first lookup and the first transfer after a release are taken.
+     - resets (an access on each port in the first cycle after each reset ends)
+   * - 6
+     - The allocation term was registered from the free count before the cycle's own allocation. With one free row, two new classes on consecutive cycles both allocated, and the second wrote no row or overwrote a live one. With the ECO reserve it would also have taken a reserved ID.
+     - serious
+     - A(t+1) = alloc(t) ? (F > R+1) : (F > R), with both compares from registers.
+     - overflow (two new classes on consecutive cycles with exactly one free row), overflow of the ECO revision with R+1 free rows
+   * - 7
+     - A phase-1 table with one free ID in each group of four needed a read-modify-write per word, 512 idle slots against about 340 in its 1,024 candidate cycles.
+     - minor
+     - Every slot of a rewritten word is known, so all later-phase writes are whole words, and candidates stall while the write queue is full.
+     - workload (that update at full load, within the worst-case cycle figure)
+   * - 8
+     - The ECO reserve was read from ``CTRL`` while a later ``CTRL`` write could land as the core sampled it, so an insert could run with a reserve of 0 or 7.
+     - minor
+     - The reserve is copied into the held command fields when the command is written.
+     - bus of the ECO revision (``CTRL`` write right after a command)
+   * - 9
+     - A wait until the pipeline was empty never ends when a lookup enters every cycle, and the forced-miss window of a clear was defined the same way.
+     - minor
+     - A fixed wait of six cycles after the last phase-0 write, and a forced-miss flag carried by each lookup.
+     - workload and consistency (insert and clear under full load)
+   * - 10
+     - The match-loop estimate left out the row clock gate's setup and its early clock. Recomputed at SS, the loop takes about 870 ps in LVT and about 1,140 ps in RVT, which fails, and an ICGx1 cannot drive a 64-flop row within the clock-slew limit.
+     - minor
+     - A loop budget of 870 ps, the loop's cells in LVT, and a strong gate on every row.
+     - placed timing at SS of the loop endpoints, sign-off clock slew
+   * - 11
+     - Two registers were planned on p1(2) before the phase-3 address, which would have moved the phase-3 read a cycle later.
+     - minor
+     - One register on p1(2)[5:4], placed halfway along the route.
+     - workload (constant latency), trace, placed timing at SS of that path
+   * - 12
+     - Only M6 can carry a signal west to east over a macro, and the pins of ``p3_table`` faced the back of ``p2_table``.
+     - minor
+     - M6 is the crossing layer, ``p2_table`` is mirrored so that both face one channel, and crossings are counted against the M6 tracks.
+     - global-route congestion over the macros
+   * - 13
+     - Inserting at a rule index already in use merges the old and new ranges. Bit r stayed set in the classes of the old ranges and was set in those of the new, so rule r matched any key whose chunks each fell in either range.
+     - serious
+     - A rule-present register makes an insert at a present index, or a delete of an absent one, end as REJECTED with no change. Software deletes a rule before inserting it again.
+     - overflow, trace (case review)

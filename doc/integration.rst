@@ -1,0 +1,146 @@
+Bokaro-RFC integration notes
+============================
+
+Bokaro-RFC is delivered as one hard block, ``rfc_engine``, in two revisions of one footprint: the base revision and the ECO revision, which adds the allocator reserve. The core is planned at about 222 x 111 um, twice as wide as tall, and the LEF gives the final outline. The ports and their behaviour are given in the Bokaro-RFC interface, and the internal organization in the Bokaro-RFC specification.
+
+Neither revision has been built or signed off yet. Every figure here is a planned value from the specification until a hand-off view replaces it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order along the edge
+     - Place
+     - Pins
+     - Layer
+   * - west, north to south
+     - ``lookup_valid``, ``lookup_key[47:0]``, ``lookup_tag[15:0]``
+     - centred
+     - 65
+     - M4
+   * - east, north to south
+     - ``result_valid``, ``result_hit``, ``result_rule[5:0]``, ``result_tag[15:0]``
+     - centred
+     - 24
+     - M4
+   * - north, west to east
+     - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``, ``ahb_haddr[11:0]``, ``hclk``, ``hresetn``, ``ahb_hwdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``, ``ahb_hrdata[31:0]``
+     - centred
+     - 89
+     - M5
+   * - south, west to east
+     - ``scan_in[0:7]``, then ``rst_n``, ``clk``, ``scan_en``, then ``scan_out[0:7]``
+     - near 30%, 50% and 70% of the edge
+     - 19
+     - M5
+
+Pins are 0.192 um apart. A group that would meet a macro's keep-out moves along the edge to the nearest free stretch, so the exact positions are those of the LEF. The block uses every metal layer from M1 to M9, so chip signals must route around it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Requirement
+   * - ``clk``
+     - core clock, 893 MHz (1.119 ns), 100 MHz in scan shift
+     - enters at the middle of the south edge
+   * - ``hclk``
+     - fabric clock, 400 MHz (2.5 ns), 100 MHz in scan shift
+     - asynchronous to ``clk``, enters at the middle of the north edge
+   * - ``rst_n``
+     - core reset, active low
+     - asserted and released synchronously to ``clk``, held low at least four ``clk`` cycles
+   * - ``hresetn``
+     - fabric reset, active low
+     - asserted and released synchronously to ``hclk``, held low at least four ``hclk`` cycles
+
+The four-cycle minimum is the present figure. The handshake model is checking it, and its result is given in the Bokaro-RFC specification, section Protocol models. The two clocks need no phase relation, because every signal between them passes a synchronizer or a held register inside the block.
+
+Constraints
+-----------
+
+The SDC of each mode is part of the hand-off, in ps and fF. Input delays count from the mean clock arrival at the block's registers, so the chip's clock at the parser and at the action stage should be balanced to the insertion delay that the Liberty view reports. Ports are timed with a BUFx4 driver and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` (``scan_en`` = 0)
+     - ``shift`` (``scan_en`` = 1)
+   * - ``lookup_*`` in
+     - arrives at most 450 ps after the ``clk`` edge
+     - as ``func``
+   * - ``result_*`` out
+     - valid at the pin at least 560 ps before the next ``clk`` edge
+     - as ``func``
+   * - ``ahb_*`` in and out, ``irq``
+     - 1,250 ps outside the block each way, on ``hclk``
+     - as ``func``
+   * - ``rst_n``, ``hresetn``
+     - at most 30% of their own clock period outside (336 ps, 750 ps)
+     - 30% of 10 ns
+   * - ``scan_in``, ``scan_out``
+     - 30% of the chain's clock period (idle)
+     - 5 ns each way at 10 ns
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+
+Every minimum delay is zero. The block keeps hold on its inputs for a change right at the clock edge, and its outputs change no earlier than the edge.
+
+Hand-off views
+--------------
+
+``make`` builds every view of both revisions from a clean checkout, under ``build/handoff/``, one folder per revision. None has been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Status
+   * - GDS
+     - full layout, SRAM macros merged
+     - not built
+   * - LEF
+     - outline, pins, M9 supply pins and obstructions
+     - not built
+   * - Liberty
+     - one view per corner: slow (SS, 0.63 V, 100 C), typical and fast (FF)
+     - not built
+   * - netlist
+     - routed Verilog netlist with the scan chains stitched
+     - not built
+   * - SPEF
+     - one per corner, max RC at the slow corner and min RC at the fast corner
+     - not built
+   * - SDC
+     - ``func`` and ``shift``
+     - written, not yet run on a layout
+   * - pin order
+     - the table above, as placed
+     - planned, not yet placed
+
+The SRAM macros have a typical Liberty view only, derated by 10% at sign-off. Timing arcs of the block's Liberty that pass through an SRAM are therefore estimates.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 and both clocks at 100 MHz. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, and every clock gate is open while ``scan_en`` is high. The chain lengths and orders come from the layout of each revision and will be listed here once it is built. In the RTL the ``scan_out`` ports are tied low, so only the routed netlist serves for test.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the straps of the M9 mesh (1.6 um wide at 21.6 um pitch), and the chip grid connects to them from above. The macros draw 13.8 mW. The standard-cell power will come from the activity of the workload run and is not known yet. The block keeps its static IR drop within 2% per rail from its M9 pins, and the chip's drop down to those pins adds to it.
+
+ECO revision
+------------
+
+The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The change is about 70 cells placed on the routed base layout, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built after the base revision signs off, and neither exists yet.

@@ -1,0 +1,669 @@
+Bokaro-RFC specification
+========================
+
+Bokaro-RFC is one per-port slice of a router-class DPU and sits between the header parser and the action stage. It classifies one packet header per core clock cycle by recursive flow classification over six 8-bit chunks of a 48-bit key, and it applies rule inserts and deletes while lookups continue. The block is one flat level, ``rfc_engine``, in ASAP7, with 13 SRAM macros and about 48,000 standard cells, and it runs at 893 MHz (``clk``, 1.119 ns) at the slow corner (SS, 0.63 V, 100 C). What is seen at its ports and registers is given in the Bokaro-RFC interface. This document gives the internal organization, the floorplan and the clocking.
+
+The figures below are derived from the plan. None was measured by a synthesis or layout run, and the run records give the measured figures as they are made. No RTL freeze has been declared.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Contains
+   * - ``u_lookup``
+     - ``lookup_pipe``
+     - ``clk``
+     - input registers, phase-0 to phase-3 slot selects, one arbiter per lookup macro, the p1(2) register, result registers, forced-miss flag
+   * - ``u_class_match``
+     - ``class_match``
+     - ``clk``
+     - class-match array and allocator, ``CLASS_ROWS`` rows
+   * - ``u_update_seq``
+     - ``update_seq``
+     - ``clk``
+     - command execution, the update walk, rule-present register, both bitmap macros
+   * - ``u_cmd_sync``
+     - ``cmd_sync``
+     - ``hclk`` and ``clk``
+     - command handshake, held command fields, held result, synchronizers, cycle counter
+   * - ``u_ahb_slave``
+     - ``ahb_slave``
+     - ``hclk``
+     - AHB-Lite slave, register file, ``irq``
+   * - ``p0_table[0..5]``, ``p1_table[0..2]``
+     - ``sram_64x28``, ``sram_256x32``
+     - ``clk``
+     - generate blocks, each holding a wrapper ``u_sram``
+   * - ``p2_table``, ``p3_table``, ``bitmap_a``, ``bitmap_b``
+     - ``sram_256x128``, ``sram_256x64``
+     - ``clk``
+     - wrappers
+
+Every macro sits behind a wrapper named by its geometry, and the macro inside is ``u_macro`` (for example ``p0_table[0].u_sram.u_macro`` and ``p2_table.u_macro``). Synchronizers are ``sync_2ff`` wrappers (two flip-flops without reset, one bit each), and clock gates are ``clock_gate`` wrappers around an ASAP7 ICG cell with the test enable on ``scan_en``. The layout scripts find macros and units by these names.
+
+Lookup pipeline
+---------------
+
+A lookup presented in cycle n is captured at the end of that cycle and its result is at the east pins in cycle n+6, every cycle and with no stall. The latency is six cycles. The requirements allow seven, and the seventh is held in reserve for a path that placement shows cannot close. In the table, c(k) is the phase-0 class of chunk k (``lookup_key[47-8k -: 8]``), p1(j) the class from phase-1 table j and p2 the phase-2 class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - n
+     - key, tag and valid at the west pins, captured in the input registers
+   * - n+1
+     - six phase-0 reads at word chunk k[7:2]
+   * - n+2
+     - phase-0 words out, slot chunk k[1:0] selected, three phase-1 reads at word {c(2j)[4:0], c(2j+1)[4:2]}
+   * - n+3
+     - phase-1 words out, slot c(2j+1)[1:0] selected, phase-2 read at word {p1(0)[5:0], p1(1)[5:4]}, p1(2) and p1(1)[3:0] registered at the end of the cycle
+   * - n+4
+     - phase-2 word out, slot p1(1)[3:0] selected, phase-3 read at word {p2[5:0], p1(2)[5:4]}, p1(2)[3:0] registered once more
+   * - n+5
+     - phase-3 word out, slot p1(2)[3:0] selected, result registered at the east edge
+   * - n+6
+     - ``result_valid``, ``result_hit``, ``result_rule`` and ``result_tag`` at the east pins
+
+The register that carries p1(2)[5:4] into cycle n+4 is placed halfway between ``p1_table[2]`` and ``p3_table``, because that route crosses the middle of the block. The tag, the valid bit and the forced-miss flag move with the lookup one register per cycle.
+
+Each of the 11 lookup macros has an arbiter. A lookup stage owns its macro in the cycle in which it reads it, and the stage's valid register is the grant, so no port input reaches an SRAM pin in the cycle it arrives. ``update_seq`` holds a request with its address and data until a cycle in which that stage is idle, and the access is applied in that cycle. Read data is valid in the cycle after a granted read. Lookups are never delayed. The bitmap macros are never read by lookups and ``update_seq`` drives them directly.
+
+A lookup captured while ``update_seq`` raises its forced-miss signal carries a flag that makes its result a miss (``result_hit`` 0, ``result_rule`` 0). The signal is raised from the start of a ``CLEAR`` or of the initialization until the last phase-0 write. It is high out of a core reset, so a lookup in the first cycle after ``rst_n`` rises is taken and forced to miss.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Content
+     - Read by lookups
+   * - ``p0_table[0..5]``
+     - ``fakeram7_64x28``
+     - 64 x 28
+     - class of each value of chunk k, four 5-bit IDs per word
+     - cycle n+1
+   * - ``p1_table[0..2]``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - class of each pair of chunk classes, four 6-bit IDs per word
+     - cycle n+2
+   * - ``p2_table``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - class of each pair of phase-1 table 0 and table 1 classes, sixteen per word
+     - cycle n+3
+   * - ``p3_table``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - hit and rule of each pair of phase-2 and phase-1 table 2 classes, sixteen per word
+     - cycle n+4
+   * - ``bitmap_a``, ``bitmap_b``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - class bitmaps, live vectors, after-vectors and the phase-0 remap
+     - never
+
+The macros have no write mask, so every write is a whole word. Bits not listed in the layouts below are written as zero.
+
+.. list-table:: Word layouts of the lookup macros
+   :header-rows: 1
+
+   * - Macro
+     - Entry for
+     - Word
+     - Slot s
+     - Bits of slot s
+   * - ``p0_table[k]``
+     - value v of chunk k
+     - v[7:2]
+     - v[1:0]
+     - 5s+4:5s class ID, bits 27:20 zero
+   * - ``p1_table[j]``
+     - x = class of chunk 2j, y = class of chunk 2j+1
+     - {x[4:0], y[4:2]}
+     - y[1:0]
+     - 8s+5:8s class ID
+   * - ``p2_table``
+     - x = phase-1 table 0 class, y = phase-1 table 1 class
+     - {x[5:0], y[5:4]}
+     - y[3:0]
+     - 8s+5:8s class ID
+   * - ``p3_table``
+     - x = phase-2 class, y = phase-1 table 2 class
+     - {x[5:0], y[5:4]}
+     - y[3:0]
+     - 8s+6 hit and 8s+5:8s rule, zero for a miss
+
+Bit r of a class bitmap is set when rule r covers the class. Class c of a table is held at the table's base word plus c. The split puts the two operands of every pair in different macros (chunks 2j and 2j+1, phase-1 tables 0 and 1, phase 2 and phase-1 table 2), so both are read in one cycle.
+
+.. list-table:: Bitmap macro map
+   :header-rows: 1
+
+   * - Words
+     - ``bitmap_a``
+     - ``bitmap_b``
+   * - 0 to 31
+     - chunk 0 classes
+     - chunk 1 classes
+   * - 32 to 63
+     - chunk 2 classes
+     - chunk 3 classes
+   * - 64 to 95
+     - chunk 4 classes
+     - chunk 5 classes
+   * - 96 to 159
+     - phase-1 table 0 classes
+     - phase-1 table 1 classes
+   * - 160 to 223
+     - phase-2 classes
+     - phase-1 table 2 classes
+   * - 224
+     - live vectors of chunk 2 (bits 63:32) and chunk 0 (bits 31:0)
+     - live vectors of chunk 3 (bits 63:32) and chunk 1 (bits 31:0)
+   * - 225
+     - live vector of chunk 4 (bits 31:0)
+     - live vector of chunk 5 (bits 31:0)
+   * - 226
+     - live vector of phase-1 table 0
+     - live vector of phase-1 table 1
+   * - 227
+     - live vector of phase 2
+     - live vector of phase-1 table 2
+   * - 228 to 231
+     - after-vectors, laid out as words 224 to 227
+     - after-vectors, laid out as words 224 to 227
+   * - 232 to 235, 236 to 239, 240 to 243
+     - remap of chunks 0, 2 and 4
+     - remap of chunks 1, 3 and 5
+   * - 244 to 255
+     - unused, zero
+     - unused, zero
+
+Bit c of a live vector is set when class c is live. The after-vectors hold the classes live after the running walk and are written at the end of each table's candidate step. Each chunk's remap takes four words, and word w of the four holds classes 8w to 8w+7, one byte each (byte i in bits 8i+7:8i for class 8w+i). Bit 7 of a byte is set when the class changes and bits 4:0 give the class its values go to. A class that does not change has a zero byte. The remap words are written at the end of each phase-0 table's candidate step.
+
+The SRAM Liberty views are typical only, with 218 ps from clock to output and 50 ps setup. Sign-off derates them by 10% at every corner, to 240 ps and 55 ps, and every figure in this document that rests on them is an estimate.
+
+Class-match array and allocator
+-------------------------------
+
+``class_match`` holds ``CLASS_ROWS`` rows (planned 64, accepted from 40 to 64). The phase-0 tables use rows 0 to 31 only, since their IDs have 5 bits.
+
+.. list-table:: Row and allocator registers
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Meaning
+   * - row bitmap
+     - 64 per row
+     - the class bitmap
+   * - row valid
+     - 1 per row
+     - the row holds a class
+   * - row new
+     - 1 per row
+     - the row was allocated in this walk
+   * - row count
+     - 13 per row
+     - counted answers (at most 64 x 64 = 4,096, which needs 13 bits)
+   * - candidate
+     - 64
+     - the bitmap compared in this cycle
+   * - A
+     - 1
+     - allocation allowed in this cycle
+   * - F
+     - 7
+     - free rows
+   * - first free, second free
+     - ``CLASS_ROWS`` each, one-hot
+     - the lowest and second-lowest free rows
+   * - match
+     - ``CLASS_ROWS``
+     - the row that answered, for the count and the ID one cycle later
+
+Each cycle one candidate is compared with every valid row. On a match, that row's ID is the answer. With no match and A high, the row in first free is written with the candidate, marked valid and new, and answers. With no match and A low, the walk stops with overflow. The next candidate sees the row written in this cycle. A row is written only when nothing matches, so rows are unique.
+
+The loop closes in one cycle because only the compare and the row write are in it. Each row is written through its own clock gate, and the loop's endpoints are:
+
+* the 64 row clock-gate enables (a row's enable is its load strobe, or no match with A high and first free pointing at it),
+* the D input of A, with A(t+1) = alloc(t) ? (F > R+1) : (F > R),
+* the D inputs of the two one-hot free-row registers.
+
+F and the reserve R come from registers, so both compares are ready before the cycle starts and the loop keeps only a 2:1 select on them. F in cycle t does not yet count that cycle's allocation, so A(t+1) compares it with R+1 after an allocation and with R otherwise, and an allocation in one cycle is seen by the next. R is 0 in the base revision. On an allocation, first free takes the value of second free and second free takes the third-lowest free row, which is found from the registered valid bits outside the loop. The count update and the ID encoding follow from the match register one cycle later, outside the loop. F, A and both free-row registers are set from the valid rows after the load, before the first candidate.
+
+The candidate bus reaches 128 loads per bit (64 compares and 64 row inputs), so the array is placed as one compact region with the candidate register at its centre. Each row gate drives 66 flip-flops (bitmap, valid and new) within the 60 ps clock-pin slew limit, which takes an ICGx8DC-class gate or a gate with a buffer below it. The loop's cells, about 6,000, are LVT.
+
+Update sequencer
+----------------
+
+``update_seq`` runs one command at a time from the held command fields: insert rule r with a range per chunk, delete rule r, clear, or read one word of any of the 13 macros. An insert or delete is a walk, which rebuilds the phase-0 tables 0 to 5, the phase-1 tables 0 to 2 and phase 2 in that order, then writes phase 3, then switches phase 0. The walk's writes to a lookup macro wait in a queue for idle slots, and the candidates stall while the queue is full, so a long burst of lookups only delays a walk.
+
+A 64-bit rule-present register records which rules are present. An insert of a present rule or a delete of an absent one ends at once with REJECTED and writes nothing. Software changes a rule by deleting it first.
+
+For a table being rebuilt, a class is live before when its bit is set in the live vector, live after when its bit is set in the after-vector, and new when its row was allocated in this walk. U is the set of classes of a table that are live before or after.
+
+1. Load. The table's live classes are loaded from its bitmap macro into the array, at row = class ID, valid set, new clear and count zero. Every other row is free.
+2. Candidates. For phase-0 table k, the values v = 0 to 255 are sent in order, the class c of each value being read from the table itself one word per four values. The candidate is the bitmap of c with bit r set (insert, low_k <= v <= high_k) or cleared (delete), otherwise unchanged, and every answer counts. The remap marks every class c whose values received an answer other than c, whether that answer is a new class or one already live. For phase-1 table j and for phase 2, with x and y as in the word layouts, x runs over U of the first operand table in ascending order and, for each x, y runs over U of the second in ascending order. The candidate is bitmap(x) AND bitmap(y), and the answer counts only when x and y are both live after.
+3. Table writes and write-back. A word of a phase-1 or phase-2 table holds one x and a group of y sharing the word's upper bits. When the last pair of a group has been answered, the word is written whole if x is new or any y of the group is new. Slots whose y is in U take their answers and the others are written as class 0. Every word that holds a new answer is among these, because two classes live before give a class live before. After the last candidate, every new row is written to its bitmap word, the after-vector (rows with a count above zero) to its spare word and, for a phase-0 table, the four remap words.
+4. Phase 3. For each x in U of phase 2, ascending, and each group of y in U of phase-1 table 2, the word is computed when x is new or any y of the group is new. A slot whose y is in U takes the lowest set bit of bitmap(x) AND bitmap(y) as its rule with hit set, or a miss when the AND is zero. Other slots are a miss. The word is written whole.
+5. Switch. For each phase-0 table, every word that holds a value whose class changes (for an insert, a value in range whose class is marked in the remap, and for a delete, any value whose class is marked) is read and written back through the remap. All six phase-0 tables switch in parallel.
+6. Drain and release. Six cycles after the last phase-0 write, the after-vectors are copied over the live vectors in both bitmap macros, rows with a zero count become free for the next walk, bit r of the rule-present register is set (insert) or cleared (delete), and the command ends with DONE.
+
+Allocation always takes the lowest-numbered free row. A candidate that matches no row while A is low stops the walk with OVERFLOW. Writes already queued are completed, the current table's write-back is not done, the switch is not run, and the live vectors and the rule-present register keep their values. The words already written hold only entries of free IDs, which no lookup reaches, so the rule set is whole and software reloads the tables by ``CLEAR`` and inserts.
+
+``CLEAR`` and the initialization that follows a core reset write every word of every macro to zero, the phase-0 macros last, and then set bit 0 of every live vector (class 0 live with a zero bitmap in every table). Word 224 of each bitmap macro then reads 0x0000_0001_0000_0001 and words 225 to 227 read 1. The rule-present register is cleared and the command ends with DONE. At full load this takes about 1,000 cycles, since the 256 words of each phase-1, phase-2 and phase-3 macro take 768 cycles at one idle slot in three and the 64 words of each phase-0 macro then take 192. Neither is atomic, so lookups are forced to miss until the last phase-0 write, and afterwards they see the empty rule set.
+
+A read command reads word ``TABLE_ADDR.WORD`` of macro ``TABLE_ADDR.MACRO`` (``WORD[5:0]`` for the 64-word macros), through the arbiter for a lookup macro, and returns it zero-extended. Macro codes 13 to 15 end with REJECTED.
+
+Rule set seen by a lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lookup sees the rule set wholly before or wholly after an insert or delete, for these reasons.
+
+* A live class keeps its ID and its bitmap for the whole walk. A new class takes a free ID, and before the switch no phase-0 entry leads to a free ID or to any entry that only a free ID reaches.
+* A slot written in steps 3 and 4 holds a pair that involves a new class, which no lookup reaches before the switch, a pair of two classes live before, or a y that is live neither before nor after, which no lookup reaches at all. The two operands of a pair come from different chunks, so every pair of live classes occurs in some key and its AND is a live class. Rows are unique and the entry was correct when the last walk ended, so a slot of two classes live before is rewritten with the value it already held.
+* When step 4 ends, every pair of classes that is live before or after has a correct entry in phases 1, 2 and 3. A key whose chunks have switched at different times therefore reads a correct entry at every phase.
+* Bitmaps before and after differ only in bit r. For an insert no before class holds bit r, so a mixed pair's AND equals the AND of the before classes, and a key's result changes only when its last affected chunk has switched. For a delete no after class holds bit r, so the result changes when its first affected chunk switches. Either way the lookup gets the answer of one rule set.
+* Only phase-0 writes change what a lookup reaches, and each lookup reads each phase-0 table once.
+* An ID freed by a walk is reused only after the switch and the six-cycle drain, when no lookup in flight can still hold it.
+* Overflow can only stop a walk before the switch.
+
+``CLEAR`` and the initialization are covered by the forced-miss flag instead.
+
+Class capacity
+~~~~~~~~~~~~~~
+
+A walk holds the classes before and after the change at once. A table can take a change only while its classes live before, plus the new classes the change creates, fit its IDs. This is 32 for a phase-0 table and ``CLASS_ROWS`` (at most 64) for a phase-1 table and phase 2. Phase 3 holds results only. A change that does not fit ends with OVERFLOW and leaves the rule set as it was.
+
+Update cycle budget
+~~~~~~~~~~~~~~~~~~~
+
+At full load every lookup macro has one idle slot in three, and the bitmap macros are always free. A candidate takes one cycle, as do a load and a write-back, because they use the bitmap macros. The candidate counts are bounded by the class capacity, since U holds at most 32 classes of a phase-0 operand and 64 of a phase-1 or phase-2 operand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Cycles
+   * - phase 0
+     - 6 x (32 loads + 256 candidates + 32 write-backs)
+     - 1,920
+   * - phase 1
+     - 3 x (64 loads + 32 x 32 candidates + 64 write-backs)
+     - 3,456
+   * - phase 2
+     - 64 loads + 64 x 64 candidates + 64 write-backs
+     - 4,224
+   * - phase 3
+     - 64 x 64 results and the pipeline
+     - 4,100
+   * - switch
+     - 64 words per phase-0 macro, a read and a write each, one slot in three, six macros in parallel
+     - 390
+   * - drain and release
+     - six cycles, then four words copied in each bitmap macro
+     - 20
+   * - total
+     -
+     - about 14,100, against 40,000
+
+Table writes keep pace with the candidates. A phase-1 table has at most 256 words, which need 768 cycles of one slot in three against its 1,024 candidate cycles, and phase 2 and phase 3 have 256 words each against 4,096. Where U is small the candidates are fewer than the writes' slots, so the walk waits on its queue, but a table then takes at most 768 cycles, less than at full size. The phase-0 reads of step 2 need 64 slots in 256 cycles. The workload run measures the figure.
+
+Fabric interface and crossings
+------------------------------
+
+``ahb_slave`` is an AHB-Lite slave on ``hclk`` with zero wait states, with the registers and responses given in the Bokaro-RFC interface, sections Fabric interface and Registers. It accepts a ``CMD`` write only while ``READY`` is set and ``BUSY`` is clear, and it then has ``cmd_sync`` copy the command fields (``OP``, ``RULE``, ``RANGE0`` to ``RANGE5``, ``TABLE_ADDR``) into held registers. These registers have no reset.
+
+``cmd_sync`` carries the command by a four-phase handshake. The fabric side raises the request after the fields are held. The core sees the request through a synchronizer, runs the command from the held fields, loads the held result (outcome, cycle count, read data) and raises the acknowledge. The fabric sees the acknowledge through a synchronizer, takes the result and lowers the request, and the core then lowers the acknowledge.
+
+.. list-table:: Signals between the clock domains
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Crossing
+   * - request
+     - ``hclk``
+     - ``clk``
+     - ``sync_2ff``
+   * - acknowledge
+     - ``clk``
+     - ``hclk``
+     - ``sync_2ff``
+   * - ready (the core is out of reset and initialized)
+     - ``clk``
+     - ``hclk``
+     - ``sync_2ff``
+   * - idle (no command running and the acknowledge low)
+     - ``clk``
+     - ``hclk``
+     - ``sync_2ff``
+   * - held command fields
+     - ``hclk``
+     - ``clk``
+     - read directly, unchanged from before the request rises until the acknowledge rises
+   * - held result
+     - ``clk``
+     - ``hclk``
+     - read directly, unchanged from the rise of the acknowledge until the request falls
+
+``BUSY`` reads as the request or not idle, and no request starts until idle is seen, so a command is never taken for the answer of another. Every path between the domains is bounded by ``set_max_delay -ignore_clock_latency`` of one core period (1,119 ps), with hold false. A held field therefore settles within one core period of its launch, and the request needs at least that long to pass the second synchronizer stage, so the core never reads a field in transition. The held result settles in the same bound, well inside the two ``hclk`` periods before the fabric sees the acknowledge.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` come from the DPU's reset controller, asserted and released synchronously to their own clocks, and are timed as inputs. They drive the synchronous reset of control and valid registers directly, so the first lookup and the first bus transfer after a release are taken. Data registers, the held command fields, the held result and the synchronizer flip-flops have no reset. The behaviour at the ports is given in the Bokaro-RFC interface, section Resets.
+
+A core reset alone clears the lookup pipeline's valid bits, abandons a running walk and drops lookups while it is low. The initialization starts on release. The fabric sees ready fall and answers an open request with ABORTED, and a request still high when the initialization ends is answered with ABORTED by the core. A fabric reset alone returns the fabric registers to their reset values and lowers the request. The held fields keep their values, so the core runs the command whole or never sees it, a running walk finishes, and the fabric reports busy until it sees idle and discards that command's result.
+
+Each reset must be held low for at least four cycles of its own clock. One edge clears every control and valid register. From a random start state the two stages of a synchronizer hold unknown values until two edges have passed, and the register behind them takes the flushed level at the third, so no stale request or acknowledge edge is seen after release. The fourth edge is margin. The handshake model is settling whether this length is enough, and its result is given in the next section.
+
+Protocol models
+---------------
+
+.. include:: plan_protocol.rst
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and ``hclk`` at the middle of the north edge. The SRAM clock pins hang on the register tree of ``clk``, with no macro tree of their own. Every clock-tree pin is held to 60 ps of slew, and the row clock gates of the match array are sized for it. A row gate sits one level above its flip-flops, so its enable is checked against an earlier clock, and the loop budget below includes this. The port budgets count from the mean clock arrival, so the west input registers and the east result registers must lie close to the mean arrival of ``clk``.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop with a synchronous reset or none, since no ASAP7 scan cell has an asynchronous reset. In ``shift`` mode (``scan_en`` = 1) both clocks run at 100 MHz and every clock gate is held open through its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flip-flops
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - every core flip-flop, cut into seven chains of equal length by vertical bands from west to east
+   * - 7
+     - ``hclk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - every fabric flip-flop
+
+No chain mixes clocks, and no chain ends on a synchronizer's first stage, so that no port is driven by a flip-flop that can go metastable. The chains are stitched in the layout, and their lengths and orders are given in the integration notes once built.
+
+Timing constraints
+------------------
+
+The constraints are written in ps and fF, one set per mode. Inputs are driven by a BUFx4 and outputs carry 4 fF. The derates are 5% early and late on cells and nets, and 10% on the SRAM macros, which have a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``clk`` period, uncertainty setup and hold
+     - 1,119 ps, 35 ps, 10 ps
+     - 10,000 ps, 35 ps, 10 ps
+   * - ``hclk`` period, uncertainty setup and hold
+     - 2,500 ps, 75 ps, 10 ps
+     - 10,000 ps, 75 ps, 10 ps
+   * - ``scan_en``
+     - case 0
+     - case 1
+   * - ``lookup_*`` input delay (max, min)
+     - 450 ps, 0
+     - 450 ps, 0
+   * - ``result_*`` output delay (max, min)
+     - 560 ps, 0
+     - 560 ps, 0
+   * - ``ahb_*`` inputs and outputs, ``irq``
+     - 1,250 ps each way, min 0
+     - 1,250 ps each way, min 0
+   * - ``rst_n``, ``hresetn`` input delay
+     - 30% of the own clock period (336 ps, 750 ps)
+     - 30% (3,000 ps)
+   * - ``scan_in``, ``scan_out`` delays
+     - 30% of the chain's clock period
+     - 50% (5,000 ps)
+   * - paths between ``clk`` and ``hclk``
+     - max delay 1,119 ps ignoring clock latency, hold false
+     - as ``func``
+
+The crossing bounds with their hold false paths and the case analysis on ``scan_en`` are the only exceptions. There is no multicycle path and no false path inside a clock.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All paths are at the slow corner. A ``clk`` path has 1,084 ps (1,119 ps less 35 ps) and an ``hclk`` path 2,425 ps (2,500 ps less 75 ps). Estimates that include an SRAM read rest on the typical SRAM view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Limit
+     - Margin
+   * - match loop: candidate register, compare, row match, any-match, row gate enable, gate setup against its early clock (LVT)
+     - about 870 ps (914 ps with the 5% late derate)
+     - 1,084 ps
+     - 170 ps
+   * - the same loop in RVT
+     - about 1,140 ps
+     - 1,084 ps
+     - fails
+   * - lookup stage: SRAM clock to output (240 ps), slot select, arbiter, next address, SRAM setup (55 ps)
+     - 540 ps, about 700 ps where it crosses the middle
+     - 1,084 ps
+     - 380 ps or more
+   * - p1(2) to the phase-3 address, through the halfway register
+     - about 500 ps, then 330 ps
+     - 1,084 ps
+     - 580 ps or more
+   * - key input: 450 ps outside, pin to input register
+     - 550 ps
+     - 1,084 ps
+     - 530 ps
+   * - result output: register to pin, 560 ps outside
+     - 660 ps
+     - 1,084 ps
+     - 420 ps
+   * - AHB input or output
+     - 1,250 ps outside
+     - 2,425 ps
+     - 1,175 ps for the path inside
+
+Hold at the fast corner needs about five buffers on each SRAM input, because the SRAM view asks for 50 ps of hold (55 ps derated), far more than a fast register and a short wire give. This figure also rests on the typical SRAM view.
+
+Floorplan
+---------
+
+The outline is derived from the cell estimate and the macro sizes, and the flow recomputes it from the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area
+   * - standard cells
+     - 48,000 cells at about 0.12 um2, the ASAP7 average for this mix of flip-flops and logic
+     - 5,800 um2
+   * - ``p0_table`` macros
+     - 6 x 14.63 x 6 um
+     - 527 um2
+   * - ``p1_table`` macros
+     - 3 x 8.36 x 42 um
+     - 1,053 um2
+   * - bitmap macros
+     - 2 x 16.72 x 42 um
+     - 1,404 um2
+   * - ``p2_table``, ``p3_table``
+     - 2 x 16.72 x 84 um
+     - 2,809 um2
+   * - core
+     - (5,800 + 5,790) / 0.47, twice as wide as tall
+     - 24,660 um2, about 222 x 111 um
+
+Logic flows west to east. Every macro has all its pins on its west edge in R0 on M4, under an M1 to M4 obstruction, so each is oriented with its pins toward the channel whose logic drives its address. Every macro has a 2 um keep-out halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Content
+   * - west column
+     - ``p0_table[0..5]`` stacked from the north edge with 2 um gaps (46 um), ``p1_table[2]`` on the south edge, all MY (pins east)
+   * - west channel, 24 um
+     - input registers, phase-0 and phase-1 arbiters and selects
+   * - phase-1 column
+     - ``p1_table[0]`` above ``p1_table[1]``, 6 um apart (90 um), centred, R0 (pins west)
+   * - middle
+     - ``class_match`` as one compact block, ``update_seq`` south of it between ``bitmap_a`` (MY) and ``bitmap_b`` (R0), which sit on the south edge 24 um apart with their pins facing each other, ``ahb_slave`` and ``cmd_sync`` at the north edge, room for the ECO beside the allocator
+   * - east columns
+     - ``p2_table`` (MY) and ``p3_table`` (R0), centred, facing one 18 um channel with the phase-2 select and phase-3 arbiter
+   * - east strip, 9 um
+     - result registers
+
+The lookup path crosses the middle once, from the west channel to the phase-2 address, and the p1(2) register sits on that route.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - west
+     - ``lookup_valid``, ``lookup_key``, ``lookup_tag``
+     - 65
+     - M4
+   * - east
+     - ``result_valid``, ``result_hit``, ``result_rule``, ``result_tag``
+     - 24
+     - M4
+   * - north, centred
+     - ``ahb_*``, ``irq``, ``hclk``, ``hresetn``
+     - 89
+     - M5
+   * - south
+     - ``clk``, ``rst_n`` and ``scan_en`` at the middle, ``scan_in`` to the west, ``scan_out`` to the east
+     - 19
+     - M5
+
+Pins are placed 0.192 um apart in free stretches of the edge clear of the macro halos. M5 and M7 run north to south and M8 is power, so a signal crosses a macro from west to east only on M6. The M6 power straps take about 14% of the tracks, which leaves about 1,200 tracks over the 90 um phase-1 column and about 1,130 over an 84 um east macro. The crossings below are counted from the bus widths of the units and are estimates.
+
+.. list-table:: M6 crossings
+   :header-rows: 1
+
+   * - Macro column
+     - Signals that cross
+     - Count
+     - Tracks
+   * - phase-1 column
+     - update buses of the nine west macros (request, grant, address, write and read data), phase-2 address and the signals that travel with the lookup
+     - about 650
+     - about 1,200
+   * - ``p2_table``
+     - update buses of ``p2_table`` and ``p3_table``, phase-2 address and the lookup's tag and select bits
+     - about 570
+     - about 1,130
+   * - ``p3_table``
+     - result, tag and valid to the east strip
+     - 24
+     - about 1,130
+
+Routing of signals stays on M1 to M7. The global-route congestion run over the macros checks these counts.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Role
+   * - M1, M2
+     - rails along the rows, 0.54 um pitch
+   * - M5, M6
+     - straps at 5.4 um pitch, and the M5 straps that cross a macro meet its M4 supply stripes
+   * - M7
+     - straps at 21.6 um that join M6 to the mesh
+   * - M8, M9
+     - mesh at 21.6 um pitch, 1.6 um straps
+   * - M9
+     - the mesh straps are the block's ``VDD`` and ``VSS`` pins
+
+The macros draw 13.8 mW (6 x 0.6 mW for the 64x28, 3 x 1.0 mW for the 256x32, 2 x 1.4 mW for the 256x64 and 2 x 2.2 mW for the 256x128). The standard-cell power comes from the activity of the workload run, and no figure exists yet. Static IR drop stays within 2% of the supply on each rail, ``VDD`` and ``VSS``. The block is one flat level, so the whole 2% is its own.
+
+Cell estimate and threshold voltages
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Basis
+   * - ``class_match``
+     - about 24,000
+     - half of the block, with 4,096 bitmap flip-flops, 64 x 15 row flags and counts, and a compare and reduction per row
+   * - loop cone, within ``class_match``
+     - about 6,000
+     - LVT
+   * - lookup pipeline, update sequencer, fabric side
+     - about 24,000
+     - RVT and LVT
+   * - hold buffers added in layout
+     - about 3,800
+     - five on each of 766 SRAM inputs
+
+The hold buffers would raise utilization from 47% to about 48%. SLVT cells stay at or below 35% of all cells (the DPU's leakage budget), which is 16,800 cells at the estimate. None is planned. SLVT is used only where placed timing fails after LVT sizing, and the share is counted on the final netlist.
+
+ECO provisions
+--------------
+
+The base revision leaves ``CTRL`` bits 10:8 reserved, read as zero, and R is 0. The ECO revision adds the allocator reserve, a 3-bit ``CTRL.RESERVE`` field in bits 10:8 that resets to 4, so ``CTRL`` resets to 0x0000_0400. The field is copied into the held command fields when a command is accepted, so a ``CTRL`` write during a walk cannot change it. The allocation term then takes R from the held field for an insert and 0 for a delete, so an insert that would take one of the last R free IDs of a table ends with OVERFLOW, while a delete may use every free ID. The compares stay on registers, so the loop keeps its 2:1 select.
+
+The change adds three ``CTRL`` flip-flops, three held-field flip-flops and the compare logic, about 70 cells. It is a script on the routed base database, within 200 cells added or resized and 600 moved, with the SRAMs, pins and clock tree frozen. The new flip-flops join existing ``hclk`` clock leaves and chain 7. The RTL and test changes are a patch applied to a copy, and the ECO revision has its own sign-off configuration with the same limits. Both revisions ship.
+
+Verification
+------------
+
+The specification and the Python reference model come before the RTL. The model follows the walk rules above exactly, so it gives the answer of every lookup and the content of every macro word after each command. Its case generator writes the trace cases. The self-checking testbench drives ``rfc_engine`` at its ports and compares it with the model cycle for cycle.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - workload
+     - one lookup per cycle, constant six-cycle latency, the worst-case update at full load against 40,000 cycles, and the activity for power
+   * - consistency
+     - every lookup during walks, switches and clears gets the answer before or after the command
+   * - resets
+     - each reset alone and both together, at the minimum length, from a random start state, in mid-traffic and in each cycle of a transfer between clocks, with an access in the first cycle after each reset ends
+   * - overflow
+     - class capacity, allocation with exactly one free row on consecutive cycles, REJECTED inserts and deletes
+   * - bus
+     - AHB responses, commands while busy or not ready, ``CTRL`` and ``RANGE`` writes during a command
+   * - trace
+     - model traces (cases basic, review and dense), with every result and a read-back of all 13 macros
+   * - ahb_trace
+     - a cycle-exact register trace of the model on ``hclk``
+
+The protocol models check the command handshake with both resets (the handshake model) and the walk against lookups in flight (the walk model). Sign-off covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at the slow and fast corners, electrical limits, layout, the power grid and IR drop, DRC and LVS. The project's own scripts add the scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, the SLVT share, and the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers). The block is one flat level, so flat timing across a hierarchy does not apply.

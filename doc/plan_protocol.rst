@@ -1,0 +1,1 @@
+The protocol models of the command handshake and of the update walk, what they leave out and their results are described here.
