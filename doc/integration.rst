@@ -98,7 +98,7 @@ Every minimum delay is zero. The block keeps hold on its inputs for a change rig
 Hand-off views
 --------------
 
-``make`` builds every view of both revisions from a clean checkout, under ``build/handoff/``, one folder per revision. None has been built yet.
+``make`` is to build every view of both revisions from a clean checkout into the build folder, one folder per revision. The target that builds them does not exist yet, and no view has been built.
 
 .. list-table::
    :header-rows: 1
