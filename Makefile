@@ -70,7 +70,7 @@ $(BUILD)/detail_place/inputs.sha: $(GLOBAL_DB) $(FLOW_COMMON) flow/detail_place.
 $(PLACE_DB): $(BUILD)/detail_place/inputs.sha
 	$(STAGE_ENV) STAGE_INPUT=$(GLOBAL_DB) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/detail_place.tcl > $(@D)/detail_place.log 2>&1 || { tail -30 $(@D)/detail_place.log; exit 1; }
-	grep -E "^worst slack|^tns|^Design area" $(@D)/detail_place.log
+	grep -E "^worst slack|^tns|^Design area|^cells:" $(@D)/detail_place.log
 
 $(PLACE_DEF): $(PLACE_DB)
 

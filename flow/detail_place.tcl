@@ -19,3 +19,14 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
+
+# threshold mix, against the 35% SLVT ceiling
+set counts {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TAPCELL} $master] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} continue
+  dict incr counts $vt
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "cells: %d, RVT %d, LVT %d, SLVT %d (%.1f%%)" $cells [dict get $counts R] [dict get $counts L] \
+  [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]

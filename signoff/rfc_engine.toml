@@ -19,6 +19,49 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# resets are synchronous to their clocks, with 30% of the period outside
+[[timing.port]]
+name = ["rst_n", "hresetn"]
+input_pct = [0, 30]
+
+# scan ports: half the shift period outside; in func they carry a nominal 30%
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 30]
+
+# in shift the functional ports keep their functional budgets
+[[timing.port]]
+name = ["lookup_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["result_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["ahb_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.sv"]
