@@ -16,7 +16,7 @@ PLACE_DEF := $(BUILD)/detail_place/detail_place.def
 
 STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE
+.PHONY: all synth floorplan place ci-flow ci-flow-fails eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -90,6 +90,14 @@ $(BUILD)/ci/checks.ok: $(GLOBAL_DB) $(FLOW_COMMON) flow/checks.tcl $(SDC_ALL)
 	$(STAGE_ENV) STAGE_INPUT=$(GLOBAL_DB) $(ROUTER) flow/checks.tcl > $(@D)/checks.log 2>&1 || { grep -E "^FAIL|^checks|Error" $(@D)/checks.log; exit 1; }
 	grep "^checks:" $(@D)/checks.log
 	touch $@
+
+# the same checks with outputs left unconstrained and a name that matches nothing must fail
+ci-flow-fails: $(GLOBAL_DB)
+	mkdir -p $(BUILD)/ci
+	! TOP=$(TOP) SDC="$(SDC_FUNC) tests/cases/unconstrained.sdc" STAGE_INPUT=$(GLOBAL_DB) \
+	  $(ROUTER) flow/checks.tcl > $(BUILD)/ci/checks_fail.log 2>&1
+	grep -E "^FAIL sdc" $(BUILD)/ci/checks_fail.log | head -3
+	grep -E "^FAIL check_setup" $(BUILD)/ci/checks_fail.log | head -3
 
 # equivalence of the last netlist of ci-flow with the RTL, scan held off
 eqcheck: $(BUILD)/eqcheck/eqcheck.ok
