@@ -8,11 +8,5 @@ foreach macro {fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $::env(PICTURE)
+# the supply nets would hide the cells; save_image takes one display option
+save_image -width 1600 -display_option {Nets/Power false} $::env(PICTURE)
