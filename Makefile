@@ -13,6 +13,7 @@ FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
 GLOBAL_DB := $(BUILD)/global_place/global_place.odb
 PLACE_DB := $(BUILD)/detail_place/detail_place.odb
 PLACE_DEF := $(BUILD)/detail_place/detail_place.def
+GLOBAL_DEF := $(BUILD)/global_place/global_place.def
 
 STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
 
@@ -73,6 +74,7 @@ $(PLACE_DB): $(BUILD)/detail_place/inputs.sha
 	grep -E "^worst slack|^tns|^Design area|^cells:" $(@D)/detail_place.log
 
 $(PLACE_DEF): $(PLACE_DB)
+$(GLOBAL_DEF): $(GLOBAL_DB)
 
 # layout picture, drawn by OpenROAD from the DEF
 picture: $(BUILD)/detail_place/detail_place.png
@@ -109,9 +111,10 @@ $(BUILD)/eqcheck/eqcheck.ok: $(GLOBAL_DB) $(RTL) tools/eqcheck_job.py
 	cd $$(realpath $(@D)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $@
 
-# early sign-off: constraints and taps of the placed design
-early: $(PLACE_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/signoff_early
+# early sign-off: constraints and taps of a placed design (CI may give EARLY_DEF=$(GLOBAL_DEF))
+EARLY_DEF ?= $(PLACE_DEF)
+early: $(EARLY_DEF)
+	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out build/signoff_early -j $(THREADS)
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(PLACE_DEF)
