@@ -1,0 +1,171 @@
+module cmd_sync
+  import rfc_pkg::*;
+(
+  input  logic hclk,
+  input  logic hresetn,
+  input  logic cmd_accept,
+  input  logic [1:0] accept_op,
+  input  logic [5:0] accept_rule,
+  input  logic [5:0][7:0] accept_low,
+  input  logic [5:0][7:0] accept_high,
+  input  logic [3:0] accept_macro,
+  input  logic [7:0] accept_word,
+  output logic fabric_busy,
+  output logic fabric_ready,
+  output logic answer,
+  output logic answer_core,
+  output logic [1:0] answer_outcome,
+  output logic [31:0] answer_cycles,
+  output logic [127:0] answer_data,
+
+  input  logic clk,
+  input  logic rst_n,
+  output logic cmd_start,
+  output logic [1:0] cmd_op,
+  output logic [5:0] cmd_rule,
+  output logic [5:0][7:0] cmd_low,
+  output logic [5:0][7:0] cmd_high,
+  output logic [3:0] cmd_macro,
+  output logic [7:0] cmd_word,
+  input  logic cmd_end,
+  input  logic [1:0] cmd_outcome,
+  input  logic [127:0] cmd_data,
+  input  logic busy,
+  input  logic ready
+);
+
+  logic req;
+  logic ack_seen;
+  logic idle_seen;
+  logic ready_seen;
+
+  logic req_seen;
+  logic ready_q;
+  logic running;
+  logic ack;
+  logic idle;
+  logic abort_now;
+  logic [15:0] count_low;
+  logic [15:0] count_high;
+  logic low_full;
+  logic [1:0] held_outcome;
+  logic [31:0] held_cycles;
+  logic [127:0] held_data;
+
+  // fabric side: request and held command fields
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      req <= 1'b0;
+    end else if (cmd_accept) begin
+      req <= 1'b1;
+    end else if (answer) begin
+      req <= 1'b0;
+    end
+  end
+
+  // no reset, so a fabric reset cannot change the fields under a running command
+  always_ff @(posedge hclk) begin
+    if (cmd_accept) begin
+      cmd_op <= accept_op;
+      cmd_rule <= accept_rule;
+      cmd_low <= accept_low;
+      cmd_high <= accept_high;
+      cmd_macro <= accept_macro;
+      cmd_word <= accept_word;
+    end
+  end
+
+  sync_2ff u_ack_sync (
+    .clk(hclk),
+    .d(ack),
+    .q(ack_seen)
+  );
+
+  sync_2ff u_idle_sync (
+    .clk(hclk),
+    .d(idle),
+    .q(idle_seen)
+  );
+
+  sync_2ff u_ready_sync (
+    .clk(hclk),
+    .d(ready_q),
+    .q(ready_seen)
+  );
+
+  // answer from the core, or an abort once the core is seen in reset
+  assign answer = req & (ack_seen | ~ready_seen);
+  assign answer_core = ack_seen;
+  assign answer_outcome = ack_seen ? held_outcome : OUTCOME_ABORTED;
+  assign answer_cycles = held_cycles;
+  assign answer_data = held_data;
+
+  assign fabric_busy = req | ack_seen | ~idle_seen;
+  assign fabric_ready = ready_seen;
+
+  // core side
+  sync_2ff u_req_sync (
+    .clk(clk),
+    .d(req),
+    .q(req_seen)
+  );
+
+  assign cmd_start = req_seen & ready_q & ~busy & ~running & ~ack;
+
+  // a request already open when the initialization ends is answered here and never run
+  assign abort_now = req_seen & ready & ~ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      running <= 1'b0;
+      ack <= 1'b0;
+      idle <= 1'b0;
+    end else begin
+      ready_q <= ready;
+      running <= (running | cmd_start) & ~cmd_end;
+      ack <= cmd_end | abort_now | (ack & req_seen);
+      idle <= ready_q & ~req_seen & ~running & ~ack;
+    end
+  end
+
+  // command length, counted from the start cycle to the end cycle inclusive.
+  // the upper half takes a registered carry, so neither half holds a 32-bit carry chain.
+  always_ff @(posedge clk) begin
+    if (cmd_start) begin
+      count_low <= 16'd2;
+      count_high <= 16'd0;
+      low_full <= 1'b0;
+    end else if (running) begin
+      count_low <= count_low + 16'd1;
+      count_high <= count_high + {15'd0, low_full};
+      low_full <= count_low == 16'hfffe;
+    end
+  end
+
+  // held results, stable from the rise of ack until the next command ends
+  always_ff @(posedge clk) begin
+    if (cmd_end) begin
+      held_outcome <= cmd_outcome;
+      held_cycles <= running ? {count_high, count_low} : 32'd1;
+      held_data <= cmd_data;
+    end else if (abort_now) begin
+      held_outcome <= OUTCOME_ABORTED;
+      held_cycles <= 32'd0;
+    end
+  end
+
+  // four-phase order
+  req_rises_after_ack: assert property (@(posedge hclk) disable iff (!hresetn) $rose(req) |-> !ack_seen);
+
+  fields_held: assert property (@(posedge hclk) disable iff (!hresetn) req && $past(req) |-> $stable({cmd_op, cmd_rule, cmd_low, cmd_high, cmd_macro, cmd_word}));
+
+  ack_rises_on_answer: assert property (@(posedge clk) disable iff (!rst_n) $rose(ack) |-> $past(running) || $past(req_seen));
+
+  ack_falls_after_request: assert property (@(posedge clk) disable iff (!rst_n) $fell(ack) && $past(rst_n) |-> !$past(req_seen));
+
+  results_held: assert property (@(posedge clk) disable iff (!rst_n) ack && $past(ack) |-> $stable({held_outcome, held_cycles, held_data}));
+
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) cmd_start |-> !running && !ack && ready_q);
+
+endmodule
