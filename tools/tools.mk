@@ -5,6 +5,7 @@ GATESYN := gatesyn
 LAYPNR := laypnr
 POPPY := poppy
 EQCHECK := eqcheck
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 ROUTER = $(LAYPNR) -threads $(THREADS) -no_splash -exit
