@@ -17,7 +17,8 @@ GLOBAL_DEF := $(BUILD)/global_place/global_place.def
 
 STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
 
-.PHONY: all synth floorplan place ci-flow ci-flow-fails eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE
+.PHONY: all synth floorplan place ci-flow ci-flow-fails eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
+	ci check-tools check-model check-cases cases ci-signoff model
 .DELETE_ON_ERROR:
 
 all: place
@@ -130,3 +131,32 @@ tool-versions:
 
 clean:
 	rm -rf $(BUILD) build/signoff_early
+
+# continuous integration, as .ci/run calls it
+REQUIRED_TOOLS := signoff $(TOOL_COMMANDS) openroad verilator python3 sha256sum
+
+ci: check-tools check-model check-cases ci-signoff ci-flow eqcheck early check-floorplan check-floorplan-fails
+
+check-tools:
+	@for tool in $(REQUIRED_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools: all of $(REQUIRED_TOOLS) found"
+
+# reference model against its own brute-force matcher
+check-model:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+# the committed traces equal what their generator writes
+check-cases:
+	python3 model/gen_cases.py --check
+
+cases:
+	python3 model/gen_cases.py
+
+# bench, design description, lock and mutants, as sign-off judges them
+CI_CHECKS ?= lock,design,bench,mutants
+ci-signoff:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/ci/signoff -j $(THREADS)
+
+# protocol models, outside CI
+model:
+	bash murphi/run.sh
