@@ -9,6 +9,8 @@
     "rtl/sram_256x64.sv",
     "rtl/sram_256x128.sv",
     "rtl/class_match.sv",
+    "rtl/update_queue.sv",
+    "rtl/update_walk.sv",
     "rtl/update_seq.sv",
     "rtl/lookup_pipe.sv",
     "rtl/cmd_sync.sv",
@@ -17,11 +19,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.119, "target_ns": 1.119},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.119,
+      "target_ns": 1.119
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rfc_engine_tb",
     "files": [
@@ -32,16 +52,36 @@
       "tb/rfc_engine_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rfc_model.py",
-  "macros": ["fakeram7_64x28", "fakeram7_256x32", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rfc_engine_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/rfc_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
