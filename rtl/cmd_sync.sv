@@ -45,9 +45,9 @@ module cmd_sync
   logic ack;
   logic idle;
   logic abort_now;
-  logic [15:0] count_low;
-  logic [15:0] count_high;
+  logic [3:0][7:0] count;
   logic low_full;
+  logic [3:1] byte_carry;
   logic [1:0] held_outcome;
   logic [31:0] held_cycles;
   logic [127:0] held_data;
@@ -130,16 +130,23 @@ module cmd_sync
   end
 
   // command length, counted from the start cycle to the end cycle inclusive.
-  // the upper half takes a registered carry, so neither half holds a 32-bit carry chain.
+  // the low byte's carry is registered one cycle ahead, so no carry chain is longer than a byte.
+  assign byte_carry[1] = low_full;
+  assign byte_carry[2] = low_full & (count[1] == 8'hff);
+  assign byte_carry[3] = byte_carry[2] & (count[2] == 8'hff);
+
   always_ff @(posedge clk) begin
     if (cmd_start) begin
-      count_low <= 16'd2;
-      count_high <= 16'd0;
+      count <= 32'd2;
       low_full <= 1'b0;
     end else if (running) begin
-      count_low <= count_low + 16'd1;
-      count_high <= count_high + {15'd0, low_full};
-      low_full <= count_low == 16'hfffe;
+      count[0] <= count[0] + 8'd1;
+      low_full <= count[0] == 8'hfe;
+      for (int b = 1; b < 4; b++) begin
+        if (byte_carry[b]) begin
+          count[b] <= count[b] + 8'd1;
+        end
+      end
     end
   end
 
@@ -147,7 +154,7 @@ module cmd_sync
   always_ff @(posedge clk) begin
     if (cmd_end) begin
       held_outcome <= cmd_outcome;
-      held_cycles <= running ? {count_high, count_low} : 32'd1;
+      held_cycles <= running ? count : 32'd1;
       held_data <= cmd_data;
     end else if (abort_now) begin
       held_outcome <= OUTCOME_ABORTED;
