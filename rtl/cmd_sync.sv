@@ -42,7 +42,9 @@ module cmd_sync
   logic req_seen;
   logic ready_q;
   logic running;
+  logic running_next;
   logic ack;
+  logic ack_next;
   logic idle;
   logic abort_now;
   logic [3:0][7:0] count;
@@ -115,6 +117,10 @@ module cmd_sync
   // a request already open when the initialization ends is answered here and never run
   assign abort_now = req_seen & ready & ~ready_q;
 
+  assign running_next = (running | cmd_start) & ~cmd_end;
+  assign ack_next = cmd_end | abort_now | (ack & req_seen);
+
+  // idle is loaded from the next values of its terms, so it changes at the same edge as running and ack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -123,9 +129,9 @@ module cmd_sync
       idle <= 1'b0;
     end else begin
       ready_q <= ready;
-      running <= (running | cmd_start) & ~cmd_end;
-      ack <= cmd_end | abort_now | (ack & req_seen);
-      idle <= ready_q & ~req_seen & ~running & ~ack;
+      running <= running_next;
+      ack <= ack_next;
+      idle <= ready & ~req_seen & ~running_next & ~ack_next;
     end
   end
 
