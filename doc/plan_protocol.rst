@@ -305,8 +305,8 @@ rule covers 0x00 to 0xFF in chunks 2 to 5.
        runs A.
      - ``rst_n`` for exactly 12 cycles from the third cycle after the
        initialization ends, with a ``CMD`` write in every ``hclk`` cycle
-       until ready reads 1 again. Every accepted command is answered aborted once and the
-       rule set is unchanged. The initialization of the RTL is longer than
+       until ready reads 1 again. Every accepted command is answered
+       aborted once and the rule set is unchanged. The initialization of the RTL is longer than
        one cycle, so the bench has a wider margin than the model.
    * - H4
      - As H2 with 4 cycles of reset, but busy without the idle term. B is
