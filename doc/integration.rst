@@ -56,10 +56,10 @@ Clocks and resets
      - asynchronous to ``clk``, enters at the middle of the north edge
    * - ``rst_n``
      - core reset, active low
-     - asserted and released synchronously to ``clk``, held low at least four ``clk`` cycles
+     - asserted and released synchronously to ``clk``, held low at least 12 ``clk`` cycles
    * - ``hresetn``
      - fabric reset, active low
-     - asserted and released synchronously to ``hclk``, held low at least four ``hclk`` cycles
+     - asserted and released synchronously to ``hclk``, held low at least 4 ``hclk`` cycles
 
 The four-cycle minimum is the present figure. The handshake model is checking it, and its result is given in the Bokaro-RFC specification, section Protocol models. The two clocks need no phase relation, because every signal between them passes a synchronizer or a held register inside the block.
 

@@ -302,7 +302,7 @@ Contention and ordering
 Resets
 ------
 
-Both resets are asserted and released synchronously to their own clocks by the reset controller. Each reset must be held low for at least four cycles of its own clock. A reset of one domain alone leaves the other domain running.
+Both resets are asserted and released synchronously to their own clocks by the reset controller. ``rst_n`` must be held low for at least 12 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles. A reset of one domain alone leaves the other domain running.
 
 .. list-table::
    :header-rows: 1

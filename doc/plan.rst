@@ -370,7 +370,7 @@ Resets
 
 A core reset alone clears the lookup pipeline's valid bits, abandons a running walk and drops lookups while it is low. The initialization starts on release. The fabric sees ready fall and answers an open request with ABORTED, and a request still high when the initialization ends is answered with ABORTED by the core. A fabric reset alone returns the fabric registers to their reset values and lowers the request. The held fields keep their values, so the core runs the command whole or never sees it, a running walk finishes, and the fabric reports busy until it sees idle and discards that command's result.
 
-Each reset must be held low for at least four cycles of its own clock. One edge clears every control and valid register. From a random start state the two stages of a synchronizer hold unknown values until two edges have passed, and the register behind them takes the flushed level at the third, so no stale request or acknowledge edge is seen after release. The fourth edge is margin. The handshake model is settling whether this length is enough, and its result is given in the next section.
+``rst_n`` must be held low for at least 12 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles. One edge clears every control and valid register, so the lengths are set by the handshake, not by the pipeline. A fabric reset of 4 cycles lets the synchronized idle level show a walk that a request started just before the reset, so no new command can overwrite its fields. A core reset of 12 cycles lets every request that the fabric accepted on a stale ready level reach the core before its initialization can end, so that command is answered aborted once and never runs. Both lengths are the smallest at which the handshake model passes (section Protocol models).
 
 Protocol models
 ---------------
