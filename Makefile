@@ -159,4 +159,5 @@ ci-signoff:
 
 # protocol models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur gcc; }
 	bash murphi/run.sh
