@@ -103,6 +103,7 @@ module update_walk
   } walk_state_t;
 
   typedef struct packed {
+    logic write;
     logic first;
     logic last;
     logic [7:0] x;
@@ -183,12 +184,14 @@ module update_walk
 
   assign own_data = bitmap_rdata[own];
 
-  // class vectors: x and y still to send, all y of the table, after (or new in phase 3)
+  // class vectors: x and y still to send, all y of the table, live after the walk, new in the walk
   logic [63:0] vec_x;
   logic [63:0] vec_y;
   logic [63:0] vec_y_all;
   logic [63:0] after_x;
   logic [63:0] after_y;
+  logic [63:0] new_x;
+  logic [63:0] new_y;
   logic group_open;
 
   // chunk values: phase 0 candidates, then switch words and slots
@@ -240,7 +243,7 @@ module update_walk
   assign group_mask = wide_groups ? 64'hFFFF << {y_index[5:4], 4'd0} : 64'hF << {y_index[5:2], 2'd0};
   assign y_rest = vec_y & ~y_onehot;
   assign y_last = (y_rest & group_mask) == '0;
-  assign group_new = (after_x & x_onehot) != '0 || (after_y & group_mask) != '0;
+  assign group_new = (new_x & x_onehot) != '0 || (new_y & group_mask) != '0;
   assign skip_group = table_phase3 && !group_open && !group_new;
   assign queue_room = 32'(queue_used) + words_pending < QUEUE_DEPTH;
   assign y_after = skip_group ? vec_y & ~group_mask : y_rest;
@@ -266,6 +269,7 @@ module update_walk
     end else if (pair_step && !skip_group) begin
       issue = 1'b1;
       issue_tag.counts = (after_x & x_onehot) != '0 && (after_y & y_onehot) != '0;
+      issue_tag.place.write = group_new;
       issue_tag.place.first = !group_open;
       issue_tag.place.last = y_last;
       issue_tag.place.x = {2'd0, x_index};
@@ -347,33 +351,28 @@ module update_walk
     p3_answer <= p3_result;
   end
 
-  // answers
+  // answers; a word is written when its x or any of its y is new, because an entry for a new ID
+  // may hold a stale class from an earlier walk even where the pair's answer is an old class
   logic answer;
   logic answer_overflow;
-  logic answer_new;
   logic [7:0] answer_slot_value;
   logic [3:0] answer_slot;
   logic [127:0] word_buf;
-  logic word_new;
   logic [127:0] word_next;
-  logic word_new_next;
   logic word_push;
   logic [7:0] word_addr;
 
   assign answer = tag_valid[5] && !stopping;
   assign answer_overflow = answer && !table_phase3 && match_answer_overflow;
-  assign answer_new = table_phase3 || match_answer_new;
   assign answer_slot_value = table_phase3 ? {1'b0, p3_answer} : {2'd0, match_answer_id};
   assign answer_slot = wide_groups ? tag5.y[3:0] : {2'd0, tag5.y[1:0]};
   assign word_next = (tag5.first ? '0 : word_buf) | (128'(answer_slot_value) << {answer_slot, 3'd0});
-  assign word_new_next = (!tag5.first && word_new) || answer_new;
   assign word_addr = wide_groups ? {tag5.x[5:0], tag5.y[5:4]} : {tag5.x[4:0], tag5.y[4:2]};
-  assign word_push = answer && !answer_overflow && !table_phase0 && tag5.last && word_new_next;
+  assign word_push = answer && !answer_overflow && !table_phase0 && tag5.last && tag5.write;
 
   always_ff @(posedge clk) begin
     if (answer && !table_phase0) begin
       word_buf <= word_next;
-      word_new <= word_new_next;
     end
   end
 
@@ -756,8 +755,10 @@ module update_walk
           vec_x <= vec_x | half_of(bitmap_rdata[0], operand_half);
           vec_y_all <= vec_y_all | half_of(bitmap_rdata[1], operand_half);
           vec_y <= vec_y_all | half_of(bitmap_rdata[1], operand_half);
-          after_x <= half_of(bitmap_rdata[0], operand_half) & (table_phase3 ? ~vec_x : '1);
-          after_y <= half_of(bitmap_rdata[1], operand_half) & (table_phase3 ? ~vec_y_all : '1);
+          after_x <= half_of(bitmap_rdata[0], operand_half);
+          after_y <= half_of(bitmap_rdata[1], operand_half);
+          new_x <= half_of(bitmap_rdata[0], operand_half) & ~vec_x;
+          new_y <= half_of(bitmap_rdata[1], operand_half) & ~vec_y_all;
         end
       end
       W_CANDIDATES: begin
@@ -878,6 +879,9 @@ module update_walk
 
   fetch_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     fetch_used <= 3'(FETCH_AHEAD) && fetch_open <= 3'(FETCH_AHEAD));
+
+  new_answer_from_new_class: assert property (@(posedge clk) disable iff (!rst_n)
+    answer && !table_phase0 && !table_phase3 && !answer_overflow && match_answer_new |-> tag5.write);
 
   phase0_ids: assert property (@(posedge clk) disable iff (!rst_n)
     answer && table_phase0 && !answer_overflow |-> !match_answer_id[5]);
