@@ -93,10 +93,7 @@ module update_walk
     W_REMAP,
     W_NEXT,
     W_SWITCH_REMAP,
-    W_SWITCH_READ,
-    W_SWITCH_WAIT,
-    W_SWITCH_SLOT,
-    W_SWITCH_WRITE,
+    W_SWITCH_WORDS,
     W_SWITCH_NEXT,
     W_DRAIN,
     W_STOP
@@ -198,21 +195,39 @@ module update_walk
   logic [7:0] value;
   logic value_in_range;
 
-  assign value_in_range = value >= range_low[chunk] && value <= range_high[chunk];
+  logic [7:0] chunk_low;
+  logic [7:0] chunk_high;
 
-  // phase-0 words read ahead
+  always_comb begin
+    chunk_low = '0;
+    chunk_high = '0;
+    for (int k = 0; k < P0_TABLES; k++) begin
+      if (32'(chunk) == k) begin
+        chunk_low = range_low[k];
+        chunk_high = range_high[k];
+      end
+    end
+  end
+
+  assign value_in_range = value >= chunk_low && value <= chunk_high;
+
+  // phase-0 words read ahead, for the candidates and for the switch
   logic [6:0] fetch_count;
+  logic [5:0] fetch_last;
   logic [2:0] fetch_open;
   logic [FETCH_AHEAD-1:0][19:0] fetch_word;
   logic [2:0] fetch_used;
   logic fetch_active;
+  logic switch_step;
+  logic switch_write;
   logic fetch_push;
   logic fetch_pop;
   logic fetch_fill;
 
-  assign fetch_active = table_phase0 && !stopping && (state == W_LIVE || state == W_LOAD || state == W_SETTLE || state == W_CANDIDATES);
-  assign fetch_push = fetch_active && fetch_count < 7'd64 && fetch_open < 3'(FETCH_AHEAD) && queue_used < 3'(QUEUE_DEPTH);
+  assign fetch_active = table_phase0 && !stopping && (state == W_LIVE || state == W_LOAD || state == W_SETTLE || state == W_CANDIDATES || state == W_SWITCH_WORDS);
+  assign fetch_push = fetch_active && fetch_count <= {1'b0, fetch_last} && fetch_open < 3'(FETCH_AHEAD) && queue_used < 3'(QUEUE_DEPTH) && !switch_write;
   assign fetch_fill = read_valid && fetch_active;
+  assign fetch_last = state == W_SWITCH_WORDS ? switch_end : 6'd63;
 
   // remap of the chunk table being walked or switched
   logic [31:0] remap_changed;
@@ -265,6 +280,8 @@ module update_walk
       issue_tag.in_range = value_in_range;
       issue_tag.place.x = value;
       issue_tag.place.y = {1'b0, value_class};
+      fetch_pop = value[1:0] == 2'd3;
+    end else if (switch_step) begin
       fetch_pop = value[1:0] == 2'd3;
     end else if (pair_step && !skip_group) begin
       issue = 1'b1;
@@ -380,19 +397,29 @@ module update_walk
   logic [2:1] row_back_valid;
   logic [5:0] row_back_id;
 
-  // switch
-  logic [19:0] switch_word;
-  logic [5:0] switch_addr;
+  // switch: each word read ahead is rewritten slot by slot through the remap
   logic switch_changed;
   logic switch_any_class;
   logic [4:0] switch_class;
   logic switch_slot_change;
+  logic [19:0] switch_slot_word;
+  logic switch_word_changed;
   logic [3:0] remap_word_flags;
   logic [5:0] switch_end;
 
-  assign switch_class = switch_word[5*value[1:0] +: 5];
+  assign switch_class = fetch_word[0][5*value[1:0] +: 5];
   assign switch_slot_change = remap_changed[switch_class] && (op_delete || value_in_range);
-  assign switch_end = op_delete ? 6'd63 : range_high[chunk][7:2];
+  assign switch_end = op_delete ? 6'd63 : chunk_high[7:2];
+  assign switch_word_changed = switch_changed || switch_slot_change;
+  assign switch_step = state == W_SWITCH_WORDS && fetch_used != '0 && (value[1:0] != 2'd3 || !switch_word_changed || queue_used < 3'(QUEUE_DEPTH));
+  assign switch_write = switch_step && value[1:0] == 2'd3 && switch_word_changed;
+
+  always_comb begin
+    switch_slot_word = fetch_word[0];
+    if (switch_slot_change) begin
+      switch_slot_word[5*value[1:0] +: 5] = remap_class[switch_class];
+    end
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_remap_flag
     assign remap_word_flags[i] = own_data[8*i+7] | own_data[8*i+39];
@@ -500,16 +527,12 @@ module update_walk
       push_write = 1'b1;
       push_addr = word_addr;
       push_data = word_next;
-    end else if (state == W_SWITCH_READ && queue_used < 3'(QUEUE_DEPTH)) begin
-      push = 1'b1;
-      push_macros[MACRO_P0 + 32'(chunk)] = 1'b1;
-      push_addr = {2'd0, value[7:2]};
-    end else if (state == W_SWITCH_WRITE && switch_changed && queue_used < 3'(QUEUE_DEPTH)) begin
+    end else if (switch_write) begin
       push = 1'b1;
       push_macros[MACRO_P0 + 32'(chunk)] = 1'b1;
       push_write = 1'b1;
-      push_addr = {2'd0, switch_addr};
-      push_data = {108'd0, switch_word};
+      push_addr = {2'd0, value[7:2]};
+      push_data = {108'd0, switch_slot_word};
     end
   end
 
@@ -662,39 +685,20 @@ module update_walk
             step <= step + 3'd1;
             if (step == 3'd5) begin
               step <= '0;
-              if (!(switch_any_class || remap_word_flags != '0) || (!op_delete && range_low[chunk] > range_high[chunk])) begin
+              fetch_count <= op_delete ? 7'd0 : {1'b0, chunk_low[7:2]};
+              fetch_open <= '0;
+              fetch_used <= '0;
+              if (!(switch_any_class || remap_word_flags != '0) || (!op_delete && chunk_low > chunk_high)) begin
                 state <= W_SWITCH_NEXT;
               end else begin
-                state <= W_SWITCH_READ;
+                state <= W_SWITCH_WORDS;
               end
             end
           end
 
-          W_SWITCH_READ: begin
-            if (push) begin
-              state <= W_SWITCH_WAIT;
-            end
-          end
-
-          W_SWITCH_WAIT: begin
-            if (read_valid) begin
-              state <= W_SWITCH_SLOT;
-            end
-          end
-
-          W_SWITCH_SLOT: begin
-            if (value[1:0] == 2'd3) begin
-              state <= W_SWITCH_WRITE;
-            end
-          end
-
-          W_SWITCH_WRITE: begin
-            if (push || !switch_changed) begin
-              if (switch_addr == switch_end) begin
-                state <= W_SWITCH_NEXT;
-              end else begin
-                state <= W_SWITCH_READ;
-              end
+          W_SWITCH_WORDS: begin
+            if (switch_step && value == {switch_end, 2'd3}) begin
+              state <= W_SWITCH_NEXT;
             end
           end
 
@@ -801,13 +805,12 @@ module update_walk
         end
       end
       W_SWITCH_REMAP: begin
-        value <= op_delete ? 8'd0 : {range_low[chunk][7:2], 2'd0};
+        value <= op_delete ? 8'd0 : {chunk_low[7:2], 2'd0};
       end
-      W_SWITCH_READ: begin
-        switch_addr <= value[7:2];
-      end
-      W_SWITCH_SLOT: begin
-        value <= value + 8'd1;
+      W_SWITCH_WORDS: begin
+        if (switch_step) begin
+          value <= value + 8'd1;
+        end
       end
       default: begin
       end
@@ -820,6 +823,9 @@ module update_walk
       for (int i = 0; i < FETCH_AHEAD - 1; i++) begin
         fetch_word[i] <= fetch_word[i+1];
       end
+    end
+    if (switch_step && !fetch_pop) begin
+      fetch_word[0] <= switch_slot_word;
     end
     if (fetch_fill) begin
       fetch_word[fetch_used - 3'(fetch_pop)] <= read_word;
@@ -848,18 +854,14 @@ module update_walk
       W_SWITCH_REMAP: begin
         if (step == 3'd0) begin
           switch_any_class <= 1'b0;
+          switch_changed <= 1'b0;
         end else if (step >= 3'd2) begin
           switch_any_class <= switch_any_class || remap_word_flags != '0;
         end
       end
-      W_SWITCH_WAIT: begin
-        switch_word <= read_word;
-        switch_changed <= 1'b0;
-      end
-      W_SWITCH_SLOT: begin
-        if (switch_slot_change) begin
-          switch_word[5*value[1:0] +: 5] <= remap_class[switch_class];
-          switch_changed <= 1'b1;
+      W_SWITCH_WORDS: begin
+        if (switch_step) begin
+          switch_changed <= value[1:0] != 2'd3 && switch_word_changed;
         end
       end
       default: begin
@@ -869,7 +871,7 @@ module update_walk
 
   // checks
   one_push: assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0({fetch_push, word_push, state == W_SWITCH_READ, state == W_SWITCH_WRITE}));
+    $onehot0({fetch_push, word_push, switch_write}));
 
   answers_in_step: assert property (@(posedge clk) disable iff (!rst_n)
     !table_phase3 |-> match_answer_valid == tag_valid[5]);
