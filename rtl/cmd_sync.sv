@@ -30,7 +30,6 @@ module cmd_sync
   input  logic cmd_end,
   input  logic [1:0] cmd_outcome,
   input  logic [127:0] cmd_data,
-  input  logic busy,
   input  logic ready
 );
 
@@ -42,9 +41,7 @@ module cmd_sync
   logic req_seen;
   logic ready_q;
   logic running;
-  logic running_next;
   logic ack;
-  logic ack_next;
   logic idle;
   logic abort_now;
   logic [3:0][7:0] count;
@@ -112,15 +109,12 @@ module cmd_sync
     .q(req_seen)
   );
 
-  assign cmd_start = req_seen & ready_q & ~busy & ~running & ~ack;
+  assign cmd_start = req_seen & ready_q & ~running & ~ack;
 
   // a request already open when the initialization ends is answered here and never run
   assign abort_now = req_seen & ready & ~ready_q;
 
-  assign running_next = (running | cmd_start) & ~cmd_end;
-  assign ack_next = cmd_end | abort_now | (ack & req_seen);
-
-  // idle is loaded from the next values of its terms, so it changes at the same edge as running and ack
+  // idle falls at the edge that takes a request, and rises a cycle after ack falls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -129,9 +123,9 @@ module cmd_sync
       idle <= 1'b0;
     end else begin
       ready_q <= ready;
-      running <= running_next;
-      ack <= ack_next;
-      idle <= ready & ~req_seen & ~running_next & ~ack_next;
+      running <= (running | cmd_start) & ~cmd_end;
+      ack <= cmd_end | abort_now | (ack & req_seen);
+      idle <= ready_q & ~req_seen & ~running & ~ack;
     end
   end
 

@@ -87,7 +87,6 @@ module rfc_engine
   logic cmd_end;
   logic [1:0] cmd_outcome;
   logic [127:0] cmd_data;
-  logic core_busy;
   logic core_ready;
 
   // command handoff, fabric side
@@ -235,7 +234,10 @@ module rfc_engine
     .cmd_end(cmd_end),
     .cmd_outcome(cmd_outcome),
     .cmd_data(cmd_data),
-    .busy(core_busy),
+    // cmd_sync follows a running command itself
+    /* verilator lint_off PINCONNECTEMPTY */
+    .busy(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .ready(core_ready),
     .force_miss(force_miss),
     .upd_req(upd_req),
@@ -325,7 +327,6 @@ module rfc_engine
     .cmd_end(cmd_end),
     .cmd_outcome(cmd_outcome),
     .cmd_data(cmd_data),
-    .busy(core_busy),
     .ready(core_ready)
   );
 
