@@ -227,7 +227,6 @@ module update_walk
   assign fetch_active = table_phase0 && !stopping && (state == W_LIVE || state == W_LOAD || state == W_SETTLE || state == W_CANDIDATES || state == W_SWITCH_WORDS);
   assign fetch_push = fetch_active && fetch_count <= {1'b0, fetch_last} && fetch_open < 3'(FETCH_AHEAD) && queue_used < 3'(QUEUE_DEPTH) && !switch_write;
   assign fetch_fill = read_valid && fetch_active;
-  assign fetch_last = state == W_SWITCH_WORDS ? switch_end : 6'd63;
 
   // remap of the chunk table being walked or switched
   logic [31:0] remap_changed;
@@ -410,6 +409,7 @@ module update_walk
   assign switch_class = fetch_word[0][5*value[1:0] +: 5];
   assign switch_slot_change = remap_changed[switch_class] && (op_delete || value_in_range);
   assign switch_end = op_delete ? 6'd63 : chunk_high[7:2];
+  assign fetch_last = state == W_SWITCH_WORDS ? switch_end : 6'd63;
   assign switch_word_changed = switch_changed || switch_slot_change;
   assign switch_step = state == W_SWITCH_WORDS && fetch_used != '0 && (value[1:0] != 2'd3 || !switch_word_changed || queue_used < 3'(QUEUE_DEPTH));
   assign switch_write = switch_step && value[1:0] == 2'd3 && switch_word_changed;
