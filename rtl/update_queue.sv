@@ -30,7 +30,7 @@ module update_queue
   logic [DEPTH-1:0][7:0] entry_addr;
   logic [DEPTH-1:0][127:0] entry_data;
 
-  localparam int unsigned SLOT_BITS = $clog2(DEPTH);
+  localparam int unsigned SLOT_BITS = DEPTH > 4 ? 3 : DEPTH > 2 ? 2 : 1;
 
   logic [LOOKUP_MACROS-1:0] head_left;
   logic pop;
