@@ -263,7 +263,7 @@ module update_walk
   assign y_after = skip_group ? vec_y & ~group_mask : y_rest;
   assign value_class = fetch_word[0][5*value[1:0] +: 5];
 
-  assign pair_step = state == W_CANDIDATES && !table_phase0 && !stopping && vec_x != '0 && vec_y_all != '0 && (skip_group || !y_last || queue_room);
+  assign pair_step = state == W_CANDIDATES && !table_phase0 && !stopping && vec_x != '0 && vec_y_all != '0 && (skip_group || !(y_last && group_new) || queue_room);
 
   always_comb begin
     issue = 1'b0;
@@ -321,13 +321,19 @@ module update_walk
     tag5 <= tag4;
   end
 
+  logic [5:1] word_ahead;
+
+  assign word_ahead[1] = tag_valid[1] & tag1.place.last & tag1.place.write;
+  assign word_ahead[2] = tag_valid[2] & tag2.place.last & tag2.place.write;
+  assign word_ahead[3] = tag_valid[3] & tag3.last & tag3.write;
+  assign word_ahead[4] = tag_valid[4] & tag4.last & tag4.write;
+  assign word_ahead[5] = tag_valid[5] & tag5.last & tag5.write;
+
   always_comb begin
     words_pending = '0;
-    words_pending = words_pending + 32'(tag_valid[1] & tag1.place.last);
-    words_pending = words_pending + 32'(tag_valid[2] & tag2.place.last);
-    words_pending = words_pending + 32'(tag_valid[3] & tag3.last);
-    words_pending = words_pending + 32'(tag_valid[4] & tag4.last);
-    words_pending = words_pending + 32'(tag_valid[5] & tag5.last);
+    for (int i = 1; i <= 5; i++) begin
+      words_pending = words_pending + 32'(word_ahead[i]);
+    end
   end
 
   // candidates to the array
