@@ -49,16 +49,28 @@
       "tb/macros/fakeram7_256x32.sv",
       "tb/macros/fakeram_256x64.sv",
       "tb/macros/fakeram_256x128.sv",
+      "tb/rfc_tb_pkg.sv",
       "tb/rfc_engine_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=consistency",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=handshake",
+      "+test=overflow",
+      "+test=bus",
+      "+test=trace +case=basic",
+      "+test=trace +case=review",
+      "+test=trace +case=dense",
+      "+test=ahb_trace +case=regs"
     ]
   },
   "spec": "doc/plan.rst",

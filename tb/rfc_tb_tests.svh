@@ -1,0 +1,1103 @@
+  // shared steps
+
+  task bring_up();
+    while (core_reset_left != 0 || fab_reset_left != 0) fabric_cycles(1);
+    fabric_cycles(2);
+    wait_ready();
+  endtask
+
+  function bounds_t fill(logic [7:0] value);
+    return all_chunks(value);
+  endfunction
+
+  // Rule r of the dense set takes value block a in chunks 0, 2, 4 and block b
+  // in chunks 1, 3, 5, with (a, b) different for every rule. Each chunk then
+  // has 30 blocks in use plus the uncovered values (31 classes), and each
+  // phase-1 table and the phase-2 table one class per rule plus the empty one.
+  function void dense_rule(int r, output bounds_t low, output bounds_t high);
+    int a;
+    int b;
+    a = r % 30;
+    b = (r % 30 + r / 30) % 30;
+    for (int k = 0; k < 6; k++) begin
+      if (k % 2 == 0) begin
+        low[k] = 8'(8 * a + 1);
+        high[k] = 8'(8 * a + 6);
+      end else begin
+        low[k] = 8'(255 - 8 * b - 6);
+        high[k] = 8'(255 - 8 * b - 1);
+      end
+    end
+  endfunction
+
+  function string counts_text(RuleSet s);
+    int counts[10];
+    string text;
+    class_counts(s, counts);
+    text = "";
+    for (int t = 0; t < 10; t++) text = {text, $sformatf(" %0d", counts[t])};
+    return text;
+  endfunction
+
+  task traffic_fixed(logic [47:0] key, logic [15:0] pattern, int length);
+    core_cycles(1);
+    lk_fixed_key = key;
+    lk_pattern = pattern;
+    lk_pattern_len = length;
+    lk_pattern_pos = 0;
+    lk_key_mode = KEY_FIXED;
+    lk_mode = LK_PATTERN;
+  endtask
+
+  // results of chosen lookups, by tag
+  bit capture_on = 1'b0;
+  answer_t captured[logic [15:0]];
+
+  // probe keys sent one per cycle with no other traffic; answers by key order
+  task probe(logic [47:0] keys[$], output answer_t answers[$]);
+    logic [15:0] first_tag;
+    int saved_mode;
+    int saved_rate;
+    int saved_key_mode;
+    saved_mode = lk_mode;
+    saved_rate = lk_rate;
+    saved_key_mode = lk_key_mode;
+    traffic_off();
+    core_cycles(8);
+    captured.delete();
+    capture_on = 1'b1;
+    first_tag = lk_next_tag;
+    foreach (keys[i]) begin
+      core_cycles(1);
+      lk_fixed_key = keys[i];
+      lk_key_mode = KEY_FIXED;
+      lk_mode = LK_RATE;
+      lk_rate = 100;
+    end
+    core_cycles(1);
+    lk_mode = LK_OFF;
+    core_cycles(10);
+    capture_on = 1'b0;
+    answers.delete();
+    foreach (keys[i]) begin
+      logic [15:0] tag;
+      tag = first_tag + 16'(i);
+      if (!captured.exists(tag)) begin
+        fail($sformatf("probe key %h: no result captured", keys[i]));
+        answers.push_back('0);
+      end else begin
+        answers.push_back(captured[tag]);
+      end
+    end
+    lk_rate = saved_rate;
+    lk_key_mode = saved_key_mode;
+    lk_mode = saved_mode;
+  endtask
+
+  function void probe_keys(RuleSet s, int count, ref logic [47:0] keys[$]);
+    keys.delete();
+    for (int i = 0; i < count; i++) keys.push_back(traffic_key(s, s));
+  endfunction
+
+  task same_answers(answer_t answers_old[$], answer_t answers_new[$], logic [47:0] keys[$], string what);
+    checks++;
+    foreach (answers_old[i]) begin
+      if (answers_old[i] !== answers_new[i])
+        fail($sformatf("%s: key %h answered %s before, %s after", what, keys[i], answer_text(answers_old[i]), answer_text(answers_new[i])));
+    end
+  endtask
+
+  // workload: full-load traffic, the densest rule set, worst-case walks
+
+  task run_workload();
+    bounds_t low;
+    bounds_t high;
+    int outcome;
+    longint insert_cycles;
+    longint delete_cycles;
+    logic [31:0] insert_count;
+    logic [31:0] delete_count;
+    longint update_max;
+
+    bring_up();
+    enable_irq();
+    traffic(LK_RATE, 67);
+
+    for (int r = 0; r < 62; r++) begin
+      dense_rule(r, low, high);
+      insert_rule(r, low, high);
+    end
+    note($sformatf("dense set: classes per table%s", counts_text(rs_cur)));
+
+    // the insert fills every table to its last free ID
+    dense_rule(62, low, high);
+    command(OP_INSERT, 62, low, high, OUT_DONE, 1'b1, outcome);
+    insert_cycles = cmd_measured;
+    read_ok(A_CYCLES, insert_count);
+    note($sformatf("worst insert: %0d core cycles from CMD to DONE, CYCLES %0d, classes%s",
+                   insert_cycles, insert_count, counts_text(rs_cur)));
+
+    // one lookup per cycle
+    traffic(LK_RATE, 100);
+    core_cycles(3000);
+    traffic(LK_RATE, 67);
+    core_cycles(20);
+
+    command(OP_DELETE, 62, '0, '0, OUT_DONE, 1'b1, outcome);
+    delete_cycles = cmd_measured;
+    read_ok(A_CYCLES, delete_count);
+    note($sformatf("worst delete: %0d core cycles from CMD to DONE, CYCLES %0d", delete_cycles, delete_count));
+
+    checks++;
+    if (insert_count == 0 || longint'(insert_count) > insert_cycles || delete_count == 0 || longint'(delete_count) > delete_cycles)
+      fail("CYCLES does not fit the measured command times");
+
+    drain_lookups();
+    update_max = (insert_cycles > delete_cycles) ? insert_cycles : delete_cycles;
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    $display("FIGURE latency_min_cycles %0d", latency_min);
+    $display("FIGURE update_max_cycles %0d", update_max);
+    $display("FIGURE peak_lookups_per_cycle %0.2f", real'(peak_in_window) / real'(window_cycles));
+    if (update_max > 40000) fail($sformatf("worst-case update took %0d core cycles, above 40,000", update_max));
+    summary = $sformatf(" insert=%0d delete=%0d cycles_reg=%0d/%0d", insert_cycles, delete_cycles, insert_count, delete_count);
+  endtask
+
+  // consistency: before-or-after answers during walks
+
+  function void random_ranges(output bounds_t low, output bounds_t high);
+    for (int k = 0; k < 6; k++) begin
+      int a;
+      int b;
+      case ($urandom_range(9))
+        0, 1, 2, 3: begin
+          low[k] = 8'h00;
+          high[k] = 8'hff;
+        end
+        4, 5, 6: begin
+          a = $urandom_range(255);
+          b = $urandom_range(255);
+          low[k] = 8'((a < b) ? a : b);
+          high[k] = 8'((a < b) ? b : a);
+        end
+        default: begin
+          a = $urandom_range(250);
+          low[k] = 8'(a);
+          high[k] = 8'(a + $urandom_range(5));
+        end
+      endcase
+    end
+  endfunction
+
+  task run_consistency();
+    logic [47:0] key;
+    bounds_t low;
+    bounds_t high;
+    int present[$];
+    int r;
+
+    bring_up();
+    enable_irq();
+
+    // insert, delete and re-insert with key 0x05 in every chunk; one idle
+    // slot in three lets the walks proceed
+    key = 48'h050505050505;
+    traffic_fixed(key, 16'b011, 3);
+    core_cycles(40);
+    insert_rule(0, fill(8'd0), fill(8'd127));
+    core_cycles(40);
+    delete_rule(0);
+    core_cycles(40);
+    insert_rule(5, fill(8'd200), fill(8'd255));
+    core_cycles(40);
+    traffic_pattern(16'b011, 3);
+    core_cycles(40);
+    clear_rules();
+
+    // three inserts; the last one moves both chunk classes of K at once
+    key = 48'h80ffffffffff;
+    traffic_fixed(key, 16'b011, 3);
+    core_cycles(40);
+    low = fill(8'hff);
+    high = fill(8'hff);
+    low[0] = 8'h80;
+    high[0] = 8'h80;
+    insert_rule(1, low, high);
+    low = fill(8'h00);
+    high = fill(8'hff);
+    high[0] = 8'h80;
+    low[1] = 8'hf0;
+    insert_rule(2, low, high);
+    low = fill(8'hff);
+    high = fill(8'hff);
+    low[0] = 8'h80;
+    high[0] = 8'h80;
+    insert_rule(0, low, high);
+    core_cycles(40);
+    delete_rule(0);
+    delete_rule(1);
+    core_cycles(40);
+
+    // random walks under random traffic
+    traffic(LK_RATE, 67);
+    present.delete();
+    present.push_back(2);
+    for (int i = 0; i < 10; i++) begin
+      if (present.size() > 0 && $urandom_range(3) == 0) begin
+        int j;
+        j = $urandom_range(present.size() - 1);
+        delete_rule(present[j]);
+        present.delete(j);
+      end else begin
+        r = $urandom_range(63);
+        random_ranges(low, high);
+        insert_rule(r, low, high);
+        if (rs_cur.present[r]) begin
+          bit known;
+          known = 1'b0;
+          foreach (present[j]) if (present[j] == r) known = 1'b1;
+          if (!known) present.push_back(r);
+        end
+      end
+    end
+    clear_rules();
+    core_cycles(100);
+    summary = $sformatf(" before_or_after=%0d after=%0d", both_answers_seen, after_answers_seen);
+  endtask
+
+  // resets
+
+  bit first_probe_armed = 1'b0;
+  logic [15:0] first_probe_tag = '0;
+  bit first_probe_seen = 1'b0;
+  bit core_prev_reset = 1'b1;
+
+  task expect_first_lookup_taken(string what);
+    core_cycles(10);
+    checks++;
+    if (!first_probe_seen) fail($sformatf("%s: the lookup in the first cycle after rst_n rose got no result", what));
+    first_probe_seen = 1'b0;
+  endtask
+
+  task expect_first_transfer(xresp_t r);
+    checks++;
+    if (r.cycle != fab_release_cycle + ((r.status == XS_ERROR) ? 2 : 1))
+      fail($sformatf("transfer held over a fabric reset ended its data phase in fabric cycle %0d, released in %0d",
+                     r.cycle, fab_release_cycle));
+  endtask
+
+  // a transfer that waits through the fabric reset and goes out in the first
+  // cycle after release
+  task fabric_reset_then(xfer_t x, output xresp_t r, input int cycles = 4);
+    int id;
+    fabric_cycles(1);
+    fab_reset_left = cycles;
+    fab_resets++;
+    x.hold_reset = 1'b1;
+    ahb_push(x, id);
+    fabric_cycles(cycles + 1);
+    shadow_reset();
+    ahb_wait(id, r);
+    expect_first_transfer(r);
+  endtask
+
+  task expect_ready_low(string what);
+    logic [31:0] status;
+    bit seen;
+    seen = 1'b0;
+    for (int i = 0; i < 20 && !seen; i++) begin
+      read_status(status);
+      if (!(status & ST_READY)) seen = 1'b1;
+    end
+    checks++;
+    if (!seen) fail($sformatf("%s: READY never read 0 after the core reset", what));
+  endtask
+
+  task expect_status(logic [31:0] want, logic [31:0] mask, string what);
+    expect_read(A_STATUS, want, mask, what);
+  endtask
+
+  task run_resets();
+    logic [47:0] key_a;
+    bounds_t low_a;
+    bounds_t high_a;
+    bounds_t low_b;
+    bounds_t high_b;
+    xresp_t r;
+    logic [31:0] status;
+    bit accepted;
+    int outcome;
+    int id;
+
+    // random start: resets from time zero at the minimum length, a lookup
+    // every cycle and a CTRL write held across the release
+    lk_mode = LK_RATE;
+    lk_rate = 100;
+    lk_key_mode = KEY_RANDOM;
+    begin
+      xfer_t x;
+      x = make_xfer(1'b1, A_CTRL, 32'h1);
+      x.hold_reset = 1'b1;
+      ahb_push(x, id);
+      x = make_xfer(1'b0, A_STATUS, '0);
+      x.hold_reset = 1'b1;
+      ahb_push(x, id);
+    end
+    ahb_wait(id - 1, r);
+    expect_first_transfer(r);
+    if (r.status != XS_OKAY) fail($sformatf("first CTRL write after reset: response %0d", r.status));
+    ahb_wait(id, r);
+    checks++;
+    if (r.status != XS_OKAY || (r.rdata & (ST_READY | ST_BUSY)) != ST_BUSY)
+      fail($sformatf("STATUS just after both resets: %h, expected BUSY and not READY", r.rdata));
+    sh_ctrl = 32'h1;
+    expect_first_lookup_taken("start");
+    traffic(LK_RATE, 67);
+    wait_ready();
+    expect_read(A_CTRL, 32'h1, 32'hffffffff, "CTRL written in the first cycle after hresetn");
+
+    // rule A, hit by key_a
+    low_a = fill(8'h10);
+    high_a = fill(8'h3f);
+    key_a = 48'h202020202020;
+    low_b = fill(8'h00);
+    high_b = fill(8'h7f);
+    insert_rule(20, low_a, high_a);
+
+    // core reset alone in mid-traffic
+    write_ok(A_RANGE0 + 12'd12, 32'h0000_3412);
+    write_ok(A_TABLE_ADDR, 32'h0000_2a0b);
+    traffic(LK_RATE, 100, KEY_TRAFFIC);
+    core_cycles(30);
+    core_reset();
+    expect_first_lookup_taken("core reset in traffic");
+    traffic(LK_RATE, 67);
+    expect_ready_low("core reset in traffic");
+    expect_error(make_xfer(1'b1, A_CMD, 32'h0000_1400), "CMD while READY is 0");
+    wait_ready();
+    check_registers("after a core reset alone");
+
+    // core reset alone in mid-walk
+    insert_rule(20, low_a, high_a);
+    cmd_start(OP_INSERT, 21, low_b, high_b, -1, 1'b1, accepted);
+    core_cycles(300);
+    expect_status(ST_BUSY, ST_BUSY | ST_DONE, "walk running");
+    core_reset();
+    cmd_finish(1'b1, outcome);
+    checks++;
+    if (outcome != OUT_ABORTED) fail($sformatf("walk cut by a core reset answered %s, expected ABORTED", outcome_name(outcome)));
+    wait_ready();
+
+    // fabric reset alone in mid-traffic, with a transfer in the first cycle after release
+    insert_rule(20, low_a, high_a);
+    write_ok(A_RANGE0 + 12'd4, 32'h0000_5566);
+    traffic(LK_RATE, 67);
+    fabric_reset_then(make_xfer(1'b1, A_CTRL, 32'h1), r);
+    if (r.status != XS_OKAY) fail("CTRL write in the first cycle after hresetn");
+    else sh_ctrl = 32'h1;
+    wait_ready();
+    check_registers("after a fabric reset alone");
+
+    // fabric reset alone in mid-walk: the walk finishes, its outcome is dropped
+    cmd_start(OP_INSERT, 21, low_b, high_b, -1, 1'b1, accepted);
+    core_cycles(300);
+    fabric_reset_then(make_xfer(1'b1, A_CMD, 32'h0000_1401), r);
+    checks++;
+    if (r.status != XS_ERROR) fail("CMD accepted in the first cycle after a fabric reset during a walk");
+    expect_status(ST_BUSY, ST_BUSY, "BUSY after a fabric reset during a walk");
+    wait_ready();
+    close_window(OUT_DONE);
+    expect_status(32'h10, 32'h3f, "STATUS once the walk is seen idle");
+    checks++;
+    if (irq !== 1'b0) fail("irq after a dropped outcome");
+    enable_irq();
+    delete_rule(21);
+
+    // both resets together in mid-walk
+    cmd_start(OP_INSERT, 22, low_b, high_b, -1, 1'b1, accepted);
+    core_cycles(300);
+    fork
+      core_reset();
+      fabric_reset(4);
+    join
+    expect_status(ST_BUSY, ST_BUSY | ST_READY | ST_DONE, "both resets: BUSY, not READY");
+    wait_ready();
+    check_registers("after both resets");
+    enable_irq();
+
+    // core reset at each cycle offset of a lookup stream
+    for (int offset = 0; offset < 7; offset++) begin
+      insert_rule(20, low_a, high_a);
+      traffic_fixed(key_a, 16'hffff, 16);
+      core_cycles(offset);
+      core_reset();
+      expect_first_lookup_taken($sformatf("core reset at stream offset %0d", offset));
+      traffic_fixed(key_a, 16'b011, 3);
+      wait_ready();
+    end
+
+    // fabric reset 5,000 cycles into a walk, then a command
+    traffic(LK_RATE, 67);
+    insert_rule(20, low_a, high_a);
+    traffic(LK_RATE, 100);
+    cmd_start(OP_INSERT, 23, low_b, high_b, -1, 1'b1, accepted);
+    core_cycles(5000);
+    expect_status(ST_BUSY, ST_BUSY | ST_DONE, "walk still running at cycle 5,000");
+    fabric_reset_then(make_xfer(1'b1, A_CMD, 32'h0000_1401), r);
+    checks++;
+    if (r.status != XS_ERROR) fail("delete accepted right after a fabric reset in mid-walk");
+    traffic(LK_RATE, 67);
+    wait_ready();
+    close_window(OUT_DONE);
+    enable_irq();
+    begin
+      logic [31:0] count;
+      delete_rule(23);
+      read_ok(A_CYCLES, count);
+      checks++;
+      if (count < 1000) fail($sformatf("delete after a fabric reset took %0d cycles, too few for a walk", count));
+    end
+    delete_rule(20);
+    core_cycles(50);
+  endtask
+
+  // reset sweep across the command handshake
+
+  task run_handshake();
+    logic [31:0] status;
+    logic [127:0] data;
+    bit accepted;
+    int outcome;
+    int rounds;
+
+    bring_up();
+    enable_irq();
+    traffic(LK_RATE, 33);
+    rounds = 0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      int last;
+      last = (kind == 0) ? 30 : 14;
+      for (int offset = 0; offset <= last; offset++) begin
+        write_ok(A_TABLE_ADDR, 32'h0000_e00b);
+        cmd_start(OP_READ, 0, '0, '0, OUT_DONE, 1'b1, accepted);
+        fabric_cycles(1);
+        if (kind == 0) begin
+          core_cycles(offset);
+          core_reset();
+        end else if (kind == 1) begin
+          fabric_cycles(offset);
+          fabric_reset(4);
+        end else begin
+          fabric_cycles(offset);
+          fork
+            core_reset();
+            fabric_reset(4);
+          join
+        end
+        wait_ready();
+        read_status(status);
+        checks++;
+        if (kind == 0) begin
+          outcome = outcome_of_status(status);
+          if (!(status & ST_DONE) || (outcome != OUT_DONE && outcome != OUT_ABORTED))
+            fail($sformatf("core reset %0d cycles after CMD: STATUS %h, expected DONE with ABORTED or a result", offset, status));
+          write_ok(A_STATUS, ST_DONE);
+        end else if (status & ST_DONE) begin
+          fail($sformatf("fabric reset %0d cycles after CMD: STATUS %h, the outcome should be dropped", offset, status));
+          write_ok(A_STATUS, ST_DONE);
+        end
+        if (kind != 0) enable_irq();
+
+        // the next command must run and answer with its own data
+        read_table(11, 225, data, outcome);
+        checks++;
+        if (outcome != OUT_DONE || data !== 128'h1)
+          fail($sformatf("read after reset kind %0d offset %0d: %s data %h, expected bitmap_a word 225 = 1", kind, offset,
+                         outcome_name(outcome), data));
+        rounds++;
+      end
+    end
+
+    // core reset just before a CMD write
+    for (int offset = 0; offset < 6; offset++) begin
+      xresp_t r;
+      write_ok(A_TABLE_ADDR, 32'h0000_e00b);
+      core_cycles(1);
+      core_reset_left = CORE_RESET_CYCLES;
+      core_resets++;
+      fabric_cycles(offset);
+      cmd_irq_rises = irq_rises;
+      ahb_xfer(make_xfer(1'b1, A_CMD, 32'h3), r);
+      checks++;
+      if (r.status == XS_OKAY) begin
+        sh_cmd = 32'h3;
+        cmd_core_resets = core_resets - 1;
+        cmd_op = OP_READ;
+        cmd_predicted = OUT_ABORTED;
+        cmd_started = cmd_accept_time;
+        cmd_finish(1'b1, outcome);
+        if (outcome != OUT_ABORTED) fail($sformatf("CMD %0d cycles into a core reset answered %s, expected ABORTED", offset, outcome_name(outcome)));
+      end else if (r.status != XS_ERROR) begin
+        fail("CMD during a core reset: no response");
+      end
+      wait_ready();
+      read_table(11, 225, data, outcome);
+      if (outcome != OUT_DONE || data !== 128'h1) fail($sformatf("read after CMD in core reset: %s %h", outcome_name(outcome), data));
+      rounds++;
+    end
+    summary = $sformatf(" rounds=%0d", rounds);
+  endtask
+
+  // overflow and capacity
+
+  task run_overflow();
+    bounds_t low;
+    bounds_t high;
+    logic [47:0] keys[$];
+    answer_t answers_old[$];
+    answer_t answers_new[$];
+    int counts[10];
+    int live[10];
+    int fresh[10];
+    int t;
+
+    bring_up();
+    enable_irq();
+    traffic(LK_RATE, 67);
+
+    // a chain of overlapping ranges in chunk 0 adds two classes per rule
+    // (30 with 15 rules), and a point rule the 31st
+    for (int r = 0; r < 16; r++) begin
+      chain_rule(r, low, high);
+      insert_rule(r, low, high, OUT_DONE);
+    end
+    class_counts(rs_cur, counts);
+    checks++;
+    if (counts[0] != 31) fail($sformatf("bench set-up: chunk 0 has %0d classes, expected 31", counts[0]));
+
+    // two new classes on consecutive candidates (values 109 and 110) with one free ID
+    probe_keys(rs_cur, 40, keys);
+    probe(keys, answers_old);
+    low = fill(8'h00);
+    high = fill(8'hff);
+    low[0] = 8'd109;
+    high[0] = 8'd110;
+    insert_rule(40, low, high, OUT_OVERFLOW);
+    probe(keys, answers_new);
+    same_answers(answers_old, answers_new, keys, "after an overflow in chunk 0");
+
+    // one new class with one free ID fits
+    low[0] = 8'd110;
+    high[0] = 8'd110;
+    insert_rule(40, low, high, OUT_DONE);
+    delete_rule(40, OUT_DONE);
+
+    // reload by clear and re-insert, leaving out the point rule
+    clear_rules();
+    for (int r = 0; r < 15; r++) begin
+      chain_rule(r, low, high);
+      insert_rule(r, low, high, OUT_DONE);
+    end
+    low = fill(8'h00);
+    high = fill(8'hff);
+    low[0] = 8'd109;
+    high[0] = 8'd110;
+    insert_rule(40, low, high, OUT_DONE);
+
+    // nested ranges in chunks 2 and 3 run phase-1 table 1 out of IDs
+    clear_rules();
+    for (int r = 0; r < 10; r++) begin
+      low = fill(8'h00);
+      high = fill(8'hff);
+      low[2] = 8'(8 * r);
+      high[3] = 8'(8 * r + 7);
+      insert_rule(r, low, high, OUT_DONE);
+    end
+    low = fill(8'h00);
+    high = fill(8'hff);
+    low[2] = 8'd80;
+    high[3] = 8'd87;
+    t = first_overflow(rs_cur, with_rule(rs_cur, 10, low, high), class_rows, live, fresh);
+    checks++;
+    if (t != 7) fail($sformatf("bench set-up: the nested insert overflows %s, expected p1 table 1", (t < 0) ? "nothing" : table_name(t)));
+    note($sformatf("nested insert: p1 table 1 holds %0d classes and needs %0d more", live[7], fresh[7]));
+    probe_keys(rs_cur, 40, keys);
+    probe(keys, answers_old);
+    insert_rule(10, low, high, OUT_OVERFLOW);
+    probe(keys, answers_new);
+    same_answers(answers_old, answers_new, keys, "after an overflow in p1 table 1");
+
+    // whole-chunk and empty ranges
+    clear_rules();
+    insert_rule(3, fill(8'h00), fill(8'hff), OUT_DONE);
+    low = fill(8'h00);
+    high = fill(8'hff);
+    low[2] = 8'h90;
+    high[2] = 8'h10;
+    insert_rule(1, low, high, OUT_DONE);
+    low = fill(8'h00);
+    high = fill(8'hff);
+    low[4] = 8'h41;
+    high[4] = 8'h41;
+    insert_rule(2, low, high, OUT_DONE);
+    probe_keys(rs_cur, 20, keys);
+    keys.push_back(48'h000000000000);
+    keys.push_back(48'hffffffffffff);
+    keys.push_back(48'h000000004100);
+    probe(keys, answers_old);
+
+    // rejected commands change nothing
+    begin
+      logic [127:0] words_before[$];
+      logic [127:0] words_after[$];
+      logic [127:0] data;
+      int outcome;
+      for (int w = 224; w < 244; w++) begin
+        read_table(11, w, data, outcome);
+        words_before.push_back(data);
+        read_table(12, w, data, outcome);
+        words_before.push_back(data);
+      end
+      for (int w = 0; w < 64; w += 8) begin
+        read_table(2, w, data, outcome);
+        words_before.push_back(data);
+      end
+      insert_rule(1, fill(8'h00), fill(8'hff), OUT_REJECTED);
+      delete_rule(50, OUT_REJECTED);
+      probe(keys, answers_new);
+      same_answers(answers_old, answers_new, keys, "after rejected commands");
+      for (int w = 224; w < 244; w++) begin
+        read_table(11, w, data, outcome);
+        words_after.push_back(data);
+        read_table(12, w, data, outcome);
+        words_after.push_back(data);
+      end
+      for (int w = 0; w < 64; w += 8) begin
+        read_table(2, w, data, outcome);
+        words_after.push_back(data);
+      end
+      checks++;
+      foreach (words_before[i]) begin
+        if (words_before[i] !== words_after[i]) fail($sformatf("table word %0d changed by a rejected command", i));
+      end
+    end
+    delete_rule(1, OUT_DONE);
+    delete_rule(3, OUT_DONE);
+    core_cycles(50);
+    summary = $sformatf(" overflow=%0d rejected=%0d", cmd_outcomes[OUT_OVERFLOW], cmd_outcomes[OUT_REJECTED]);
+  endtask
+
+  // bus: register map, responses, table reads
+
+  function void chain_rule(int r, output bounds_t low, output bounds_t high);
+    low = fill(8'h00);
+    high = fill(8'hff);
+    if (r < 15) begin
+      low[0] = 8'(100 + 10 * r);
+      high[0] = 8'(115 + 10 * r);
+    end else begin
+      high[0] = 8'd3;
+    end
+  endfunction
+
+  // table words after initialization, or after one insert of rule r with
+  // ranges that cover part of every chunk
+  function logic [127:0] simple_word(int macro, int word, bit inserted, int r, bounds_t low, bounds_t high);
+    logic [127:0] w;
+    logic [63:0] live;
+    w = '0;
+    live = inserted ? 64'h3 : 64'h1;
+    if (macro < 6) begin
+      if (inserted) begin
+        for (int s = 0; s < 4; s++) begin
+          int v;
+          v = 4 * word + s;
+          if (v >= int'(low[macro]) && v <= int'(high[macro])) w[5*s +: 5] = 5'd1;
+        end
+      end
+    end else if (macro < 9) begin
+      if (inserted && word == 8) w[13:8] = 6'd1;
+    end else if (macro == 9) begin
+      if (inserted && word == 4) w[13:8] = 6'd1;
+    end else if (macro == 10) begin
+      if (inserted && word == 4) begin
+        w[14] = 1'b1;
+        w[13:8] = 6'(r);
+      end
+    end else begin
+      if (inserted && (word == 1 || word == 33 || word == 65 || word == 97 || word == 161)) w[63:0] = 64'h1 << r;
+      if (word == 224) w[63:0] = {live[31:0], live[31:0]};
+      if (word == 225 || word == 226 || word == 227) w[63:0] = live;
+      if (inserted && word == 228) w[63:0] = {live[31:0], live[31:0]};
+      if (inserted && (word == 229 || word == 230 || word == 231)) w[63:0] = live;
+      if (inserted && (word == 232 || word == 236 || word == 240)) w[7:0] = 8'h81;
+    end
+    return w;
+  endfunction
+
+  task check_simple_tables(bit inserted, int r, bounds_t low, bounds_t high, string what);
+    logic [127:0] data;
+    logic [127:0] want;
+    int outcome;
+    int words[$];
+    for (int m = 0; m < 13; m++) begin
+      words.delete();
+      if (m < 6) begin
+        words.push_back(0);
+        words.push_back(int'(low[m]) / 4);
+        words.push_back(int'(high[m]) / 4);
+        words.push_back(63);
+      end else if (m < 11) begin
+        words.push_back(0);
+        words.push_back(4);
+        words.push_back(8);
+        words.push_back(255);
+      end else begin
+        words = '{0, 1, 33, 65, 97, 161, 224, 225, 226, 227, 228, 229, 230, 231, 232, 236, 240, 243, 255};
+      end
+      foreach (words[i]) begin
+        read_table(m, words[i], data, outcome);
+        want = simple_word(m, words[i], inserted, r, low, high);
+        checks++;
+        if (outcome != OUT_DONE || data !== want)
+          fail($sformatf("%s: macro %0d word %0d read %s %h, expected %h", what, m, words[i], outcome_name(outcome), data, want));
+      end
+    end
+  endtask
+
+  function bit mapped(logic [11:0] addr);
+    return addr <= 12'h038 && addr[1:0] == 2'b00;
+  endfunction
+
+  task run_bus();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [127:0] word;
+    xresp_t r;
+    bit accepted;
+    int outcome;
+    int ids[$];
+    bounds_t low;
+    bounds_t high;
+    logic [11:0] regs[$];
+
+    random_idle_data = 1'b1;
+    bring_up();
+
+    // reset values
+    expect_status(ST_READY, 32'hffffffff, "STATUS after reset and initialization");
+    check_registers("reset values");
+    checks++;
+    if (irq !== 1'b0) fail("irq high after reset");
+
+    // read and write, reserved bits
+    write_ok(A_CTRL, 32'hffffffff);
+    expect_read(A_CTRL, 32'h1, 32'hffffffff, "CTRL all ones");
+    write_ok(A_CTRL, 32'h0);
+    for (int k = 0; k < 6; k++) begin
+      write_ok(A_RANGE0 + 12'(4 * k), 32'hffffffff);
+      expect_read(A_RANGE0 + 12'(4 * k), 32'hffff, 32'hffffffff, "RANGE all ones");
+      write_ok(A_RANGE0 + 12'(4 * k), 32'h5a5a_a5a5);
+      expect_read(A_RANGE0 + 12'(4 * k), 32'ha5a5, 32'hffffffff, "RANGE pattern");
+    end
+    write_ok(A_TABLE_ADDR, 32'hffffffff);
+    expect_read(A_TABLE_ADDR, 32'hff0f, 32'hffffffff, "TABLE_ADDR all ones");
+    write_ok(A_TABLE_ADDR, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      write_ok(A_TABLE_DATA0 + 12'(4 * i), 32'hffffffff);
+    end
+    write_ok(A_CYCLES, 32'hffffffff);
+    write_ok(A_STATUS, 32'hfffffffd);
+    expect_status(ST_READY, 32'hffffffff, "STATUS after writes to its read-only bits");
+    check_registers("read-only registers after writes");
+
+    // back-to-back write then read of the same register
+    ahb_push(make_xfer(1'b1, A_RANGE0 + 12'd8, 32'h0000_7733), ids[0]);
+    ahb_push(make_xfer(1'b0, A_RANGE0 + 12'd8, '0), ids[1]);
+    ahb_wait(ids[0], r);
+    ahb_wait(ids[1], r);
+    checks++;
+    if (r.status != XS_OKAY || r.rdata !== 32'h7733) fail($sformatf("read right after write: %h", r.rdata));
+    sh_range[2] = 32'h7733;
+
+    // every word address: the register map is decoded in full
+    ids.delete();
+    for (int a = 0; a < 4096; a += 4) begin
+      int id;
+      ahb_push(make_xfer(1'b0, 12'(a), '0), id);
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      ahb_wait(ids[i], r);
+      checks++;
+      if (mapped(12'(4 * i)) && r.status != XS_OKAY) fail($sformatf("read of register %h: response %0d", 4 * i, r.status));
+      if (!mapped(12'(4 * i)) && r.status != XS_ERROR) fail($sformatf("read of unmapped %h: response %0d", 4 * i, r.status));
+    end
+
+    // unmapped, unaligned and narrow writes have no effect
+    regs = '{A_CTRL, A_STATUS, A_CMD, A_RANGE0, A_RANGE0 + 12'd20, A_TABLE_ADDR, A_TABLE_DATA0, A_CYCLES};
+    foreach (regs[i]) begin
+      for (int off = 1; off < 4; off++) begin
+        expect_error(make_xfer(1'b1, regs[i] + 12'(off), 32'hffffffff), $sformatf("unaligned write %h", regs[i] + 12'(off)));
+        expect_error(make_xfer(1'b0, regs[i] + 12'(off), '0), $sformatf("unaligned read %h", regs[i] + 12'(off)));
+      end
+      for (int size = 0; size < 8; size++) begin
+        if (size != 2) begin
+          expect_error(make_xfer(1'b1, regs[i], 32'hffffffff, 3'(size)), $sformatf("write of size %0d to %h", size, regs[i]));
+          expect_error(make_xfer(1'b0, regs[i], '0, 3'(size)), $sformatf("read of size %0d to %h", size, regs[i]));
+        end
+      end
+    end
+    for (int a = 12'h03c; a < 4096; a += 4 * 37) begin
+      expect_error(make_xfer(1'b1, 12'(a), 32'hffffffff), $sformatf("write to unmapped %h", a));
+    end
+    expect_error(make_xfer(1'b1, 12'hffc, 32'h1), "write to unmapped ffc");
+    expect_error(make_xfer(1'b1, 12'h03c, 32'h1), "write to unmapped 03c");
+    expect_status(ST_READY, 32'hffffffff, "STATUS after rejected writes");
+    check_registers("after ERROR transfers");
+
+    // IDLE and BUSY transfers, and a transfer held by another slave
+    ahb_xfer(make_xfer(1'b1, A_CTRL, 32'h1, 3'd2, 2'b00), r);
+    ahb_xfer(make_xfer(1'b1, A_CTRL, 32'h1, 3'd2, 2'b01), r);
+    expect_read(A_CTRL, 32'h0, 32'hffffffff, "CTRL after IDLE and BUSY writes");
+    begin
+      xfer_t other;
+      other = make_xfer(1'b1, 12'h100, 32'hdead_beef, 3'd2, 2'b10, 1'b0);
+      other.other_wait = 8'd3;
+      ahb_push(other, ids[0]);
+      ahb_push(make_xfer(1'b1, A_RANGE0 + 12'd16, 32'h0000_4411), ids[1]);
+      ahb_push(make_xfer(1'b0, A_RANGE0 + 12'd16, '0), ids[2]);
+      ahb_wait(ids[0], r);
+      ahb_wait(ids[1], r);
+      ahb_wait(ids[2], r);
+      checks++;
+      if (r.rdata !== 32'h4411) fail($sformatf("write behind another slave's wait states: read %h", r.rdata));
+      sh_range[4] = 32'h4411;
+    end
+    check_registers("after IDLE, BUSY and foreign transfers");
+
+    // table reads of every macro after initialization
+    check_simple_tables(1'b0, 0, '0, '0, "after initialization");
+
+    // codes 13 to 15 are rejected and leave TABLE_DATA as it was
+    for (int m = 13; m < 16; m++) begin
+      read_table(m, 3, word, outcome);
+      checks++;
+      if (outcome != OUT_REJECTED) fail($sformatf("READ of macro code %0d answered %s", m, outcome_name(outcome)));
+      check_registers($sformatf("TABLE_DATA after READ of code %0d", m));
+    end
+
+    // one insert on the empty set, read back word by word
+    low = '{8'h30, 8'h05, 8'hc8, 8'h11, 8'h00, 8'h7f};
+    high = '{8'h4f, 8'h06, 8'hd3, 8'hee, 8'h01, 8'hfe};
+    enable_irq();
+    insert_rule(9, low, high, OUT_DONE);
+    check_simple_tables(1'b1, 9, low, high, "after one insert");
+
+    // W1C and irq
+    write_ok(A_CTRL, 32'h0);
+    keep_done = 1'b1;
+    read_table(11, 224, word, outcome);
+    keep_done = 1'b0;
+    checks++;
+    if (irq !== 1'b0) fail("irq high with IRQ_EN clear");
+    expect_status(ST_DONE | ST_READY, 32'hffffffff, "DONE left set");
+    write_ok(A_STATUS, 32'h0);
+    expect_status(ST_DONE, ST_DONE, "DONE after writing 0");
+    write_ok(A_CTRL, 32'h1);
+    fabric_cycles(1);
+    checks++;
+    if (irq !== 1'b1) fail("irq low with DONE and IRQ_EN set");
+    write_ok(A_CTRL, 32'h0);
+    fabric_cycles(1);
+    checks++;
+    if (irq !== 1'b0) fail("irq stays high after IRQ_EN cleared");
+    write_ok(A_CTRL, 32'h1);
+    write_ok(A_STATUS, ST_DONE);
+    fabric_cycles(1);
+    checks++;
+    if (irq !== 1'b0) fail("irq stays high after DONE cleared");
+    expect_status(ST_READY, 32'hffffffff, "STATUS after DONE cleared");
+
+    // DONE cleared in the same cycle as an answer stays set: clear it in
+    // every cycle while a read completes
+    begin
+      int rises;
+      write_ok(A_TABLE_ADDR, 32'h0000_e00b);
+      rises = irq_rises;
+      ahb_push(make_xfer(1'b1, A_CMD, 32'h3), ids[0]);
+      for (int i = 0; i < 60; i++) ahb_push(make_xfer(1'b1, A_STATUS, ST_DONE), ids[1]);
+      ahb_wait(ids[0], r);
+      sh_cmd = 32'h3;
+      ahb_wait(ids[1], r);
+      checks++;
+      if (irq_rises == rises) fail("DONE never seen while W1C writes ran in every cycle");
+      expect_status(ST_READY, 32'hffffffff, "STATUS after the W1C stream");
+    end
+
+    // CMD while busy, and a table read while a walk runs
+    low = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    high = '{8'h7f, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff};
+    cmd_start(OP_INSERT, 11, low, high, OUT_DONE, 1'b1, accepted);
+    core_cycles(100);
+    expect_error(make_xfer(1'b1, A_CMD, 32'h0000_0c00), "CMD while BUSY");
+    expect_error(make_xfer(1'b1, A_CMD, 32'h0000_0003), "READ while a walk runs");
+    expect_read(A_CMD, 32'h0000_0b00, 32'hffffffff, "CMD keeps the running command");
+    expect_read(A_TABLE_DATA0, sh_table_data[31:0], 32'hffffffff, "TABLE_DATA0 during a walk");
+
+    // CTRL, RANGE and TABLE_ADDR written during the walk change only the next command
+    for (int k = 0; k < 6; k++) write_ok(A_RANGE0 + 12'(4 * k), 32'h0000_ff80);
+    write_ok(A_TABLE_ADDR, 32'h0000_1102);
+    write_ok(A_CTRL, 32'h0);
+    cmd_finish(1'b0, outcome);
+    checks++;
+    if (irq !== 1'b0) fail("irq high after IRQ_EN cleared during a walk");
+    write_ok(A_CTRL, 32'h1);
+    cmd_start(OP_INSERT, 12, '0, '0, OUT_DONE, 1'b0, accepted);
+    cmd_finish(1'b1, outcome);
+    begin
+      logic [31:0] count;
+      read_ok(A_CYCLES, count);
+      checks++;
+      if (count == 0 || longint'(count) > cmd_measured || longint'(count) + 40 < cmd_measured)
+        fail($sformatf("CYCLES %0d against %0d core cycles from CMD to DONE", count, cmd_measured));
+    end
+
+    // CMD while the core is in reset or initializing
+    traffic(LK_RATE, 67);
+    core_reset();
+    expect_ready_low("bus");
+    expect_error(make_xfer(1'b1, A_CMD, 32'h0000_0002), "CMD while READY is 0");
+    wait_ready();
+    expect_read(A_CMD, 32'h0000_0c00, 32'hffffffff, "CMD after a refused write");
+    core_cycles(50);
+    summary = $sformatf(" errors_seen=%0d", ahb_errors);
+  endtask
+
+  // reference model traces
+
+  logic [111:0] trace_cmds[0:4095];
+  logic [127:0] trace_tables[0:2176];
+
+  function bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task run_trace(string name);
+    string base;
+    string files[4];
+    int cmd_lines;
+    logic [127:0] data;
+    int outcome;
+    int line;
+    int table_mismatches;
+
+    base = {"tests/cases/", name};
+    files = '{{base, "_cmds.hex"}, {base, "_lookups.hex"}, {base, "_expect.hex"}, {base, "_tables.hex"}};
+    foreach (files[i]) begin
+      if (!file_exists(files[i])) begin
+        fail($sformatf("trace file %s is missing", files[i]));
+        return;
+      end
+    end
+    foreach (trace_cmds[i]) trace_cmds[i] = '1;
+    foreach (trace_lookups[i]) trace_lookups[i] = '1;
+    foreach (trace_expect[i]) trace_expect[i] = '1;
+    foreach (trace_tables[i]) trace_tables[i] = '1;
+    $readmemh(files[0], trace_cmds);
+    $readmemh(files[1], trace_lookups);
+    $readmemh(files[2], trace_expect);
+    $readmemh(files[3], trace_tables);
+    cmd_lines = 0;
+    while (cmd_lines < 4096 && trace_cmds[cmd_lines] !== '1) cmd_lines++;
+    lk_trace_lines = 0;
+    while (lk_trace_lines < 200000 && trace_lookups[lk_trace_lines] !== '1) lk_trace_lines++;
+    lk_trace_expect_lines = 0;
+    while (lk_trace_expect_lines < 200006 && trace_expect[lk_trace_expect_lines] !== '1) lk_trace_expect_lines++;
+    checks++;
+    if (lk_trace_expect_lines != lk_trace_lines + 6)
+      fail($sformatf("trace %s: %0d lookup lines but %0d expect lines", name, lk_trace_lines, lk_trace_expect_lines));
+    if (trace_tables[2176] !== '1) fail($sformatf("trace %s: table file has no end line at 2176", name));
+    note($sformatf("trace %s: %0d commands, %0d lookup cycles", name, cmd_lines, lk_trace_lines));
+
+    bring_up();
+
+    // commands, polled as the model applies them
+    for (int i = 0; i < cmd_lines; i++) begin
+      logic [111:0] c;
+      bounds_t low;
+      bounds_t high;
+      int op;
+      int expected;
+      c = trace_cmds[i];
+      op = int'(c[111:108]);
+      expected = int'(c[107:104]);
+      for (int k = 0; k < 6; k++) begin
+        low[k] = c[95 - 16 * k -: 8];
+        high[k] = c[87 - 16 * k -: 8];
+      end
+      if (op > 2 || expected > 2) begin
+        fail($sformatf("trace %s: command line %0d unreadable: %h", name, i, c));
+        continue;
+      end
+      command(op, int'(c[101:96]), low, high, expected, 1'b0, outcome);
+    end
+
+    // lookups, cycle for cycle
+    drain_lookups();
+    core_cycles(1);
+    lk_trace_index = 0;
+    lk_trace_mismatches = 0;
+    lk_trace_on = 1'b1;
+    core_cycles(lk_trace_expect_lines + 2);
+    if (lk_trace_on) fail("lookup trace did not finish");
+    core_cycles(10);
+
+    // table dump
+    enable_irq();
+    line = 0;
+    table_mismatches = 0;
+    for (int m = 0; m < 13; m++) begin
+      int words;
+      words = (m < 6) ? 64 : 256;
+      for (int w = 0; w < words; w++) begin
+        read_table(m, w, data, outcome);
+        checks++;
+        if (outcome != OUT_DONE || data !== trace_tables[line]) begin
+          table_mismatches++;
+          fail($sformatf("trace %s: macro %0d word %0d read %h, model %h", name, m, w, data, trace_tables[line]));
+        end
+        line++;
+      end
+    end
+    summary = $sformatf(" trace_mismatches=%0d table_mismatches=%0d", lk_trace_mismatches, table_mismatches);
+  endtask
+
+  task run_ahb_trace(string name);
+    string path;
+    path = {"tests/cases/ahb_", name, ".hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("trace file %s is missing", path));
+      return;
+    end
+    foreach (trace_ahb[i]) trace_ahb[i] = '1;
+    $readmemh(path, trace_ahb);
+    ahb_trace_lines = 0;
+    while (ahb_trace_lines < 100000 && trace_ahb[ahb_trace_lines] !== '1) ahb_trace_lines++;
+    note($sformatf("ahb trace %s: %0d cycles", name, ahb_trace_lines));
+    bring_up();
+    expect_status(ST_READY, 32'hffffffff, "STATUS before the register trace");
+    fabric_cycles(4);
+    fabric_cycles(1);
+    ahb_trace_index = 0;
+    ahb_trace_on = 1'b1;
+    fabric_cycles(ahb_trace_lines + 2);
+    if (ahb_trace_on) fail("register trace did not finish");
+    fabric_cycles(1);
+    fabric_cycles(4);
+    summary = $sformatf(" lines=%0d", ahb_trace_lines);
+  endtask
