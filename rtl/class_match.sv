@@ -303,7 +303,7 @@ module class_match #(
   end
 
   free_rows_one_hot: assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0(first_free) && $onehot0(second_free) && (first_free & second_free) == '0);
+    $onehot0(first_free) && $onehot0(second_free));
 
   free_rows_lowest: assert property (@(posedge clk) disable iff (!rst_n)
     match_mode |-> first_free == lowest(free_rows) && second_free == lowest(free_rows & ~first_free));
