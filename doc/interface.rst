@@ -264,7 +264,7 @@ A write to ``CMD`` that is accepted copies ``OP``, ``RULE``, ``RANGE0`` to ``RAN
      - read word ``TABLE_ADDR.WORD`` of macro ``TABLE_ADDR.MACRO``
      - the word in ``TABLE_DATA0`` to ``TABLE_DATA3``; ``REJECTED`` for macro codes 13 to 15, with ``TABLE_DATA`` unchanged
 
-A rule index is changed by a delete followed by an insert. After ``OVERFLOW`` the rule set is whole but the tables cannot take that change. Software reloads them by ``CLEAR`` and inserts of the rules it wants, in an order of its choice. ``CYCLES`` counts from the core cycle in which the command starts to the cycle in which its answer is raised. At full load (an idle lookup slot at least once in every three cycles) the longest insert or delete takes at most 40,000 core cycles. A sustained lookup in every cycle stalls a command until idle slots return.
+A rule index is changed by a delete followed by an insert. After ``OVERFLOW`` the rule set is whole but the tables cannot take that change. Software reloads them by ``CLEAR`` and inserts of the rules it wants, in an order of its choice. ``CYCLES`` counts the core cycles from the one in which the command starts to the one in which it ends, both included. A command that the core answers ``ABORTED`` without running gives 0, and one that the fabric answers ``ABORTED`` leaves ``CYCLES`` unchanged. At full load (an idle lookup slot at least once in every three cycles) the longest insert or delete takes at most 40,000 core cycles. A sustained lookup in every cycle stalls a command until idle slots return.
 
 Contention and ordering
 -----------------------

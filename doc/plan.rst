@@ -258,7 +258,7 @@ For a table being rebuilt, a class is live before when its bit is set in the liv
 2. Candidates. For phase-0 table k, the values v = 0 to 255 are sent in order, the class c of each value being read from the table itself one word per four values. The candidate is the bitmap of c with bit r set (insert, low_k <= v <= high_k) or cleared (delete), otherwise unchanged, and every answer counts. The remap marks every class c whose values received an answer other than c, whether that answer is a new class or one already live. For phase-1 table j and for phase 2, with x and y as in the word layouts, x runs over U of the first operand table in ascending order and, for each x, y runs over U of the second in ascending order. The candidate is bitmap(x) AND bitmap(y), and the answer counts only when x and y are both live after.
 3. Table writes and write-back. A word of a phase-1 or phase-2 table holds one x and a group of y sharing the word's upper bits. When the last pair of a group has been answered, the word is written whole if x is new or any y of the group is new. Slots whose y is in U take their answers and the others are written as class 0. Every word that holds a new answer is among these, because two classes live before give a class live before. After the last candidate, every new row is written to its bitmap word, the after-vector (rows with a count above zero) to its spare word and, for a phase-0 table, the four remap words.
 4. Phase 3. For each x in U of phase 2, ascending, and each group of y in U of phase-1 table 2, the word is computed when x is new or any y of the group is new. A slot whose y is in U takes the lowest set bit of bitmap(x) AND bitmap(y) as its rule with hit set, or a miss when the AND is zero. Other slots are a miss. The word is written whole.
-5. Switch. For each phase-0 table, every word that holds a value whose class changes (for an insert, a value in range whose class is marked in the remap, and for a delete, any value whose class is marked) is read and written back through the remap. All six phase-0 tables switch in parallel.
+5. Switch. For each phase-0 table, every word that holds a value whose class changes (for an insert, a value in range whose class is marked in the remap, and for a delete, any value whose class is marked) is read and written back through the remap. The phase-0 tables switch one after another, table 0 first. The ordering argument below holds for any order of the switched words.
 6. Drain and release. Six cycles after the last phase-0 write, the after-vectors are copied over the live vectors in both bitmap macros, rows with a zero count become free for the next walk, bit r of the rule-present register is set (insert) or cleared (delete), and the command ends with DONE.
 
 Allocation always takes the lowest-numbered free row. A candidate that matches no row while A is low stops the walk with OVERFLOW. Writes already queued are completed, the current table's write-back is not done, the switch is not run, and the live vectors and the rule-present register keep their values. The words already written hold only entries of free IDs, which no lookup reaches, so the rule set is whole and software reloads the tables by ``CLEAR`` and inserts.
@@ -292,6 +292,8 @@ Update cycle budget
 
 At full load every lookup macro has one idle slot in three, and the bitmap macros are always free. A candidate takes one cycle, as do a load and a write-back, because they use the bitmap macros. The candidate counts are bounded by the class capacity, since U holds at most 32 classes of a phase-0 operand and 64 of a phase-1 or phase-2 operand.
 
+The figures below count the sequencer's own steps, where L is the number of classes loaded into the array, N the number of new rows and C the number of candidates of a table.
+
 .. list-table::
    :header-rows: 1
 
@@ -299,26 +301,28 @@ At full load every lookup macro has one idle slot in three, and the bitmap macro
      - Work
      - Cycles
    * - phase 0
-     - 6 x (32 loads + 256 candidates + 32 write-backs)
-     - 1,920
+     - 6 x (256 candidates + L + N + 25), with L + N at most 32
+     - 1,878
    * - phase 1
-     - 3 x (64 loads + 32 x 32 candidates + 64 write-backs)
-     - 3,456
+     - 3 x (C + L + N + 22), with C at most 32 x 32 and L + N at most 64
+     - 3,330
    * - phase 2
-     - 64 loads + 64 x 64 candidates + 64 write-backs
-     - 4,224
+     - 64 x 64 candidates + 64 + 22
+     - 4,182
    * - phase 3
-     - 64 x 64 results and the pipeline
-     - 4,100
+     - 64 x 64 results + 14
+     - 4,110
    * - switch
-     - 64 words per phase-0 macro, a read and a write each, one slot in three, six macros in parallel
-     - 390
-   * - drain and release
-     - six cycles, then four words copied in each bitmap macro
-     - 20
+     - 6 x (7 + 64 words x 6 cycles), one phase-0 table at a time
+     - 2,346
+   * - drain, release and start
+     -
+     - about 26
    * - total
      -
-     - about 14,100, against 40,000
+     - about 15,900, against 40,000
+
+The switch takes one phase-0 table at a time, with a read-ahead of four words, so that only one remap is held in registers. A word costs at most six cycles at full load, a read slot and a write slot of one in three each. Switching all six tables at once would save about 1,950 cycles but would hold six remaps, over 1,100 flip-flops.
 
 Table writes keep pace with the candidates. A phase-1 table has at most 256 words, which need 768 cycles of one slot in three against its 1,024 candidate cycles, and phase 2 and phase 3 have 256 words each against 4,096. Where U is small the candidates are fewer than the writes' slots, so the walk waits on its queue, but a table then takes at most 768 cycles, less than at full size. The phase-0 reads of step 2 need 64 slots in 256 cycles. The workload run measures the figure.
 
