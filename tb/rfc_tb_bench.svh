@@ -448,7 +448,7 @@
       if (irq === 1'b1 && !irq_prev) begin
         irq_rises++;
         irq_rise_time = now_ps() - hclk_period_ps / 2;
-        if (win_active && win_close_on_irq) close_window(cmd_predicted);
+        if (win_active && win_close_on_irq && core_resets == cmd_core_resets) close_window(cmd_predicted);
       end
       irq_prev = (irq === 1'b1);
     end
@@ -763,9 +763,15 @@
     logic [31:0] status;
     int n;
     longint done_time;
+    RuleSet saved_before;
+    RuleSet saved_after;
     outcome = OUT_NONE;
     n = 0;
+    saved_before = win_before;
+    saved_after = win_after;
     if (use_irq) begin
+      // the window closes at the edge where irq rises
+      win_close_on_irq = 1'b1;
       while (irq_rises == cmd_irq_rises && n < limit_cycles) begin
         fabric_cycles(8);
         n += 8;
@@ -783,6 +789,7 @@
     end
     if (!(status & ST_DONE)) begin
       fail($sformatf("%s rule %0d: no DONE after %0d fabric cycles, STATUS %h", op_name(cmd_op), cmd_rule, n, status));
+      win_close_on_irq = 1'b0;
       win_active = 1'b0;
       return;
     end
@@ -798,7 +805,13 @@
                      outcome_name(outcome), outcome_name(cmd_predicted)));
     end
     if (outcome >= 0 && outcome < 5) cmd_outcomes[outcome]++;
-    close_window(outcome);
+    win_close_on_irq = 1'b0;
+    if (win_active) begin
+      close_window(outcome);
+    end else if (outcome != cmd_predicted && core_resets == cmd_core_resets) begin
+      if (outcome == OUT_DONE) rs_cur = saved_after;
+      else rs_cur = saved_before;
+    end
     read_ok(A_CYCLES, sh_cycles);
     if (outcome != OUT_ABORTED) begin
       checks++;

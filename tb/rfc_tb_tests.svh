@@ -39,6 +39,23 @@
     return text;
   endfunction
 
+  function void model_ranges(int chunk0, int chunk1, output bounds_t low, output bounds_t high);
+    low = fill(8'h00);
+    high = fill(8'hff);
+    if (chunk0 == 1) low[0] = 8'h80;
+    if (chunk0 == 0) high[0] = 8'h7f;
+    if (chunk1 == 1) low[1] = 8'h80;
+    if (chunk1 == 0) high[1] = 8'h7f;
+  endfunction
+
+  task traffic_fixed_rate(logic [47:0] key, int rate);
+    core_cycles(1);
+    lk_fixed_key = key;
+    lk_rate = rate;
+    lk_key_mode = KEY_FIXED;
+    lk_mode = LK_RATE;
+  endtask
+
   task traffic_fixed(logic [47:0] key, logic [15:0] pattern, int length);
     core_cycles(1);
     lk_fixed_key = key;
@@ -236,6 +253,38 @@
     delete_rule(0);
     delete_rule(1);
     core_cycles(40);
+
+    // walk model counterexamples: value 0 of a model chunk is 0x00 to 0x7f,
+    // value 1 is 0x80 to 0xff, and chunks 2 to 5 are full ranges
+    key = 48'h008000000000;
+    traffic_fixed(key, 16'b011, 3);
+    model_ranges(0, 1, low, high);
+    insert_rule(0, low, high);
+    delete_rule(0);
+    model_ranges(1, 0, low, high);
+    insert_rule(1, low, high);
+    delete_rule(1);
+
+    // the rest under dense lookups of one key, so that slots are scarce while
+    // the switch runs and while the last phase-3 words wait in the queue
+    for (int run = 0; run < 4; run++) begin
+      int w;
+      int rate;
+      w = (run < 2) ? run + 2 : 4;
+      rate = (run == 2) ? 95 : 85;
+      if (run == 2) w = 3;
+      key = (w == 3) ? 48'h000000000000 : 48'h008000000000;
+      traffic_fixed_rate(key, rate);
+      case (w)
+        2: model_ranges(0, 2, low, high);
+        3: model_ranges(2, 0, low, high);
+        default: model_ranges(2, 2, low, high);
+      endcase
+      insert_rule(0, low, high);
+      note($sformatf("walk case W%0d at %0d%% lookups: insert took %0d cycles", w, rate, sh_cycles));
+      traffic_fixed_rate(key, 67);
+      delete_rule(0);
+    end
 
     // random walks under random traffic
     traffic(LK_RATE, 67);
@@ -456,8 +505,159 @@
       checks++;
       if (count < 1000) fail($sformatf("delete after a fabric reset took %0d cycles, too few for a walk", count));
     end
-    delete_rule(20);
+
+    // handshake case H2: command A, a fabric reset of exactly four cycles
+    // from the next cycle, then B from the first cycle after it. B is
+    // refused until idle is seen, A runs whole and its result is dropped.
+    cmd_start(OP_INSERT, 24, low_b, high_b, -1, 1'b1, accepted);
+    fab_reset_left = FABRIC_RESET_CYCLES;
+    fab_resets++;
+    begin
+      xfer_t x;
+      int refused;
+      x = make_xfer(1'b1, A_CMD, 32'h0000_1401);
+      x.hold_reset = 1'b1;
+      ahb_push(x, id);
+      ahb_wait(id, r);
+      expect_first_transfer(r);
+      shadow_reset();
+      refused = 0;
+      while (r.status == XS_ERROR && refused < 20000) begin
+        refused++;
+        if (refused % 16 == 0) expect_status(32'h0, ST_DONE, "DONE while the walk of a dropped command runs");
+        ahb_xfer(make_xfer(1'b1, A_CMD, 32'h0000_1401), r);
+      end
+      checks++;
+      if (refused == 0 || r.status != XS_OKAY)
+        fail($sformatf("H2: B refused %0d times, last response %0d", refused, r.status));
+    end
+
+    // B was taken at the edge after this data phase, so A has finished
+    close_window(OUT_DONE);
+    cmd_op = OP_DELETE;
+    cmd_rule = 20;
+    cmd_predicted = predict(rs_cur, OP_DELETE, 20, '0, '0, class_rows, win_after);
+    win_before = rs_cur;
+    win_clear = 1'b0;
+    win_open_time = cmd_accept_time;
+    win_active = 1'b1;
+    cmd_core_resets = core_resets;
+    cmd_irq_rises = irq_rises;
+    cmd_started = cmd_accept_time;
+    sh_cmd = 32'h0000_1401;
+    cmd_finish(1'b0, outcome);
+    enable_irq();
+    delete_rule(24);
+
+    // handshake case H3: a second core reset just after the initialization
+    // ends, with CMD writes running until READY is back
+    run_h3();
     core_cycles(50);
+  endtask
+
+  // Measure when a CMD write is first taken after a core reset, then sweep
+  // a second reset over the cycles before that point. Every command taken
+  // on a stale READY must be answered ABORTED once and never run.
+  task run_h3();
+    longint release_ps;
+    longint accept_cycles;
+    bounds_t low;
+    bounds_t high;
+    int rounds;
+    int aborted;
+    low = fill(8'h30);
+    high = fill(8'h3f);
+    traffic_fixed_rate(48'h343434343434, 25);
+    write_ranges(low, high);
+
+    core_reset();
+    release_ps = now_ps();
+    h3_stream(1'b1, low, high, aborted);
+    accept_cycles = (cmd_accept_time - release_ps) / clk_period_ps;
+    note($sformatf("H3: a CMD write is first taken %0d core cycles after rst_n rises", accept_cycles));
+
+    rounds = 0;
+    aborted = 0;
+    for (longint delay = accept_cycles - 16; delay <= accept_cycles; delay++) begin
+      int count;
+      core_reset();
+      fork
+        begin
+          core_cycles(int'(delay));
+          core_reset_left = CORE_RESET_CYCLES;
+          core_resets++;
+        end
+        h3_stream(1'b0, low, high, count);
+      join
+      aborted += count;
+      rounds++;
+    end
+    checks++;
+    if (aborted == 0) fail("H3: no round took a command on a stale READY");
+    summary = $sformatf(" h3_rounds=%0d h3_aborted=%0d", rounds, aborted);
+  endtask
+
+  // CMD writes of an insert (a read when calibrating) until one is taken,
+  // or until READY is back after the second reset
+  task h3_stream(bit calibrate, bounds_t low, bounds_t high, output int aborted);
+    int writes;
+    int start_resets;
+    int rises;
+    int response;
+    int outcome;
+    logic [31:0] status;
+    logic [31:0] command;
+    bit seen_low;
+    aborted = 0;
+    writes = 0;
+    start_resets = core_resets;
+    command = calibrate ? 32'h0000_0003 : 32'h0000_1e00;
+    seen_low = 1'b0;
+    while (writes < 4000) begin
+      if (!calibrate && core_resets != start_resets) begin
+        read_status(status);
+        if (!(status & ST_READY)) seen_low = 1'b1;
+        if (seen_low && (status & ST_READY) && !(status & ST_BUSY)) break;
+      end
+      if (!calibrate && !win_active) begin
+        win_before = rs_cur;
+        win_after = with_rule(rs_cur, 30, low, high);
+        win_clear = 1'b0;
+        win_open_time = 64'h7fff_ffff_ffff_ffff;
+        win_active = 1'b1;
+      end
+      rises = irq_rises;
+      reg_write(A_CMD, command, response);
+      writes++;
+      if (response == XS_OKAY) begin
+        while (irq_rises == rises && writes < 4000) begin
+          fabric_cycles(4);
+          writes++;
+        end
+        read_status(status);
+        outcome = outcome_of_status(status);
+        checks++;
+        if (calibrate && outcome != OUT_DONE) fail($sformatf("H3: read answered with STATUS %h", status));
+        // a command taken before READY was seen low is answered ABORTED,
+        // and one taken once READY is back runs
+        if (!calibrate && !seen_low && outcome != OUT_ABORTED)
+          fail($sformatf("H3: command taken around a core reset answered %s, expected ABORTED", outcome_name(outcome)));
+        if (!calibrate && seen_low && outcome != OUT_DONE)
+          fail($sformatf("H3: command taken after READY returned answered %s", outcome_name(outcome)));
+        if (outcome == OUT_ABORTED) aborted++;
+        if (outcome == OUT_DONE && win_active) close_window(OUT_DONE);
+        win_active = 1'b0;
+        write_ok(A_STATUS, ST_DONE);
+        if (calibrate || seen_low) break;
+      end
+    end
+    win_active = 1'b0;
+    rises = irq_rises;
+    core_cycles(100);
+    checks++;
+    if (irq_rises != rises) fail("H3: an answer with no command open");
+    if (verbose) note($sformatf("H3 round: %0d writes, %0d aborted", writes, aborted));
+    if (rs_cur.present[30]) delete_rule(30);
   endtask
 
   // reset sweep across the command handshake
@@ -893,6 +1093,43 @@
     enable_irq();
     insert_rule(9, low, high, OUT_DONE);
     check_simple_tables(1'b1, 9, low, high, "after one insert");
+
+    // handshake case H1: two CMD writes on consecutive cycles; the second
+    // is refused and the first runs and is answered once
+    traffic(LK_RATE, 67);
+    begin
+      int pair[2];
+      xresp_t second;
+      low = '{8'h00, 8'h10, 8'h20, 8'h30, 8'h40, 8'h50};
+      high = '{8'h8f, 8'h9f, 8'haf, 8'hbf, 8'hcf, 8'hdf};
+      write_ranges(low, high);
+      cmd_op = OP_INSERT;
+      cmd_rule = 14;
+      cmd_predicted = predict(rs_cur, OP_INSERT, 14, low, high, class_rows, win_after);
+      win_before = rs_cur;
+      win_clear = 1'b0;
+      win_open_time = 64'h7fff_ffff_ffff_ffff;
+      win_active = 1'b1;
+      cmd_core_resets = core_resets;
+      cmd_irq_rises = irq_rises;
+      ahb_push(make_xfer(1'b1, A_CMD, 32'h0000_0e00), pair[0]);
+      ahb_push(make_xfer(1'b1, A_CMD, 32'h0000_0901), pair[1]);
+      ahb_wait(pair[0], r);
+      ahb_wait(pair[1], second);
+      checks++;
+      if (r.status != XS_OKAY || second.status != XS_ERROR)
+        fail($sformatf("CMD writes on consecutive cycles: responses %0d and %0d, expected OKAY and ERROR", r.status, second.status));
+      cmd_started = cmd_accept_time;
+      sh_cmd = 32'h0000_0e00;
+      cmd_finish(1'b1, outcome);
+      core_cycles(200);
+      checks++;
+      if (irq_rises != cmd_irq_rises + 1) fail($sformatf("first of two CMD writes answered %0d times", irq_rises - cmd_irq_rises));
+      expect_status(ST_READY, 32'hffffffff, "STATUS after the answer of the first of two CMD writes");
+      expect_read(A_CMD, 32'h0000_0e00, 32'hffffffff, "CMD after two writes on consecutive cycles");
+      delete_rule(14);
+    end
+    traffic_off();
 
     // W1C and irq
     write_ok(A_CTRL, 32'h0);
