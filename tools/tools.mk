@@ -13,3 +13,10 @@ SIMULATE = $(POPPY) sim
 EQUIVALENCE_JOB = python3 tools/eqcheck_job.py --gatesyn $(GATESYN) --threads $(THREADS)
 EQUIVALENCE = $(EQCHECK) --config
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version
+
+# the router's own options for the tree builder
+ROUTER_HOOK_FILES := tools/tree_options.tcl
+ROUTER_HOOKS = TREE_HOOK=tools/tree_options.tcl
+
+# four-state simulation of the final netlist
+FOUR_STATE_SIM := tools/four_state_sim.sh
