@@ -24,6 +24,12 @@ set site_width 0.054
 set row_height 0.27
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set rows [expr {int(ceil($core_height / $row_height))}]
+# the phase-0 tables stack down from the north edge on the macro grid: rows are added until the top one
+# ends within a row of the edge
+set p0_height [expr {[[$db findMaster fakeram7_64x28] getHeight] / double($dbu)}]
+while {fmod($rows * $row_height - $p0_height + 1e-6, $macro_step) >= $row_height - 1e-6} {
+  incr rows
+}
 set sites [expr {int(ceil($aspect_ratio * $rows * $row_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]

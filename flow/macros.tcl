@@ -11,12 +11,12 @@ proc macro_find {master pattern} {
   return $found
 }
 
+# a macro stands on a row, and its M4 pins on the M4 tracks, only every macro_step um from the core's edge
 proc macro_place {inst x y orient} {
   set site_width 0.054
-  set row_height 0.27
   lassign $::core_origin x0 y0
   set x [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}]
-  set y [expr {$y0 + floor(($y - $y0) / $row_height + 1e-6) * $row_height}]
+  set y [expr {$y0 + floor(($y - $y0) / $::macro_step + 1e-6) * $::macro_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -46,7 +46,7 @@ set core_height [expr {$core_y1 - $core_y0}]
 
 # west column: phase-0 tables stacked from the north edge, pins east toward the west channel
 lassign [macro_size [dict get $p0 0]] p0_width p0_height
-set p0_pitch [expr {ceil(($p0_height + $p0_gap) / 0.27 - 1e-6) * 0.27}]
+set p0_pitch [expr {ceil(($p0_height + $p0_gap) / $macro_step - 1e-6) * $macro_step}]
 for {set k 0} {$k < 6} {incr k} {
   macro_place [dict get $p0 $k] $core_x0 [expr {$core_y1 - $p0_height - $k * $p0_pitch}] MY
 }

@@ -3,6 +3,8 @@ set utilization 0.47
 set aspect_ratio 2.0
 set core_margin 2.16
 set macro_halo 2.0
+# rows (0.27 um) and the M4 tracks of the macro pins (0.048 um) meet every 2.16 um
+set macro_step 2.16
 
 # macro columns, west to east (um)
 set p0_gap 2.0
