@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 TOP := rfc_engine
-BUILD := build/$(TOP)
+BUILD ?= build/$(TOP)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS := fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128
 SDC_FUNC := constraints/rfc_engine_func.sdc
@@ -14,10 +14,20 @@ GLOBAL_DB := $(BUILD)/global_place/global_place.odb
 PLACE_DB := $(BUILD)/detail_place/detail_place.odb
 PLACE_DEF := $(BUILD)/detail_place/detail_place.def
 GLOBAL_DEF := $(BUILD)/global_place/global_place.def
+TREE_DB := $(BUILD)/clock_tree/clock_tree.odb
+GROUTE_DB := $(BUILD)/global_route/global_route.odb
+ROUTE_DB := $(BUILD)/detail_route/detail_route.odb
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
+# from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
+LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
-.PHONY: all synth floorplan place ci-flow ci-flow-fails eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
+.PHONY: all synth floorplan place clock-tree global-route route final gds signoff check-scan check-four-state \
+	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture ci-flow ci-flow-fails eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff model
 .DELETE_ON_ERROR:
 
@@ -77,8 +87,71 @@ $(PLACE_DB): $(BUILD)/detail_place/inputs.sha
 $(PLACE_DEF): $(PLACE_DB)
 $(GLOBAL_DEF): $(GLOBAL_DB)
 
+# clock trees for clk and hclk, SRAM clocks on the register tree, then repair of setup at SS and hold at FF
+clock-tree: $(TREE_DB)
+
+$(BUILD)/clock_tree/inputs.sha: $(PLACE_DB) $(FLOW_COMMON) flow/clock_tree.tcl flow/report.tcl tools/tools.mk \
+		$(ROUTER_HOOK_FILES) $(SDC_ALL) FORCE
+	$(call stamp,$(THREADS))
+
+$(TREE_DB): $(BUILD)/clock_tree/inputs.sha
+	$(LATE_STAGE_ENV) STAGE_INPUT=$(PLACE_DB) STAGE_DIR=$(@D) \
+	  $(ROUTER) flow/clock_tree.tcl > $(@D)/clock_tree.log 2>&1 || { tail -30 $(@D)/clock_tree.log; exit 1; }
+	grep -E "^timing:|^clock:|^scan_en:" $(@D)/clock_tree.log
+
+# global routing on M2 to M7 with no overflow, repair on the routes, congestion over the macros
+global-route: $(GROUTE_DB)
+
+$(BUILD)/global_route/inputs.sha: $(TREE_DB) $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl tools/tools.mk $(SDC_ALL) FORCE
+	$(call stamp,$(THREADS))
+
+$(GROUTE_DB): $(BUILD)/global_route/inputs.sha
+	$(LATE_STAGE_ENV) STAGE_INPUT=$(TREE_DB) STAGE_DIR=$(@D) \
+	  $(ROUTER) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || { tail -30 $(@D)/global_route.log; exit 1; }
+	grep -E "^timing:|^congestion:|GRT-9038|GRT-9011" $(@D)/global_route.log
+
+# detailed routing, clean by the router's own check
+route: $(ROUTE_DB)
+
+$(BUILD)/detail_route/inputs.sha: $(GROUTE_DB) $(FLOW_COMMON) flow/detail_route.tcl flow/report.tcl tools/tools.mk $(SDC_ALL) FORCE
+	$(call stamp,$(THREADS))
+
+$(ROUTE_DB): $(BUILD)/detail_route/inputs.sha
+	$(LATE_STAGE_ENV) STAGE_INPUT=$(GROUTE_DB) STAGE_DIR=$(@D) \
+	  $(ROUTER) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 || { tail -30 $(@D)/detail_route.log; exit 1; }
+	grep -E "^timing:|^clock:|^route:" $(@D)/detail_route.log
+
+# fill, final database, DEF and netlist
+final: $(FINAL_DEF)
+
+$(BUILD)/final/inputs.sha: $(ROUTE_DB) $(FLOW_COMMON) flow/finish.tcl tools/tools.mk FORCE
+	$(call stamp,$(THREADS))
+
+$(FINAL_DB): $(BUILD)/final/inputs.sha
+	$(STAGE_ENV) STAGE_INPUT=$(ROUTE_DB) STAGE_DIR=$(@D) \
+	  $(ROUTER) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+	grep -E "^finish:|^Design area" $(@D)/finish.log
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
+
+# GDS: the cells' layouts merged under the final DEF by KLayout
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(@D)/merge_gds.log 2>&1 \
+	  || { tail -20 $(@D)/merge_gds.log; exit 1; }
+	grep "^gds:" $(@D)/merge_gds.log
+
 # layout picture, drawn by OpenROAD from the DEF
 picture: $(BUILD)/detail_place/detail_place.png
+
+# picture of the routed design for the documents, committed
+layout-picture: doc/layout.png
+
+doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=800 \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	test -s $@
 
 $(BUILD)/detail_place/detail_place.png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE=$@ \
@@ -126,11 +199,57 @@ check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.cfg
 
+# sign-off: the command in full, both modes and all corners, then the project's own checks of the final layout;
+# every part runs, and the target fails if any part does
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_JOBS := 4
+SRAM_MODELS := $(wildcard tb/macros/*.sv)
+
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	status=0; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
+	$(MAKE) --no-print-directory check-four-state || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	exit $$status
+
+# scan shift through every chain of the final netlist
+check-scan: $(FINAL_NETLIST)
+	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --macros $(SRAM_MODELS) --out $(BUILD)/checks/scan
+
+# no control output unknown after reset, in a four-state simulation of the final netlist
+check-four-state: $(FINAL_NETLIST)
+	python3 scripts/check_four_state.py --netlist $(FINAL_NETLIST) --macros $(SRAM_MODELS) \
+	  --simulator $(FOUR_STATE_SIM) --out $(BUILD)/checks/four_state
+
+# utilization, outline, SLVT share and cell count of the final layout
+check-targets: $(FINAL_DEF)
+	python3 scripts/check_targets.py --def $(FINAL_DEF)
+
+# each check fails on a bad input: one flip-flop's scan enable tied low, the core reset cut off,
+# every cell in SLVT
+check-scan-fails: $(FINAL_NETLIST)
+	mkdir -p $(BUILD)/checks
+	sed '0,/\.SE(net[0-9]*)/s//.SE(1'"'"'b0)/' $(FINAL_NETLIST) > $(BUILD)/checks/scan_enable_cut.v
+	! python3 scripts/check_scan.py --netlist $(BUILD)/checks/scan_enable_cut.v --macros $(SRAM_MODELS) \
+	  --out $(BUILD)/checks/scan_fails
+
+check-four-state-fails: $(FINAL_NETLIST)
+	mkdir -p $(BUILD)/checks
+	sed 's/\.A(rst_n)/.A(1'"'"'bx)/' $(FINAL_NETLIST) > $(BUILD)/checks/reset_cut.v
+	! python3 scripts/check_four_state.py --netlist $(BUILD)/checks/reset_cut.v --macros $(SRAM_MODELS) \
+	  --simulator $(FOUR_STATE_SIM) --out $(BUILD)/checks/four_state_fails
+
+check-targets-fails: $(FINAL_DEF)
+	mkdir -p $(BUILD)/checks
+	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BUILD)/checks/all_slvt.def
+	! python3 scripts/check_targets.py --def $(BUILD)/checks/all_slvt.def
+
 tool-versions:
 	$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) build/signoff_early
+	rm -rf $(BUILD) build/signoff_early $(SIGNOFF_OUT)
 
 # continuous integration, as .ci/run calls it
 REQUIRED_TOOLS := signoff $(TOOL_COMMANDS) openroad verilator python3 sha256sum

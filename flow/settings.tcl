@@ -32,3 +32,27 @@ set mesh_pitch 21.6
 # placement
 set place_density 0.60
 set tap_distance 25
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_slew_aim 45
+set clock_skew_limit 30
+set clock_span 30
+set clock_stage_delay 26
+
+# repair after the tree and after global routing
+set setup_margin 40
+set hold_margin 15
+
+# global routing
+set route_adjustment 0.25
+set congestion_layers {M5 M6 M7}
+
+# fill
+# each threshold flavour has its own, which the filler matches to the cells beside a gap
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

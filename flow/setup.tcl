@@ -11,16 +11,25 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                    OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                    SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$lib
-  }
+# the slow corner alone up to placement; the tree and later stages add the fast one for hold
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $macros {
-  read_liberty $lib_dir/$macro.lib
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                      SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$lib
+    }
+  }
+  # the SRAM views are typical only and serve every corner
+  foreach macro $macros {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
@@ -30,17 +39,20 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
   read_db $::env(STAGE_INPUT)
 }
 
-set sdc_messages ""
-foreach sdc $::env(SDC) {
-  with_output_to_variable text { read_sdc $sdc }
-  puts -nonewline $text
-  append sdc_messages $text
+# scan_en is held by case analysis at sign-off; layout leaves it free and timed,
+# so that repair gives it a buffer tree and the scan paths get hold repair
+proc read_constraints {} {
+  set messages ""
+  foreach sdc $::env(SDC) {
+    with_output_to_variable text { read_sdc $sdc }
+    puts -nonewline $text
+    append messages $text
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock clk [expr {0.3 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
+  return $messages
 }
+set sdc_messages [read_constraints]
 source $platform/setRC.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDFL*}
-
-# scan_en is held by case analysis at sign-off; layout leaves it free and timed,
-# so that repair gives it a buffer tree and the scan paths get hold repair
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk [expr {0.3 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
