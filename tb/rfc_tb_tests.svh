@@ -567,7 +567,8 @@
     int aborted;
     low = fill(8'h30);
     high = fill(8'h3f);
-    traffic_fixed_rate(48'h343434343434, 25);
+    // a fixed pattern keeps the initialization the same length in every round
+    traffic_fixed(48'h343434343434, 16'b0001, 4);
     write_ranges(low, high);
 
     core_reset();
@@ -578,7 +579,7 @@
 
     rounds = 0;
     aborted = 0;
-    for (longint delay = accept_cycles - 16; delay <= accept_cycles; delay++) begin
+    for (longint delay = accept_cycles - 20; delay <= accept_cycles + 2; delay++) begin
       int count;
       core_reset();
       fork
