@@ -31,7 +31,7 @@ module rfc_engine_tb;
 
   // bench state the assertions read
   bit core_check_on = 1'b0;
-  bit fab_check_on = 1'b0;
+  bit fabric_check_on = 1'b0;
   bit ahb_trace_on = 1'b0;
   bit irq_enable = 1'b0;
 
@@ -121,9 +121,9 @@ module rfc_engine_tb;
       if ($value$plusargs("class_rows=%d", class_rows)) begin end
       if ($test$plusargs("verbose")) verbose = 1'b1;
       if ($test$plusargs("show_transfers")) show_transfers = 1'b1;
-      rs_cur = empty_set();
-      win_before = empty_set();
-      win_after = empty_set();
+      rules = empty_set();
+      window_before = empty_set();
+      window_after = empty_set();
       for (int i = 0; i < 100; i++) valid_history[i] = 1'b0;
       note($sformatf("run %s, core clock %0.3f ns, fabric clock %0.3f ns", test_name, clk_period, hclk_period));
       case (test_name)
@@ -153,7 +153,7 @@ module rfc_engine_tb;
 
   always @(negedge hclk) begin
     if (bench != null) begin
-      {hresetn, ahb_hsel, ahb_hwrite, ahb_hready, ahb_haddr, ahb_htrans, ahb_hsize, ahb_hwdata, fab_check_on,
+      {hresetn, ahb_hsel, ahb_hwrite, ahb_hready, ahb_haddr, ahb_htrans, ahb_hsize, ahb_hwdata, fabric_check_on,
        ahb_trace_on, irq_enable} = bench.fabric_negedge();
     end
   end
@@ -166,7 +166,7 @@ module rfc_engine_tb;
 
   initial begin : watchdog
     real limit_us;
-    limit_us = 20000.0;
+    limit_us = 2000.0;
     if ($value$plusargs("watchdog_us=%f", limit_us)) begin end
     #(limit_us * 1000.0);
     $display("BENCH ERROR watchdog: still running after %0.0f us", limit_us);
@@ -187,19 +187,19 @@ module rfc_engine_tb;
                                             result_valid |-> $past(lookup_valid, 6))
     else bench.fail("assertion: result without a lookup six cycles before");
 
-  a_wait_means_error: assert property (@(posedge hclk) disable iff (!fab_check_on || !hresetn)
+  a_wait_means_error: assert property (@(posedge hclk) disable iff (!fabric_check_on || !hresetn)
                                        !ahb_hreadyout |-> ahb_hresp)
     else bench.fail("assertion: wait state without ERROR");
 
-  a_error_second_cycle: assert property (@(posedge hclk) disable iff (!fab_check_on || !hresetn)
+  a_error_second_cycle: assert property (@(posedge hclk) disable iff (!fabric_check_on || !hresetn)
                                          (ahb_hresp && !ahb_hreadyout) |=> (ahb_hresp && ahb_hreadyout))
     else bench.fail("assertion: ERROR response not two cycles");
 
-  a_error_first_cycle: assert property (@(posedge hclk) disable iff (!fab_check_on || !hresetn)
+  a_error_first_cycle: assert property (@(posedge hclk) disable iff (!fabric_check_on || !hresetn)
                                         (ahb_hresp && ahb_hreadyout) |-> $past(ahb_hresp && !ahb_hreadyout))
     else bench.fail("assertion: ERROR second cycle without a first");
 
-  a_irq_needs_enable: assert property (@(posedge hclk) disable iff (!fab_check_on || !hresetn || ahb_trace_on)
+  a_irq_needs_enable: assert property (@(posedge hclk) disable iff (!fabric_check_on || !hresetn || ahb_trace_on)
                                        irq |-> (irq_enable || $past(irq_enable)))
     else bench.fail("assertion: irq high with IRQ_EN clear");
 

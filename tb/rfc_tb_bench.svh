@@ -12,9 +12,9 @@
   logic [2:0] pin_ahb_hsize = 3'd2;
   logic [31:0] pin_ahb_hwdata = '0;
   bit core_check_on = 1'b0;
-  bit fab_check_on = 1'b0;
+  bit fabric_check_on = 1'b0;
   bit ahb_trace_on = 1'b0;
-  logic [31:0] sh_ctrl = 32'h0;
+  logic [31:0] shadow_ctrl = 32'h0;
 
   // run settings
   string test_name = "workload";
@@ -47,23 +47,23 @@
   int core_resets = 0;
   longint core_cycle = 0;
 
-  int lk_mode = LK_OFF;
-  int lk_rate = 0;
-  logic [15:0] lk_pattern = 16'h0;
-  int lk_pattern_len = 1;
-  int lk_pattern_pos = 0;
-  int lk_key_mode = KEY_TRAFFIC;
-  logic [47:0] lk_fixed_key = '0;
-  logic [15:0] lk_next_tag = 16'h0;
+  int traffic_mode = TRAFFIC_OFF;
+  int traffic_rate = 0;
+  logic [15:0] traffic_bits = 16'h0;
+  int traffic_length = 1;
+  int traffic_position = 0;
+  int traffic_keys = KEY_TRAFFIC;
+  logic [47:0] fixed_key = '0;
+  logic [15:0] next_tag = 16'h0;
 
   // rule sets of the model; a window is open while a command may change them
-  RuleSet rs_cur;
-  bit win_active = 1'b0;
-  bit win_close_on_irq = 1'b0;
-  bit win_clear = 1'b0;
-  longint win_open_time = 0;
-  RuleSet win_before;
-  RuleSet win_after;
+  RuleSet rules;
+  bit window_active = 1'b0;
+  bit window_close_on_irq = 1'b0;
+  bit window_clear = 1'b0;
+  longint window_open_time = 0;
+  RuleSet window_before;
+  RuleSet window_after;
 
   typedef struct packed {
     logic [63:0] cycle;
@@ -90,27 +90,27 @@
   longint after_answers_seen = 0;
 
   // lookup trace
-  bit lk_trace_on = 1'b0;
-  int lk_trace_index = 0;
-  int lk_trace_lines = 0;
-  int lk_trace_expect_lines = 0;
-  int lk_trace_mismatches = 0;
+  bit lookup_trace_on = 1'b0;
+  int lookup_trace_index = 0;
+  int lookup_trace_lines = 0;
+  int expect_lines = 0;
+  int lookup_trace_mismatches = 0;
   logic [67:0] trace_lookups[0:199999];
   logic [31:0] trace_expect[0:200005];
 
   function void answers_now(logic [47:0] key, output answer_t first, output answer_t second);
-    if (win_active && now_ps() >= win_open_time) begin
-      first = classify(win_before, key);
-      second = win_clear ? answer_t'(0) : classify(win_after, key);
+    if (window_active && now_ps() >= window_open_time) begin
+      first = classify(window_before, key);
+      second = window_clear ? answer_t'(0) : classify(window_after, key);
     end else begin
-      first = classify(rs_cur, key);
+      first = classify(rules, key);
       second = first;
     end
   endfunction
 
   function void model_core_reset();
-    rs_cur = empty_set();
-    win_active = 1'b0;
+    rules = empty_set();
+    window_active = 1'b0;
   endfunction
 
   function void check_result();
@@ -158,36 +158,36 @@
 
   function void check_trace_line();
     logic [31:0] want;
-    if (lk_trace_index >= lk_trace_expect_lines) return;
-    want = trace_expect[lk_trace_index];
+    if (lookup_trace_index >= expect_lines) return;
+    want = trace_expect[lookup_trace_index];
     if (result_valid !== want[28] || result_hit !== want[24] ||
         (want[28] && (result_rule !== want[21:16] || result_tag !== want[15:0]))) begin
-      lk_trace_mismatches++;
+      lookup_trace_mismatches++;
       fail($sformatf("trace line %0d: outputs valid %b hit %b rule %0d tag %h, model %b %b %0d %h",
-                     lk_trace_index, result_valid, result_hit, result_rule, result_tag,
+                     lookup_trace_index, result_valid, result_hit, result_rule, result_tag,
                      want[28], want[24], want[21:16], want[15:0]));
     end
   endfunction
 
   task traffic(int mode, int rate = 0, int key_mode = KEY_TRAFFIC);
     core_cycles(1);
-    lk_mode = mode;
-    lk_rate = rate;
-    lk_key_mode = key_mode;
+    traffic_mode = mode;
+    traffic_rate = rate;
+    traffic_keys = key_mode;
   endtask
 
   task traffic_pattern(logic [15:0] pattern, int length, int key_mode = KEY_TRAFFIC);
     core_cycles(1);
-    lk_pattern = pattern;
-    lk_pattern_len = length;
-    lk_pattern_pos = 0;
-    lk_key_mode = key_mode;
-    lk_mode = LK_PATTERN;
+    traffic_bits = pattern;
+    traffic_length = length;
+    traffic_position = 0;
+    traffic_keys = key_mode;
+    traffic_mode = TRAFFIC_PATTERN;
   endtask
 
   task traffic_off();
     core_cycles(1);
-    lk_mode = LK_OFF;
+    traffic_mode = TRAFFIC_OFF;
   endtask
 
   task drain_lookups();
@@ -239,34 +239,34 @@
     if (core_check_on) check_result();
 
     valid = 1'b0;
-    if (lk_trace_on) begin
+    if (lookup_trace_on) begin
       check_trace_line();
-      if (lk_trace_index < lk_trace_lines) begin
+      if (lookup_trace_index < lookup_trace_lines) begin
         logic [67:0] line;
-        line = trace_lookups[lk_trace_index];
+        line = trace_lookups[lookup_trace_index];
         valid = line[64];
         pin_lookup_key = line[63:16];
         pin_lookup_tag = line[15:0];
       end
-      lk_trace_index++;
-      if (lk_trace_index >= lk_trace_expect_lines) lk_trace_on = 1'b0;
+      lookup_trace_index++;
+      if (lookup_trace_index >= expect_lines) lookup_trace_on = 1'b0;
     end else begin
-      case (lk_mode)
-        LK_RATE: valid = ($urandom_range(99) < lk_rate);
-        LK_PATTERN: begin
-          valid = lk_pattern[lk_pattern_pos];
-          lk_pattern_pos = (lk_pattern_pos + 1) % lk_pattern_len;
+      case (traffic_mode)
+        TRAFFIC_RATE: valid = ($urandom_range(99) < traffic_rate);
+        TRAFFIC_PATTERN: begin
+          valid = traffic_bits[traffic_position];
+          traffic_position = (traffic_position + 1) % traffic_length;
         end
         default: valid = 1'b0;
       endcase
       if (valid) begin
-        case (lk_key_mode)
-          KEY_FIXED: pin_lookup_key = lk_fixed_key;
+        case (traffic_keys)
+          KEY_FIXED: pin_lookup_key = fixed_key;
           KEY_RANDOM: pin_lookup_key = random_key();
-          default: pin_lookup_key = traffic_key(rs_cur, win_active ? win_after : rs_cur);
+          default: pin_lookup_key = traffic_key(rules, window_active ? window_after : rules);
         endcase
-        pin_lookup_tag = lk_next_tag;
-        lk_next_tag++;
+        pin_lookup_tag = next_tag;
+        next_tag++;
       end
     end
     pin_lookup_valid = valid;
@@ -279,15 +279,15 @@
   endfunction
 
   function fabric_pins_t fabric_negedge();
-    fab_cycle++;
+    fabric_cycle++;
     if (ahb_trace_on) ahb_trace_step();
     else fabric_step();
     return '{pin_hresetn, pin_ahb_hsel, pin_ahb_hwrite, pin_ahb_hready, pin_ahb_haddr, pin_ahb_htrans, pin_ahb_hsize,
-             pin_ahb_hwdata, fab_check_on, ahb_trace_on, sh_ctrl[0]};
+             pin_ahb_hwdata, fabric_check_on, ahb_trace_on, shadow_ctrl[0]};
   endfunction
 
   function void fabric_posedge();
-    if (hresetn !== 1'b1) fab_check_on = 1'b1;
+    if (hresetn !== 1'b1) fabric_check_on = 1'b1;
   endfunction
 
   // Waits are delays to a known clock edge plus 1 ps, because a timing
@@ -331,30 +331,30 @@
     logic [7:0] other_wait;
     logic hold_reset;
     logic [31:0] id;
-  } xfer_t;
+  } transfer_t;
 
   typedef struct packed {
     logic [2:0] status;
     logic [31:0] rdata;
     logic [63:0] cycle;
-  } xresp_t;
+  } response_t;
 
-  int fab_reset_left = 3;
-  int fab_resets = 0;
-  bit fab_prev_reset = 1'b1;
-  longint fab_release_cycle = 0;
-  longint fab_cycle = 0;
+  int fabric_reset_left = FABRIC_RESET_CYCLES - 1;
+  int fabric_resets = 0;
+  bit fabric_was_reset = 1'b1;
+  longint fabric_release_cycle = 0;
+  longint fabric_cycle = 0;
   bit random_idle_data = 1'b0;
 
-  xfer_t xq[$];
-  xresp_t xresp[int];
-  int x_next_id = 0;
-  bit ap_valid = 1'b0;
-  xfer_t ap = '0;
-  bit dp_valid = 1'b0;
-  xfer_t dp = '0;
-  bit dp_error_seen = 1'b0;
-  int dp_other_left = 0;
+  transfer_t transfer_queue[$];
+  response_t transfer_results[int];
+  int next_transfer_id = 0;
+  bit address_valid = 1'b0;
+  transfer_t address_phase = '0;
+  bit data_valid = 1'b0;
+  transfer_t data_phase = '0;
+  bit error_seen = 1'b0;
+  int other_wait_left = 0;
 
   // command acceptance and answer times
   int cmd_accepts = 0;
@@ -368,14 +368,14 @@
   // ahb trace
   int ahb_trace_index = 0;
   int ahb_trace_lines = 0;
-  logic [91:0] trace_ahb[0:99999];
+  logic [91:0] register_trace[0:99999];
 
-  function void complete(xfer_t x, int status, logic [31:0] rdata);
-    xresp_t r;
+  function void complete(transfer_t x, int status, logic [31:0] rdata);
+    response_t r;
     r.status = 3'(status);
     r.rdata = rdata;
-    r.cycle = fab_cycle;
-    xresp[int'(x.id)] = r;
+    r.cycle = fabric_cycle;
+    transfer_results[int'(x.id)] = r;
     if (show_transfers)
       note($sformatf("%s %h size %0d data %h: status %0d read %h", x.write ? "write" : "read", x.addr, x.size,
                      x.wdata, status, rdata));
@@ -384,28 +384,28 @@
   function void fabric_step();
     bit h;
     bit ready;
-    bit dp_done;
+    bit data_done;
 
-    if (fab_reset_left > 0) begin
+    if (fabric_reset_left > 0) begin
       pin_hresetn = 1'b0;
-      fab_reset_left--;
+      fabric_reset_left--;
     end else begin
       pin_hresetn = 1'b1;
     end
     h = pin_hresetn;
-    if (h && fab_prev_reset) fab_release_cycle = fab_cycle;
+    if (h && fabric_was_reset) fabric_release_cycle = fabric_cycle;
 
     // address phase of this cycle
-    if (!ap_valid && xq.size() > 0) begin
-      ap = xq.pop_front();
-      ap_valid = 1'b1;
+    if (!address_valid && transfer_queue.size() > 0) begin
+      address_phase = transfer_queue.pop_front();
+      address_valid = 1'b1;
     end
-    if (ap_valid) begin
-      pin_ahb_hsel = ap.sel;
-      pin_ahb_htrans = ap.trans;
-      pin_ahb_haddr = ap.addr;
-      pin_ahb_hwrite = ap.write;
-      pin_ahb_hsize = ap.size;
+    if (address_valid) begin
+      pin_ahb_hsel = address_phase.sel;
+      pin_ahb_htrans = address_phase.trans;
+      pin_ahb_haddr = address_phase.addr;
+      pin_ahb_hwrite = address_phase.write;
+      pin_ahb_hsize = address_phase.size;
     end else begin
       pin_ahb_hsel = 1'b0;
       pin_ahb_htrans = 2'b00;
@@ -416,29 +416,29 @@
     end
 
     // data phase of this cycle
-    if (dp_valid && dp.write && dp.trans[1]) pin_ahb_hwdata = dp.wdata;
+    if (data_valid && data_phase.write && data_phase.trans[1]) pin_ahb_hwdata = data_phase.wdata;
     else if (random_idle_data) pin_ahb_hwdata = $urandom;
 
-    if (dp_valid && !dp.sel) ready = (dp_other_left == 0);
+    if (data_valid && !data_phase.sel) ready = (other_wait_left == 0);
     else ready = ahb_hreadyout;
     pin_ahb_hready = ready;
 
     // responses seen in this cycle
-    if (fab_check_on) begin
-      if (fab_prev_reset) begin
+    if (fabric_check_on) begin
+      if (fabric_was_reset) begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0)
           fail($sformatf("fabric outputs %b %b %h in reset, expected hreadyout 1, OKAY, zero data",
                          ahb_hreadyout, ahb_hresp, ahb_hrdata));
-      end else if (dp_valid && dp.sel && dp.trans[1]) begin
-        if (!dp_error_seen) begin
+      end else if (data_valid && data_phase.sel && data_phase.trans[1]) begin
+        if (!error_seen) begin
           if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
-            if (dp.write && ahb_hrdata !== 32'h0) fail($sformatf("hrdata %h in a write data phase", ahb_hrdata));
+            if (data_phase.write && ahb_hrdata !== 32'h0) fail($sformatf("hrdata %h in a write data phase", ahb_hrdata));
           end else if (!(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1)) begin
             fail($sformatf("addr %h: response hreadyout %b hresp %b in the first data-phase cycle",
-                           dp.addr, ahb_hreadyout, ahb_hresp));
+                           data_phase.addr, ahb_hreadyout, ahb_hresp));
           end
         end else if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)) begin
-          fail($sformatf("addr %h: second ERROR cycle shows hreadyout %b hresp %b", dp.addr, ahb_hreadyout, ahb_hresp));
+          fail($sformatf("addr %h: second ERROR cycle shows hreadyout %b hresp %b", data_phase.addr, ahb_hreadyout, ahb_hresp));
         end
       end else begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -448,79 +448,79 @@
       if (irq === 1'b1 && !irq_prev) begin
         irq_rises++;
         irq_rise_time = now_ps() - hclk_period_ps / 2;
-        if (win_active && win_close_on_irq && core_resets == cmd_core_resets) close_window(cmd_predicted);
+        if (window_active && window_close_on_irq && core_resets == cmd_core_resets) close_window(cmd_predicted);
       end
       irq_prev = (irq === 1'b1);
     end
 
     // data phase completion
-    dp_done = 1'b1;
-    if (dp_valid) begin
-      if (!dp.sel) begin
+    data_done = 1'b1;
+    if (data_valid) begin
+      if (!data_phase.sel) begin
         if (!ready) begin
-          dp_done = 1'b0;
-          dp_other_left--;
+          data_done = 1'b0;
+          other_wait_left--;
         end else begin
-          complete(dp, h ? XS_OKAY : XS_RESET, '0);
+          complete(data_phase, h ? BUS_OKAY : BUS_RESET, '0);
         end
-      end else if (dp.trans[1]) begin
+      end else if (data_phase.trans[1]) begin
         if (ahb_hreadyout === 1'b1) begin
           int status;
-          status = (ahb_hresp === 1'b1) ? XS_ERROR : XS_OKAY;
-          if (!h) status = XS_RESET;
-          if (status == XS_ERROR) ahb_errors++;
+          status = (ahb_hresp === 1'b1) ? BUS_ERROR : BUS_OKAY;
+          if (!h) status = BUS_RESET;
+          if (status == BUS_ERROR) ahb_errors++;
           ahb_transfers++;
-          if (status == XS_OKAY && dp.write && dp.addr == A_CMD) begin
+          if (status == BUS_OKAY && data_phase.write && data_phase.addr == A_CMD) begin
             cmd_accepts++;
             cmd_accept_time = now_ps() + hclk_period_ps / 2;
-            if (win_active) win_open_time = cmd_accept_time;
+            if (window_active) window_open_time = cmd_accept_time;
           end
-          complete(dp, status, ahb_hrdata);
+          complete(data_phase, status, ahb_hrdata);
         end else begin
-          dp_error_seen = 1'b1;
-          dp_done = 1'b0;
+          error_seen = 1'b1;
+          data_done = 1'b0;
           if (!h) begin
-            complete(dp, XS_RESET, '0);
-            dp_done = 1'b1;
+            complete(data_phase, BUS_RESET, '0);
+            data_done = 1'b1;
           end
         end
       end
     end
 
     // address phase taken at the end of this cycle
-    if (dp_done) begin
-      dp_valid = 1'b0;
-      dp_error_seen = 1'b0;
+    if (data_done) begin
+      data_valid = 1'b0;
+      error_seen = 1'b0;
     end
-    if (ap_valid) begin
+    if (address_valid) begin
       if (!h) begin
-        if (!ap.hold_reset) begin
-          complete(ap, XS_DROPPED, '0);
-          ap_valid = 1'b0;
+        if (!address_phase.hold_reset) begin
+          complete(address_phase, BUS_DROPPED, '0);
+          address_valid = 1'b0;
         end
       end else if (ready) begin
-        ap_valid = 1'b0;
-        if (ap.trans[1]) begin
-          dp = ap;
-          dp_valid = 1'b1;
-          dp_other_left = int'(ap.other_wait);
+        address_valid = 1'b0;
+        if (address_phase.trans[1]) begin
+          data_phase = address_phase;
+          data_valid = 1'b1;
+          other_wait_left = int'(address_phase.other_wait);
         end else begin
-          complete(ap, XS_OKAY, '0);
+          complete(address_phase, BUS_OKAY, '0);
         end
       end
     end
     if (!h) begin
-      dp_valid = 1'b0;
-      dp_error_seen = 1'b0;
+      data_valid = 1'b0;
+      error_seen = 1'b0;
     end
-    fab_prev_reset = !h;
+    fabric_was_reset = !h;
   endfunction
 
   function void ahb_trace_step();
     logic [91:0] line;
-    if (fab_reset_left > 0) begin
+    if (fabric_reset_left > 0) begin
       pin_hresetn = 1'b0;
-      fab_reset_left--;
+      fabric_reset_left--;
     end else begin
       pin_hresetn = 1'b1;
     end
@@ -531,7 +531,7 @@
       ahb_trace_on = 1'b0;
       return;
     end
-    line = trace_ahb[ahb_trace_index];
+    line = register_trace[ahb_trace_index];
     pin_ahb_hsel = line[91];
     pin_ahb_hwrite = line[90];
     pin_ahb_htrans = line[89:88];
@@ -550,16 +550,16 @@
 
   task fabric_reset(int cycles = FABRIC_RESET_CYCLES);
     fabric_cycles(1);
-    fab_reset_left = cycles;
-    fab_resets++;
+    fabric_reset_left = cycles;
+    fabric_resets++;
     fabric_cycles(cycles + 1);
     shadow_reset();
   endtask
 
   // transfers
-  function xfer_t make_xfer(bit write, logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'd2,
+  function transfer_t make_transfer(bit write, logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'd2,
                                       logic [1:0] trans = 2'b10, bit sel = 1'b1);
-    xfer_t x;
+    transfer_t x;
     x = '0;
     x.sel = sel;
     x.write = write;
@@ -570,34 +570,34 @@
     return x;
   endfunction
 
-  task ahb_push(xfer_t x, output int id);
-    x.id = 32'(x_next_id);
-    id = x_next_id;
-    x_next_id++;
-    xq.push_back(x);
+  task ahb_push(transfer_t x, output int id);
+    x.id = 32'(next_transfer_id);
+    id = next_transfer_id;
+    next_transfer_id++;
+    transfer_queue.push_back(x);
   endtask
 
-  task ahb_wait(int id, output xresp_t r);
-    while (!xresp.exists(id)) fabric_cycles(1);
-    r = xresp[id];
-    xresp.delete(id);
+  task ahb_wait(int id, output response_t r);
+    while (!transfer_results.exists(id)) fabric_cycles(1);
+    r = transfer_results[id];
+    transfer_results.delete(id);
   endtask
 
-  task ahb_xfer(xfer_t x, output xresp_t r);
+  task ahb_transfer(transfer_t x, output response_t r);
     int id;
     ahb_push(x, id);
     ahb_wait(id, r);
   endtask
 
   task reg_write(logic [11:0] addr, logic [31:0] data, output int status);
-    xresp_t r;
-    ahb_xfer(make_xfer(1'b1, addr, data), r);
+    response_t r;
+    ahb_transfer(make_transfer(1'b1, addr, data), r);
     status = int'(r.status);
   endtask
 
   task reg_read(logic [11:0] addr, output logic [31:0] data, output int status);
-    xresp_t r;
-    ahb_xfer(make_xfer(1'b0, addr, '0), r);
+    response_t r;
+    ahb_transfer(make_transfer(1'b0, addr, '0), r);
     data = r.rdata;
     status = int'(r.status);
   endtask
@@ -606,7 +606,7 @@
     int status;
     reg_write(addr, data, status);
     checks++;
-    if (status != XS_OKAY) fail($sformatf("write %h to %h: response %0d, expected OKAY", data, addr, status));
+    if (status != BUS_OKAY) fail($sformatf("write %h to %h: response %0d, expected OKAY", data, addr, status));
     else shadow_write(addr, data);
   endtask
 
@@ -614,7 +614,7 @@
     int status;
     reg_read(addr, data, status);
     checks++;
-    if (status != XS_OKAY) fail($sformatf("read of %h: response %0d, expected OKAY", addr, status));
+    if (status != BUS_OKAY) fail($sformatf("read of %h: response %0d, expected OKAY", addr, status));
   endtask
 
   task expect_read(logic [11:0] addr, logic [31:0] want, logic [31:0] mask, string what);
@@ -623,44 +623,44 @@
     if ((data & mask) !== (want & mask)) fail($sformatf("%s: read %h from %h, expected %h (mask %h)", what, data, addr, want, mask));
   endtask
 
-  task expect_error(xfer_t x, string what);
-    xresp_t r;
-    ahb_xfer(x, r);
+  task expect_error(transfer_t x, string what);
+    response_t r;
+    ahb_transfer(x, r);
     checks++;
-    if (r.status != XS_ERROR) fail($sformatf("%s: response %0d, expected ERROR", what, r.status));
+    if (r.status != BUS_ERROR) fail($sformatf("%s: response %0d, expected ERROR", what, r.status));
   endtask
 
   // register shadow
-  logic [31:0] sh_cmd = 32'h0;
-  logic [31:0] sh_range[6] = '{default: 32'h0000ff00};
-  logic [31:0] sh_table_addr = 32'h0;
-  logic [127:0] sh_table_data = '0;
-  logic [31:0] sh_cycles = 32'h0;
+  logic [31:0] shadow_cmd = 32'h0;
+  logic [31:0] shadow_range[6] = '{default: 32'h0000ff00};
+  logic [31:0] shadow_table_addr = 32'h0;
+  logic [127:0] shadow_table_data = '0;
+  logic [31:0] shadow_cycles = 32'h0;
 
   function void shadow_reset();
-    sh_ctrl = 32'h0;
-    sh_cmd = 32'h0;
-    for (int k = 0; k < 6; k++) sh_range[k] = 32'h0000ff00;
-    sh_table_addr = 32'h0;
-    sh_table_data = '0;
-    sh_cycles = 32'h0;
+    shadow_ctrl = 32'h0;
+    shadow_cmd = 32'h0;
+    for (int k = 0; k < 6; k++) shadow_range[k] = 32'h0000ff00;
+    shadow_table_addr = 32'h0;
+    shadow_table_data = '0;
+    shadow_cycles = 32'h0;
   endfunction
 
   function void shadow_write(logic [11:0] addr, logic [31:0] data);
-    if (addr == A_CTRL) sh_ctrl = data & 32'h1;
-    if (addr >= A_RANGE0 && addr < A_TABLE_ADDR) sh_range[(addr - A_RANGE0) / 4] = data & 32'hffff;
-    if (addr == A_TABLE_ADDR) sh_table_addr = data & 32'hff0f;
+    if (addr == A_CTRL) shadow_ctrl = data & 32'h1;
+    if (addr >= A_RANGE0 && addr < A_TABLE_ADDR) shadow_range[(addr - A_RANGE0) / 4] = data & 32'hffff;
+    if (addr == A_TABLE_ADDR) shadow_table_addr = data & 32'hff0f;
   endfunction
 
   task check_registers(string what);
-    expect_read(A_CTRL, sh_ctrl, 32'hffffffff, {what, ": CTRL"});
-    expect_read(A_CMD, sh_cmd, 32'hffffffff, {what, ": CMD"});
+    expect_read(A_CTRL, shadow_ctrl, 32'hffffffff, {what, ": CTRL"});
+    expect_read(A_CMD, shadow_cmd, 32'hffffffff, {what, ": CMD"});
     for (int k = 0; k < 6; k++)
-      expect_read(A_RANGE0 + 12'(4 * k), sh_range[k], 32'hffffffff, $sformatf("%s: RANGE%0d", what, k));
-    expect_read(A_TABLE_ADDR, sh_table_addr, 32'hffffffff, {what, ": TABLE_ADDR"});
+      expect_read(A_RANGE0 + 12'(4 * k), shadow_range[k], 32'hffffffff, $sformatf("%s: RANGE%0d", what, k));
+    expect_read(A_TABLE_ADDR, shadow_table_addr, 32'hffffffff, {what, ": TABLE_ADDR"});
     for (int i = 0; i < 4; i++)
-      expect_read(A_TABLE_DATA0 + 12'(4 * i), sh_table_data[32*i +: 32], 32'hffffffff, $sformatf("%s: TABLE_DATA%0d", what, i));
-    expect_read(A_CYCLES, sh_cycles, 32'hffffffff, {what, ": CYCLES"});
+      expect_read(A_TABLE_DATA0 + 12'(4 * i), shadow_table_data[32*i +: 32], 32'hffffffff, $sformatf("%s: TABLE_DATA%0d", what, i));
+    expect_read(A_CYCLES, shadow_cycles, 32'hffffffff, {what, ": CYCLES"});
   endtask
 
   // commands
@@ -699,11 +699,11 @@
 
   task write_ranges(bounds_t low, bounds_t high);
     int ids[6];
-    xresp_t r;
-    for (int k = 0; k < 6; k++) ahb_push(make_xfer(1'b1, A_RANGE0 + 12'(4 * k), {16'h0, high[k], low[k]}), ids[k]);
+    response_t r;
+    for (int k = 0; k < 6; k++) ahb_push(make_transfer(1'b1, A_RANGE0 + 12'(4 * k), {16'h0, high[k], low[k]}), ids[k]);
     for (int k = 0; k < 6; k++) begin
       ahb_wait(ids[k], r);
-      if (r.status != XS_OKAY) fail($sformatf("RANGE%0d write response %0d", k, r.status));
+      if (r.status != BUS_OKAY) fail($sformatf("RANGE%0d write response %0d", k, r.status));
       else shadow_write(A_RANGE0 + 12'(4 * k), {16'h0, high[k], low[k]});
     end
   endtask
@@ -716,47 +716,56 @@
     if (op == OP_INSERT && ranges) write_ranges(low, high);
     if (op == OP_INSERT && !ranges) begin
       for (int k = 0; k < 6; k++) begin
-        low[k] = sh_range[k][7:0];
-        high[k] = sh_range[k][15:8];
+        low[k] = shadow_range[k][7:0];
+        high[k] = shadow_range[k][15:8];
       end
     end
     cmd_op = op;
     cmd_rule = r;
-    cmd_predicted = predict(rs_cur, op, r, low, high, class_rows, new_set);
+    cmd_predicted = predict(rules, op, r, low, high, class_rows, new_set);
     if (op == OP_READ && expected >= 0) cmd_predicted = expected;
     if (expected >= 0 && expected != cmd_predicted) begin
       fail($sformatf("%s rule %0d: the bench predicts %s, the reference model %s", op_name(op), r,
                      outcome_name(cmd_predicted), outcome_name(expected)));
       cmd_predicted = expected;
-      if (expected != OUT_DONE) new_set = rs_cur;
+      if (expected != OUT_DONE) new_set = rules;
     end
     if (op != OP_READ) begin
-      win_before = rs_cur;
-      win_after = new_set;
-      win_clear = (op == OP_CLEAR);
-      win_open_time = 64'h7fff_ffff_ffff_ffff;
-      win_active = 1'b1;
+      window_before = rules;
+      window_after = new_set;
+      window_clear = (op == OP_CLEAR);
+      window_open_time = 64'h7fff_ffff_ffff_ffff;
+      window_active = 1'b1;
     end
     cmd_core_resets = core_resets;
     cmd_irq_rises = irq_rises;
     reg_write(A_CMD, {18'h0, 6'(r), 6'h0, 2'(op)}, status);
     checks++;
-    accepted = (status == XS_OKAY);
+    accepted = (status == BUS_OKAY);
     if (!accepted) begin
-      win_active = 1'b0;
+      window_active = 1'b0;
       fail($sformatf("%s rule %0d: CMD write response %0d, expected OKAY", op_name(op), r, status));
       return;
     end
     cmd_started = cmd_accept_time;
-    sh_cmd = {18'h0, 6'(r), 6'h0, 2'(op)};
+    shadow_cmd = {18'h0, 6'(r), 6'h0, 2'(op)};
+
+    // the outcome flags of the last command clear when this one is taken
+    begin
+      logic [31:0] status;
+      read_status(status);
+      checks++;
+      if ((status & (ST_BUSY | ST_DONE | ST_OVERFLOW | ST_ABORTED | ST_REJECTED)) != ST_BUSY)
+        fail($sformatf("%s rule %0d: STATUS %h just after CMD, expected BUSY and no outcome", op_name(op), r, status));
+    end
   endtask
 
   // the window closes when DONE is seen, by irq or by a STATUS read
   function void close_window(int outcome);
-    if (!win_active) return;
-    if (outcome == OUT_DONE) rs_cur = win_after;
-    else if (outcome != OUT_ABORTED) rs_cur = win_before;
-    win_active = 1'b0;
+    if (!window_active) return;
+    if (outcome == OUT_DONE) rules = window_after;
+    else if (outcome != OUT_ABORTED) rules = window_before;
+    window_active = 1'b0;
   endfunction
 
   task cmd_finish(bit use_irq, output int outcome, input int limit_cycles = 400000);
@@ -767,11 +776,11 @@
     RuleSet saved_after;
     outcome = OUT_NONE;
     n = 0;
-    saved_before = win_before;
-    saved_after = win_after;
+    saved_before = window_before;
+    saved_after = window_after;
     if (use_irq) begin
       // the window closes at the edge where irq rises
-      win_close_on_irq = 1'b1;
+      window_close_on_irq = 1'b1;
       while (irq_rises == cmd_irq_rises && n < limit_cycles) begin
         fabric_cycles(8);
         n += 8;
@@ -789,8 +798,8 @@
     end
     if (!(status & ST_DONE)) begin
       fail($sformatf("%s rule %0d: no DONE after %0d fabric cycles, STATUS %h", op_name(cmd_op), cmd_rule, n, status));
-      win_close_on_irq = 1'b0;
-      win_active = 1'b0;
+      window_close_on_irq = 1'b0;
+      window_active = 1'b0;
       return;
     end
     outcome = outcome_of_status(status);
@@ -805,19 +814,19 @@
                      outcome_name(outcome), outcome_name(cmd_predicted)));
     end
     if (outcome >= 0 && outcome < 5) cmd_outcomes[outcome]++;
-    win_close_on_irq = 1'b0;
-    if (win_active) begin
+    window_close_on_irq = 1'b0;
+    if (window_active) begin
       close_window(outcome);
     end else if (outcome != cmd_predicted && core_resets == cmd_core_resets) begin
-      if (outcome == OUT_DONE) rs_cur = saved_after;
-      else rs_cur = saved_before;
+      if (outcome == OUT_DONE) rules = saved_after;
+      else rules = saved_before;
     end
-    read_ok(A_CYCLES, sh_cycles);
+    read_ok(A_CYCLES, shadow_cycles);
     if (outcome != OUT_ABORTED) begin
       checks++;
-      if (sh_cycles == 0 || longint'(sh_cycles) > cmd_measured)
+      if (shadow_cycles == 0 || longint'(shadow_cycles) > cmd_measured)
         fail($sformatf("%s rule %0d: CYCLES %0d against %0d core cycles from CMD to DONE", op_name(cmd_op), cmd_rule,
-                       sh_cycles, cmd_measured));
+                       shadow_cycles, cmd_measured));
     end
     cmd_count++;
     if (verbose) note($sformatf("%s rule %0d: %s after %0d core cycles", op_name(cmd_op), cmd_rule, outcome_name(outcome), cmd_measured));
@@ -851,21 +860,21 @@
     bit accepted;
     logic [31:0] part;
     int ids[4];
-    xresp_t r;
+    response_t r;
     write_ok(A_TABLE_ADDR, {16'h0, 8'(word), 4'h0, 4'(macro)});
     cmd_start(OP_READ, 0, '0, '0, (macro > 12) ? OUT_REJECTED : OUT_DONE, 1'b1, accepted);
     outcome = OUT_NONE;
     data = 'x;
     if (!accepted) return;
-    cmd_finish(sh_ctrl[0], outcome);
+    cmd_finish(shadow_ctrl[0], outcome);
     if (outcome == OUT_DONE) begin
-      for (int i = 0; i < 4; i++) ahb_push(make_xfer(1'b0, A_TABLE_DATA0 + 12'(4 * i), '0), ids[i]);
+      for (int i = 0; i < 4; i++) ahb_push(make_transfer(1'b0, A_TABLE_DATA0 + 12'(4 * i), '0), ids[i]);
       for (int i = 0; i < 4; i++) begin
         ahb_wait(ids[i], r);
-        if (r.status != XS_OKAY) fail("TABLE_DATA read response");
+        if (r.status != BUS_OKAY) fail("TABLE_DATA read response");
         data[32*i +: 32] = r.rdata;
       end
-      sh_table_data = data;
+      shadow_table_data = data;
     end
   endtask
 

@@ -90,19 +90,19 @@ package rfc_tb_pkg;
   localparam int FABRIC_RESET_CYCLES = 4;
 
   // lookup traffic and key choices
-  localparam int LK_OFF = 0;
-  localparam int LK_RATE = 1;
-  localparam int LK_PATTERN = 2;
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_RATE = 1;
+  localparam int TRAFFIC_PATTERN = 2;
 
   localparam int KEY_TRAFFIC = 0;
   localparam int KEY_FIXED = 1;
   localparam int KEY_RANDOM = 2;
 
   // transfer results
-  localparam int XS_OKAY = 0;
-  localparam int XS_ERROR = 1;
-  localparam int XS_DROPPED = 2;
-  localparam int XS_RESET = 3;
+  localparam int BUS_OKAY = 0;
+  localparam int BUS_ERROR = 1;
+  localparam int BUS_DROPPED = 2;
+  localparam int BUS_RESET = 3;
 
   // values handed from the bench to the pins at each falling edge
   typedef struct packed {
@@ -237,7 +237,7 @@ package rfc_tb_pkg;
     return "miss";
   endfunction
 
-  // class sets of the ten class tables, in walk order: chunk 0..5, p1 0..2, p2
+  // the rules covering each value of chunk k
   function automatic void chunk_bitmaps(RuleSet s, int k, ref bitmap_t of_value[256]);
     for (int v = 0; v < value_count; v++) of_value[v] = '0;
     for (int r = 0; r < rule_count; r++) begin
@@ -247,7 +247,9 @@ package rfc_tb_pkg;
     end
   endfunction
 
-  // classes of every table in one list; table t holds entries first[t] to first[t+1]-1
+  // distinct class bitmaps of the ten class tables in walk order (chunks 0 to
+  // 5, phase-1 tables 0 to 2, phase 2), in one list where table t holds
+  // entries first[t] to first[t+1]-1
   function automatic void distinct_classes(RuleSet s, ref bitmap_t classes[$], ref int first[11]);
     bitmap_t of_value[256];
     bit seen[bitmap_t];
@@ -298,9 +300,6 @@ package rfc_tb_pkg;
     return "p2 table";
   endfunction
 
-  // A walk holds the live classes and the new ones at once, so a table
-  // overflows when both together exceed its IDs. Returns the first such
-  // table in walk order, or -1.
   // A walk holds the live classes and the new ones at once, so a table
   // overflows when both together exceed its IDs. Returns the first such
   // table in walk order, or -1.

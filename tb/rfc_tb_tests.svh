@@ -1,7 +1,7 @@
   // shared steps
 
   task bring_up();
-    while (core_reset_left != 0 || fab_reset_left != 0) fabric_cycles(1);
+    while (core_reset_left != 0 || fabric_reset_left != 0) fabric_cycles(1);
     fabric_cycles(2);
     wait_ready();
   endtask
@@ -50,20 +50,20 @@
 
   task traffic_fixed_rate(logic [47:0] key, int rate);
     core_cycles(1);
-    lk_fixed_key = key;
-    lk_rate = rate;
-    lk_key_mode = KEY_FIXED;
-    lk_mode = LK_RATE;
+    fixed_key = key;
+    traffic_rate = rate;
+    traffic_keys = KEY_FIXED;
+    traffic_mode = TRAFFIC_RATE;
   endtask
 
   task traffic_fixed(logic [47:0] key, logic [15:0] pattern, int length);
     core_cycles(1);
-    lk_fixed_key = key;
-    lk_pattern = pattern;
-    lk_pattern_len = length;
-    lk_pattern_pos = 0;
-    lk_key_mode = KEY_FIXED;
-    lk_mode = LK_PATTERN;
+    fixed_key = key;
+    traffic_bits = pattern;
+    traffic_length = length;
+    traffic_position = 0;
+    traffic_keys = KEY_FIXED;
+    traffic_mode = TRAFFIC_PATTERN;
   endtask
 
   // results of chosen lookups, by tag
@@ -76,23 +76,23 @@
     int saved_mode;
     int saved_rate;
     int saved_key_mode;
-    saved_mode = lk_mode;
-    saved_rate = lk_rate;
-    saved_key_mode = lk_key_mode;
+    saved_mode = traffic_mode;
+    saved_rate = traffic_rate;
+    saved_key_mode = traffic_keys;
     traffic_off();
     core_cycles(8);
     captured.delete();
     capture_on = 1'b1;
-    first_tag = lk_next_tag;
+    first_tag = next_tag;
     foreach (keys[i]) begin
       core_cycles(1);
-      lk_fixed_key = keys[i];
-      lk_key_mode = KEY_FIXED;
-      lk_mode = LK_RATE;
-      lk_rate = 100;
+      fixed_key = keys[i];
+      traffic_keys = KEY_FIXED;
+      traffic_mode = TRAFFIC_RATE;
+      traffic_rate = 100;
     end
     core_cycles(1);
-    lk_mode = LK_OFF;
+    traffic_mode = TRAFFIC_OFF;
     core_cycles(10);
     capture_on = 1'b0;
     answers.delete();
@@ -106,9 +106,9 @@
         answers.push_back(captured[tag]);
       end
     end
-    lk_rate = saved_rate;
-    lk_key_mode = saved_key_mode;
-    lk_mode = saved_mode;
+    traffic_rate = saved_rate;
+    traffic_keys = saved_key_mode;
+    traffic_mode = saved_mode;
   endtask
 
   function void probe_keys(RuleSet s, int count, ref logic [47:0] keys[$]);
@@ -138,13 +138,13 @@
 
     bring_up();
     enable_irq();
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
 
     for (int r = 0; r < 62; r++) begin
       dense_rule(r, low, high);
       insert_rule(r, low, high);
     end
-    note($sformatf("dense set: classes per table%s", counts_text(rs_cur)));
+    note($sformatf("dense set: classes per table%s", counts_text(rules)));
 
     // the insert fills every table to its last free ID
     dense_rule(62, low, high);
@@ -152,12 +152,12 @@
     insert_cycles = cmd_measured;
     read_ok(A_CYCLES, insert_count);
     note($sformatf("worst insert: %0d core cycles from CMD to DONE, CYCLES %0d, classes%s",
-                   insert_cycles, insert_count, counts_text(rs_cur)));
+                   insert_cycles, insert_count, counts_text(rules)));
 
     // one lookup per cycle
-    traffic(LK_RATE, 100);
+    traffic(TRAFFIC_RATE, 100);
     core_cycles(3000);
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
     core_cycles(20);
 
     command(OP_DELETE, 62, '0, '0, OUT_DONE, 1'b1, outcome);
@@ -281,13 +281,13 @@
         default: model_ranges(2, 2, low, high);
       endcase
       insert_rule(0, low, high);
-      note($sformatf("walk case W%0d at %0d%% lookups: insert took %0d cycles", w, rate, sh_cycles));
+      note($sformatf("walk case W%0d at %0d%% lookups: insert took %0d cycles", w, rate, shadow_cycles));
       traffic_fixed_rate(key, 67);
       delete_rule(0);
     end
 
     // random walks under random traffic
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
     present.delete();
     present.push_back(2);
     for (int i = 0; i < 10; i++) begin
@@ -300,7 +300,7 @@
         r = $urandom_range(63);
         random_ranges(low, high);
         insert_rule(r, low, high);
-        if (rs_cur.present[r]) begin
+        if (rules.present[r]) begin
           bit known;
           known = 1'b0;
           foreach (present[j]) if (present[j] == r) known = 1'b1;
@@ -327,20 +327,20 @@
     first_probe_seen = 1'b0;
   endtask
 
-  task expect_first_transfer(xresp_t r);
+  task expect_first_transfer(response_t r);
     checks++;
-    if (r.cycle != fab_release_cycle + ((r.status == XS_ERROR) ? 2 : 1))
+    if (r.cycle != fabric_release_cycle + ((r.status == BUS_ERROR) ? 2 : 1))
       fail($sformatf("transfer held over a fabric reset ended its data phase in fabric cycle %0d, released in %0d",
-                     r.cycle, fab_release_cycle));
+                     r.cycle, fabric_release_cycle));
   endtask
 
   // a transfer that waits through the fabric reset and goes out in the first
   // cycle after release
-  task fabric_reset_then(xfer_t x, output xresp_t r, input int cycles = 4);
+  task fabric_reset_then(transfer_t x, output response_t r, input int cycles = 4);
     int id;
     fabric_cycles(1);
-    fab_reset_left = cycles;
-    fab_resets++;
+    fabric_reset_left = cycles;
+    fabric_resets++;
     x.hold_reset = 1'b1;
     ahb_push(x, id);
     fabric_cycles(cycles + 1);
@@ -371,7 +371,7 @@
     bounds_t high_a;
     bounds_t low_b;
     bounds_t high_b;
-    xresp_t r;
+    response_t r;
     logic [31:0] status;
     bit accepted;
     int outcome;
@@ -379,28 +379,28 @@
 
     // random start: resets from time zero at the minimum length, a lookup
     // every cycle and a CTRL write held across the release
-    lk_mode = LK_RATE;
-    lk_rate = 100;
-    lk_key_mode = KEY_RANDOM;
+    traffic_mode = TRAFFIC_RATE;
+    traffic_rate = 100;
+    traffic_keys = KEY_RANDOM;
     begin
-      xfer_t x;
-      x = make_xfer(1'b1, A_CTRL, 32'h1);
+      transfer_t x;
+      x = make_transfer(1'b1, A_CTRL, 32'h1);
       x.hold_reset = 1'b1;
       ahb_push(x, id);
-      x = make_xfer(1'b0, A_STATUS, '0);
+      x = make_transfer(1'b0, A_STATUS, '0);
       x.hold_reset = 1'b1;
       ahb_push(x, id);
     end
     ahb_wait(id - 1, r);
     expect_first_transfer(r);
-    if (r.status != XS_OKAY) fail($sformatf("first CTRL write after reset: response %0d", r.status));
+    if (r.status != BUS_OKAY) fail($sformatf("first CTRL write after reset: response %0d", r.status));
     ahb_wait(id, r);
     checks++;
-    if (r.status != XS_OKAY || (r.rdata & (ST_READY | ST_BUSY)) != ST_BUSY)
+    if (r.status != BUS_OKAY || (r.rdata & (ST_READY | ST_BUSY)) != ST_BUSY)
       fail($sformatf("STATUS just after both resets: %h, expected BUSY and not READY", r.rdata));
-    sh_ctrl = 32'h1;
+    shadow_ctrl = 32'h1;
     expect_first_lookup_taken("start");
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
     wait_ready();
     expect_read(A_CTRL, 32'h1, 32'hffffffff, "CTRL written in the first cycle after hresetn");
 
@@ -415,13 +415,13 @@
     // core reset alone in mid-traffic
     write_ok(A_RANGE0 + 12'd12, 32'h0000_3412);
     write_ok(A_TABLE_ADDR, 32'h0000_2a0b);
-    traffic(LK_RATE, 100, KEY_TRAFFIC);
+    traffic(TRAFFIC_RATE, 100, KEY_TRAFFIC);
     core_cycles(30);
     core_reset();
     expect_first_lookup_taken("core reset in traffic");
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
     expect_ready_low("core reset in traffic");
-    expect_error(make_xfer(1'b1, A_CMD, 32'h0000_1400), "CMD while READY is 0");
+    expect_error(make_transfer(1'b1, A_CMD, 32'h0000_1400), "CMD while READY is 0");
     wait_ready();
     check_registers("after a core reset alone");
 
@@ -439,19 +439,19 @@
     // fabric reset alone in mid-traffic, with a transfer in the first cycle after release
     insert_rule(20, low_a, high_a);
     write_ok(A_RANGE0 + 12'd4, 32'h0000_5566);
-    traffic(LK_RATE, 67);
-    fabric_reset_then(make_xfer(1'b1, A_CTRL, 32'h1), r);
-    if (r.status != XS_OKAY) fail("CTRL write in the first cycle after hresetn");
-    else sh_ctrl = 32'h1;
+    traffic(TRAFFIC_RATE, 67);
+    fabric_reset_then(make_transfer(1'b1, A_CTRL, 32'h1), r);
+    if (r.status != BUS_OKAY) fail("CTRL write in the first cycle after hresetn");
+    else shadow_ctrl = 32'h1;
     wait_ready();
     check_registers("after a fabric reset alone");
 
     // fabric reset alone in mid-walk: the walk finishes, its outcome is dropped
     cmd_start(OP_INSERT, 21, low_b, high_b, -1, 1'b1, accepted);
     core_cycles(300);
-    fabric_reset_then(make_xfer(1'b1, A_CMD, 32'h0000_1401), r);
+    fabric_reset_then(make_transfer(1'b1, A_CMD, 32'h0000_1401), r);
     checks++;
-    if (r.status != XS_ERROR) fail("CMD accepted in the first cycle after a fabric reset during a walk");
+    if (r.status != BUS_ERROR) fail("CMD accepted in the first cycle after a fabric reset during a walk");
     expect_status(ST_BUSY, ST_BUSY, "BUSY after a fabric reset during a walk");
     wait_ready();
     close_window(OUT_DONE);
@@ -485,16 +485,16 @@
     end
 
     // fabric reset 5,000 cycles into a walk, then a command
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
     insert_rule(20, low_a, high_a);
-    traffic(LK_RATE, 100);
+    traffic(TRAFFIC_RATE, 100);
     cmd_start(OP_INSERT, 23, low_b, high_b, -1, 1'b1, accepted);
     core_cycles(5000);
     expect_status(ST_BUSY, ST_BUSY | ST_DONE, "walk still running at cycle 5,000");
-    fabric_reset_then(make_xfer(1'b1, A_CMD, 32'h0000_1401), r);
+    fabric_reset_then(make_transfer(1'b1, A_CMD, 32'h0000_1401), r);
     checks++;
-    if (r.status != XS_ERROR) fail("delete accepted right after a fabric reset in mid-walk");
-    traffic(LK_RATE, 67);
+    if (r.status != BUS_ERROR) fail("delete accepted right after a fabric reset in mid-walk");
+    traffic(TRAFFIC_RATE, 67);
     wait_ready();
     close_window(OUT_DONE);
     enable_irq();
@@ -510,25 +510,25 @@
     // from the next cycle, then B from the first cycle after it. B is
     // refused until idle is seen, A runs whole and its result is dropped.
     cmd_start(OP_INSERT, 24, low_b, high_b, -1, 1'b1, accepted);
-    fab_reset_left = FABRIC_RESET_CYCLES;
-    fab_resets++;
+    fabric_reset_left = FABRIC_RESET_CYCLES;
+    fabric_resets++;
     begin
-      xfer_t x;
+      transfer_t x;
       int refused;
-      x = make_xfer(1'b1, A_CMD, 32'h0000_1401);
+      x = make_transfer(1'b1, A_CMD, 32'h0000_1401);
       x.hold_reset = 1'b1;
       ahb_push(x, id);
       ahb_wait(id, r);
       expect_first_transfer(r);
       shadow_reset();
       refused = 0;
-      while (r.status == XS_ERROR && refused < 20000) begin
+      while (r.status == BUS_ERROR && refused < 20000) begin
         refused++;
         if (refused % 16 == 0) expect_status(32'h0, ST_DONE, "DONE while the walk of a dropped command runs");
-        ahb_xfer(make_xfer(1'b1, A_CMD, 32'h0000_1401), r);
+        ahb_transfer(make_transfer(1'b1, A_CMD, 32'h0000_1401), r);
       end
       checks++;
-      if (refused == 0 || r.status != XS_OKAY)
+      if (refused == 0 || r.status != BUS_OKAY)
         fail($sformatf("H2: B refused %0d times, last response %0d", refused, r.status));
     end
 
@@ -536,15 +536,15 @@
     close_window(OUT_DONE);
     cmd_op = OP_DELETE;
     cmd_rule = 20;
-    cmd_predicted = predict(rs_cur, OP_DELETE, 20, '0, '0, class_rows, win_after);
-    win_before = rs_cur;
-    win_clear = 1'b0;
-    win_open_time = cmd_accept_time;
-    win_active = 1'b1;
+    cmd_predicted = predict(rules, OP_DELETE, 20, '0, '0, class_rows, window_after);
+    window_before = rules;
+    window_clear = 1'b0;
+    window_open_time = cmd_accept_time;
+    window_active = 1'b1;
     cmd_core_resets = core_resets;
     cmd_irq_rises = irq_rises;
     cmd_started = cmd_accept_time;
-    sh_cmd = 32'h0000_1401;
+    shadow_cmd = 32'h0000_1401;
     cmd_finish(1'b0, outcome);
     enable_irq();
     delete_rule(24);
@@ -620,17 +620,17 @@
         if (!(status & ST_READY)) seen_low = 1'b1;
         if (seen_low && (status & ST_READY) && !(status & ST_BUSY)) break;
       end
-      if (!calibrate && !win_active) begin
-        win_before = rs_cur;
-        win_after = with_rule(rs_cur, 30, low, high);
-        win_clear = 1'b0;
-        win_open_time = 64'h7fff_ffff_ffff_ffff;
-        win_active = 1'b1;
+      if (!calibrate && !window_active) begin
+        window_before = rules;
+        window_after = with_rule(rules, 30, low, high);
+        window_clear = 1'b0;
+        window_open_time = 64'h7fff_ffff_ffff_ffff;
+        window_active = 1'b1;
       end
       rises = irq_rises;
       reg_write(A_CMD, command, response);
       writes++;
-      if (response == XS_OKAY) begin
+      if (response == BUS_OKAY) begin
         while (irq_rises == rises && writes < 4000) begin
           fabric_cycles(4);
           writes++;
@@ -646,19 +646,19 @@
         if (!calibrate && seen_low && outcome != OUT_DONE)
           fail($sformatf("H3: command taken after READY returned answered %s", outcome_name(outcome)));
         if (outcome == OUT_ABORTED) aborted++;
-        if (outcome == OUT_DONE && win_active) close_window(OUT_DONE);
-        win_active = 1'b0;
+        if (outcome == OUT_DONE && window_active) close_window(OUT_DONE);
+        window_active = 1'b0;
         write_ok(A_STATUS, ST_DONE);
         if (calibrate || seen_low) break;
       end
     end
-    win_active = 1'b0;
+    window_active = 1'b0;
     rises = irq_rises;
     core_cycles(100);
     checks++;
     if (irq_rises != rises) fail("H3: an answer with no command open");
     if (verbose) note($sformatf("H3 round: %0d writes, %0d aborted", writes, aborted));
-    if (rs_cur.present[30]) delete_rule(30);
+    if (rules.present[30]) delete_rule(30);
   endtask
 
   // reset sweep across the command handshake
@@ -672,7 +672,7 @@
 
     bring_up();
     enable_irq();
-    traffic(LK_RATE, 33);
+    traffic(TRAFFIC_RATE, 33);
     rounds = 0;
 
     for (int kind = 0; kind < 3; kind++) begin
@@ -721,24 +721,24 @@
 
     // core reset just before a CMD write
     for (int offset = 0; offset < 6; offset++) begin
-      xresp_t r;
+      response_t r;
       write_ok(A_TABLE_ADDR, 32'h0000_e00b);
       core_cycles(1);
       core_reset_left = CORE_RESET_CYCLES;
       core_resets++;
       fabric_cycles(offset);
       cmd_irq_rises = irq_rises;
-      ahb_xfer(make_xfer(1'b1, A_CMD, 32'h3), r);
+      ahb_transfer(make_transfer(1'b1, A_CMD, 32'h3), r);
       checks++;
-      if (r.status == XS_OKAY) begin
-        sh_cmd = 32'h3;
+      if (r.status == BUS_OKAY) begin
+        shadow_cmd = 32'h3;
         cmd_core_resets = core_resets - 1;
         cmd_op = OP_READ;
         cmd_predicted = OUT_ABORTED;
         cmd_started = cmd_accept_time;
         cmd_finish(1'b1, outcome);
         if (outcome != OUT_ABORTED) fail($sformatf("CMD %0d cycles into a core reset answered %s, expected ABORTED", offset, outcome_name(outcome)));
-      end else if (r.status != XS_ERROR) begin
+      end else if (r.status != BUS_ERROR) begin
         fail("CMD during a core reset: no response");
       end
       wait_ready();
@@ -764,7 +764,7 @@
 
     bring_up();
     enable_irq();
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
 
     // a chain of overlapping ranges in chunk 0 adds two classes per rule
     // (30 with 15 rules), and a point rule the 31st
@@ -772,12 +772,12 @@
       chain_rule(r, low, high);
       insert_rule(r, low, high, OUT_DONE);
     end
-    class_counts(rs_cur, counts);
+    class_counts(rules, counts);
     checks++;
     if (counts[0] != 31) fail($sformatf("bench set-up: chunk 0 has %0d classes, expected 31", counts[0]));
 
     // two new classes on consecutive candidates (values 109 and 110) with one free ID
-    probe_keys(rs_cur, 40, keys);
+    probe_keys(rules, 40, keys);
     probe(keys, answers_old);
     low = fill(8'h00);
     high = fill(8'hff);
@@ -818,11 +818,11 @@
     high = fill(8'hff);
     low[2] = 8'd80;
     high[3] = 8'd87;
-    t = first_overflow(rs_cur, with_rule(rs_cur, 10, low, high), class_rows, live, fresh);
+    t = first_overflow(rules, with_rule(rules, 10, low, high), class_rows, live, fresh);
     checks++;
     if (t != 7) fail($sformatf("bench set-up: the nested insert overflows %s, expected p1 table 1", (t < 0) ? "nothing" : table_name(t)));
     note($sformatf("nested insert: p1 table 1 holds %0d classes and needs %0d more", live[7], fresh[7]));
-    probe_keys(rs_cur, 40, keys);
+    probe_keys(rules, 40, keys);
     probe(keys, answers_old);
     insert_rule(10, low, high, OUT_OVERFLOW);
     probe(keys, answers_new);
@@ -841,7 +841,7 @@
     low[4] = 8'h41;
     high[4] = 8'h41;
     insert_rule(2, low, high, OUT_DONE);
-    probe_keys(rs_cur, 20, keys);
+    probe_keys(rules, 20, keys);
     keys.push_back(48'h000000000000);
     keys.push_back(48'hffffffffffff);
     keys.push_back(48'h000000004100);
@@ -974,7 +974,7 @@
     logic [31:0] data;
     logic [31:0] status;
     logic [127:0] word;
-    xresp_t r;
+    response_t r;
     bit accepted;
     int outcome;
     int ids[$];
@@ -1013,67 +1013,67 @@
     check_registers("read-only registers after writes");
 
     // back-to-back write then read of the same register
-    ahb_push(make_xfer(1'b1, A_RANGE0 + 12'd8, 32'h0000_7733), ids[0]);
-    ahb_push(make_xfer(1'b0, A_RANGE0 + 12'd8, '0), ids[1]);
+    ahb_push(make_transfer(1'b1, A_RANGE0 + 12'd8, 32'h0000_7733), ids[0]);
+    ahb_push(make_transfer(1'b0, A_RANGE0 + 12'd8, '0), ids[1]);
     ahb_wait(ids[0], r);
     ahb_wait(ids[1], r);
     checks++;
-    if (r.status != XS_OKAY || r.rdata !== 32'h7733) fail($sformatf("read right after write: %h", r.rdata));
-    sh_range[2] = 32'h7733;
+    if (r.status != BUS_OKAY || r.rdata !== 32'h7733) fail($sformatf("read right after write: %h", r.rdata));
+    shadow_range[2] = 32'h7733;
 
     // every word address: the register map is decoded in full
     ids.delete();
     for (int a = 0; a < 4096; a += 4) begin
       int id;
-      ahb_push(make_xfer(1'b0, 12'(a), '0), id);
+      ahb_push(make_transfer(1'b0, 12'(a), '0), id);
       ids.push_back(id);
     end
     foreach (ids[i]) begin
       ahb_wait(ids[i], r);
       checks++;
-      if (mapped(12'(4 * i)) && r.status != XS_OKAY) fail($sformatf("read of register %h: response %0d", 4 * i, r.status));
-      if (!mapped(12'(4 * i)) && r.status != XS_ERROR) fail($sformatf("read of unmapped %h: response %0d", 4 * i, r.status));
+      if (mapped(12'(4 * i)) && r.status != BUS_OKAY) fail($sformatf("read of register %h: response %0d", 4 * i, r.status));
+      if (!mapped(12'(4 * i)) && r.status != BUS_ERROR) fail($sformatf("read of unmapped %h: response %0d", 4 * i, r.status));
     end
 
     // unmapped, unaligned and narrow writes have no effect
     regs = '{A_CTRL, A_STATUS, A_CMD, A_RANGE0, A_RANGE0 + 12'd20, A_TABLE_ADDR, A_TABLE_DATA0, A_CYCLES};
     foreach (regs[i]) begin
       for (int off = 1; off < 4; off++) begin
-        expect_error(make_xfer(1'b1, regs[i] + 12'(off), 32'hffffffff), $sformatf("unaligned write %h", regs[i] + 12'(off)));
-        expect_error(make_xfer(1'b0, regs[i] + 12'(off), '0), $sformatf("unaligned read %h", regs[i] + 12'(off)));
+        expect_error(make_transfer(1'b1, regs[i] + 12'(off), 32'hffffffff), $sformatf("unaligned write %h", regs[i] + 12'(off)));
+        expect_error(make_transfer(1'b0, regs[i] + 12'(off), '0), $sformatf("unaligned read %h", regs[i] + 12'(off)));
       end
       for (int size = 0; size < 8; size++) begin
         if (size != 2) begin
-          expect_error(make_xfer(1'b1, regs[i], 32'hffffffff, 3'(size)), $sformatf("write of size %0d to %h", size, regs[i]));
-          expect_error(make_xfer(1'b0, regs[i], '0, 3'(size)), $sformatf("read of size %0d to %h", size, regs[i]));
+          expect_error(make_transfer(1'b1, regs[i], 32'hffffffff, 3'(size)), $sformatf("write of size %0d to %h", size, regs[i]));
+          expect_error(make_transfer(1'b0, regs[i], '0, 3'(size)), $sformatf("read of size %0d to %h", size, regs[i]));
         end
       end
     end
     for (int a = 12'h03c; a < 4096; a += 4 * 37) begin
-      expect_error(make_xfer(1'b1, 12'(a), 32'hffffffff), $sformatf("write to unmapped %h", a));
+      expect_error(make_transfer(1'b1, 12'(a), 32'hffffffff), $sformatf("write to unmapped %h", a));
     end
-    expect_error(make_xfer(1'b1, 12'hffc, 32'h1), "write to unmapped ffc");
-    expect_error(make_xfer(1'b1, 12'h03c, 32'h1), "write to unmapped 03c");
+    expect_error(make_transfer(1'b1, 12'hffc, 32'h1), "write to unmapped ffc");
+    expect_error(make_transfer(1'b1, 12'h03c, 32'h1), "write to unmapped 03c");
     expect_status(ST_READY, 32'hffffffff, "STATUS after rejected writes");
     check_registers("after ERROR transfers");
 
     // IDLE and BUSY transfers, and a transfer held by another slave
-    ahb_xfer(make_xfer(1'b1, A_CTRL, 32'h1, 3'd2, 2'b00), r);
-    ahb_xfer(make_xfer(1'b1, A_CTRL, 32'h1, 3'd2, 2'b01), r);
+    ahb_transfer(make_transfer(1'b1, A_CTRL, 32'h1, 3'd2, 2'b00), r);
+    ahb_transfer(make_transfer(1'b1, A_CTRL, 32'h1, 3'd2, 2'b01), r);
     expect_read(A_CTRL, 32'h0, 32'hffffffff, "CTRL after IDLE and BUSY writes");
     begin
-      xfer_t other;
-      other = make_xfer(1'b1, 12'h100, 32'hdead_beef, 3'd2, 2'b10, 1'b0);
+      transfer_t other;
+      other = make_transfer(1'b1, 12'h100, 32'hdead_beef, 3'd2, 2'b10, 1'b0);
       other.other_wait = 8'd3;
       ahb_push(other, ids[0]);
-      ahb_push(make_xfer(1'b1, A_RANGE0 + 12'd16, 32'h0000_4411), ids[1]);
-      ahb_push(make_xfer(1'b0, A_RANGE0 + 12'd16, '0), ids[2]);
+      ahb_push(make_transfer(1'b1, A_RANGE0 + 12'd16, 32'h0000_4411), ids[1]);
+      ahb_push(make_transfer(1'b0, A_RANGE0 + 12'd16, '0), ids[2]);
       ahb_wait(ids[0], r);
       ahb_wait(ids[1], r);
       ahb_wait(ids[2], r);
       checks++;
       if (r.rdata !== 32'h4411) fail($sformatf("write behind another slave's wait states: read %h", r.rdata));
-      sh_range[4] = 32'h4411;
+      shadow_range[4] = 32'h4411;
     end
     check_registers("after IDLE, BUSY and foreign transfers");
 
@@ -1097,31 +1097,31 @@
 
     // handshake case H1: two CMD writes on consecutive cycles; the second
     // is refused and the first runs and is answered once
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
     begin
       int pair[2];
-      xresp_t second;
+      response_t second;
       low = '{8'h00, 8'h10, 8'h20, 8'h30, 8'h40, 8'h50};
       high = '{8'h8f, 8'h9f, 8'haf, 8'hbf, 8'hcf, 8'hdf};
       write_ranges(low, high);
       cmd_op = OP_INSERT;
       cmd_rule = 14;
-      cmd_predicted = predict(rs_cur, OP_INSERT, 14, low, high, class_rows, win_after);
-      win_before = rs_cur;
-      win_clear = 1'b0;
-      win_open_time = 64'h7fff_ffff_ffff_ffff;
-      win_active = 1'b1;
+      cmd_predicted = predict(rules, OP_INSERT, 14, low, high, class_rows, window_after);
+      window_before = rules;
+      window_clear = 1'b0;
+      window_open_time = 64'h7fff_ffff_ffff_ffff;
+      window_active = 1'b1;
       cmd_core_resets = core_resets;
       cmd_irq_rises = irq_rises;
-      ahb_push(make_xfer(1'b1, A_CMD, 32'h0000_0e00), pair[0]);
-      ahb_push(make_xfer(1'b1, A_CMD, 32'h0000_0901), pair[1]);
+      ahb_push(make_transfer(1'b1, A_CMD, 32'h0000_0e00), pair[0]);
+      ahb_push(make_transfer(1'b1, A_CMD, 32'h0000_0901), pair[1]);
       ahb_wait(pair[0], r);
       ahb_wait(pair[1], second);
       checks++;
-      if (r.status != XS_OKAY || second.status != XS_ERROR)
+      if (r.status != BUS_OKAY || second.status != BUS_ERROR)
         fail($sformatf("CMD writes on consecutive cycles: responses %0d and %0d, expected OKAY and ERROR", r.status, second.status));
       cmd_started = cmd_accept_time;
-      sh_cmd = 32'h0000_0e00;
+      shadow_cmd = 32'h0000_0e00;
       cmd_finish(1'b1, outcome);
       core_cycles(200);
       checks++;
@@ -1163,10 +1163,10 @@
       int rises;
       write_ok(A_TABLE_ADDR, 32'h0000_e00b);
       rises = irq_rises;
-      ahb_push(make_xfer(1'b1, A_CMD, 32'h3), ids[0]);
-      for (int i = 0; i < 60; i++) ahb_push(make_xfer(1'b1, A_STATUS, ST_DONE), ids[1]);
+      ahb_push(make_transfer(1'b1, A_CMD, 32'h3), ids[0]);
+      for (int i = 0; i < 60; i++) ahb_push(make_transfer(1'b1, A_STATUS, ST_DONE), ids[1]);
       ahb_wait(ids[0], r);
-      sh_cmd = 32'h3;
+      shadow_cmd = 32'h3;
       ahb_wait(ids[1], r);
       checks++;
       if (irq_rises == rises) fail("DONE never seen while W1C writes ran in every cycle");
@@ -1178,10 +1178,10 @@
     high = '{8'h7f, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff};
     cmd_start(OP_INSERT, 11, low, high, OUT_DONE, 1'b1, accepted);
     core_cycles(100);
-    expect_error(make_xfer(1'b1, A_CMD, 32'h0000_0c00), "CMD while BUSY");
-    expect_error(make_xfer(1'b1, A_CMD, 32'h0000_0003), "READ while a walk runs");
+    expect_error(make_transfer(1'b1, A_CMD, 32'h0000_0c00), "CMD while BUSY");
+    expect_error(make_transfer(1'b1, A_CMD, 32'h0000_0003), "READ while a walk runs");
     expect_read(A_CMD, 32'h0000_0b00, 32'hffffffff, "CMD keeps the running command");
-    expect_read(A_TABLE_DATA0, sh_table_data[31:0], 32'hffffffff, "TABLE_DATA0 during a walk");
+    expect_read(A_TABLE_DATA0, shadow_table_data[31:0], 32'hffffffff, "TABLE_DATA0 during a walk");
 
     // CTRL, RANGE and TABLE_ADDR written during the walk change only the next command
     for (int k = 0; k < 6; k++) write_ok(A_RANGE0 + 12'(4 * k), 32'h0000_ff80);
@@ -1202,10 +1202,10 @@
     end
 
     // CMD while the core is in reset or initializing
-    traffic(LK_RATE, 67);
+    traffic(TRAFFIC_RATE, 67);
     core_reset();
     expect_ready_low("bus");
-    expect_error(make_xfer(1'b1, A_CMD, 32'h0000_0002), "CMD while READY is 0");
+    expect_error(make_transfer(1'b1, A_CMD, 32'h0000_0002), "CMD while READY is 0");
     wait_ready();
     expect_read(A_CMD, 32'h0000_0c00, 32'hffffffff, "CMD after a refused write");
     core_cycles(50);
@@ -1252,15 +1252,15 @@
     $readmemh(files[3], trace_tables);
     cmd_lines = 0;
     while (cmd_lines < 4096 && trace_cmds[cmd_lines] !== '1) cmd_lines++;
-    lk_trace_lines = 0;
-    while (lk_trace_lines < 200000 && trace_lookups[lk_trace_lines] !== '1) lk_trace_lines++;
-    lk_trace_expect_lines = 0;
-    while (lk_trace_expect_lines < 200006 && trace_expect[lk_trace_expect_lines] !== '1) lk_trace_expect_lines++;
+    lookup_trace_lines = 0;
+    while (lookup_trace_lines < 200000 && trace_lookups[lookup_trace_lines] !== '1) lookup_trace_lines++;
+    expect_lines = 0;
+    while (expect_lines < 200006 && trace_expect[expect_lines] !== '1) expect_lines++;
     checks++;
-    if (lk_trace_expect_lines != lk_trace_lines + 6)
-      fail($sformatf("trace %s: %0d lookup lines but %0d expect lines", name, lk_trace_lines, lk_trace_expect_lines));
+    if (expect_lines != lookup_trace_lines + 6)
+      fail($sformatf("trace %s: %0d lookup lines but %0d expect lines", name, lookup_trace_lines, expect_lines));
     if (trace_tables[2176] !== '1) fail($sformatf("trace %s: table file has no end line at 2176", name));
-    note($sformatf("trace %s: %0d commands, %0d lookup cycles", name, cmd_lines, lk_trace_lines));
+    note($sformatf("trace %s: %0d commands, %0d lookup cycles", name, cmd_lines, lookup_trace_lines));
 
     bring_up();
 
@@ -1288,11 +1288,11 @@
     // lookups, cycle for cycle
     drain_lookups();
     core_cycles(1);
-    lk_trace_index = 0;
-    lk_trace_mismatches = 0;
-    lk_trace_on = 1'b1;
-    core_cycles(lk_trace_expect_lines + 2);
-    if (lk_trace_on) fail("lookup trace did not finish");
+    lookup_trace_index = 0;
+    lookup_trace_mismatches = 0;
+    lookup_trace_on = 1'b1;
+    core_cycles(expect_lines + 2);
+    if (lookup_trace_on) fail("lookup trace did not finish");
     core_cycles(10);
 
     // table dump
@@ -1312,7 +1312,7 @@
         line++;
       end
     end
-    summary = $sformatf(" trace_mismatches=%0d table_mismatches=%0d", lk_trace_mismatches, table_mismatches);
+    summary = $sformatf(" trace_mismatches=%0d table_mismatches=%0d", lookup_trace_mismatches, table_mismatches);
   endtask
 
   task run_ahb_trace(string name);
@@ -1322,10 +1322,10 @@
       fail($sformatf("trace file %s is missing", path));
       return;
     end
-    foreach (trace_ahb[i]) trace_ahb[i] = '1;
-    $readmemh(path, trace_ahb);
+    foreach (register_trace[i]) register_trace[i] = '1;
+    $readmemh(path, register_trace);
     ahb_trace_lines = 0;
-    while (ahb_trace_lines < 100000 && trace_ahb[ahb_trace_lines] !== '1) ahb_trace_lines++;
+    while (ahb_trace_lines < 100000 && register_trace[ahb_trace_lines] !== '1) ahb_trace_lines++;
     note($sformatf("ahb trace %s: %0d cycles", name, ahb_trace_lines));
     bring_up();
     expect_status(ST_READY, 32'hffffffff, "STATUS before the register trace");
