@@ -1,9 +1,14 @@
 include = "signoff/rfc_engine.limits.toml"
 design = "design.json"
 
+# the build folder; a work area can point elsewhere with -D build=FOLDER
+[vars]
+build = "build/rfc_engine"
+
 [files]
-synth = "build/rfc_engine/synth/rfc_engine.v"
-def = "build/rfc_engine/detail_place/detail_place.def"
+synth = "$build/synth/rfc_engine.v"
+def = "$build/final/rfc_engine.def"
+gds = "$build/final/rfc_engine.gds"
 
 [[mode]]
 name = "func"
@@ -83,3 +88,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement; the RTL ties scan_out low"
+
+# command handshake between hclk and clk: four levels, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_sync.req", "u_cmd_sync.ack", "u_cmd_sync.idle", "u_cmd_sync.ready_q"]
+to = ["u_cmd_sync.u_req_sync.stage1", "u_cmd_sync.u_ack_sync.stage1", "u_cmd_sync.u_idle_sync.stage1", "u_cmd_sync.u_ready_sync.stage1"]
+reason = "request, acknowledge, idle and ready levels of the four-phase command handshake"
+
+# command fields, written on hclk when a command is accepted
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_sync.cmd_op", "u_cmd_sync.cmd_rule", "u_cmd_sync.cmd_low", "u_cmd_sync.cmd_high", "u_cmd_sync.cmd_macro", "u_cmd_sync.cmd_word"]
+reason = "held from the rise of the request until the acknowledge rises; the core uses them only while the command that the synchronized request started runs"
+
+# command results, written on clk when a command ends
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_sync.held_outcome", "u_cmd_sync.held_cycles", "u_cmd_sync.held_data"]
+reason = "held from the rise of the acknowledge until the request falls; the fabric takes them when it sees the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+         "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+         "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a zero-wait slave treats sequential and non-sequential transfers alike, and no register field lies above bit 15"
+
+# power from the bench's sustained lookup and update workload
+[power]
+mode = "func"
+workload = "test=workload"
