@@ -77,3 +77,8 @@ Each row is a fault that a review of the specification showed with a worked case
      - serious
      - A rule-present register makes an insert at a present index, or a delete of an absent one, end as REJECTED with no change. Software deletes a rule before inserting it again.
      - overflow, trace (case review)
+   * - 14
+     - Found while the walk was specified. A phase-1 or phase-2 word was to be rewritten only when one of its answers was a new class. Rule 0 is inserted with 0 to 127 in every chunk, then rule 1 with chunk 0 = 0 to 63. The pair of chunk-0 class 1 and the new chunk-1 class 2 answers the existing class 1, so its word was never written, and after the switch key {100, 50, 0, 0, 0, 0} missed although rule 0 holds it.
+     - serious
+     - A word is rewritten whole when its x or any y of its group is a new class, as phase 3 already did.
+     - trace (cases basic and dense, table words compared with the reference model), consistency
