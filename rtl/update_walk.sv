@@ -422,8 +422,12 @@ module update_walk
 
   always_comb begin
     switch_slot_word = fetch_word[0];
-    if (switch_slot_change) begin
-      switch_slot_word[5*value[1:0] +: 5] = remap_class[switch_class];
+    // each slot is written at a fixed index; the variable part-select this replaces became a
+    // negative-based select in the netlist that the mutant runs simulate, which that simulator evaluates wrongly
+    for (int slot = 0; slot < 4; slot++) begin
+      if (switch_slot_change && value[1:0] == 2'(slot)) begin
+        switch_slot_word[5*slot +: 5] = remap_class[switch_class];
+      end
     end
   end
 
