@@ -70,6 +70,7 @@
       "+test=trace +case=basic",
       "+test=trace +case=review",
       "+test=trace +case=dense",
+      "+test=trace +case=loaded +traffic=burst",
       "+test=ahb_trace +case=regs"
     ]
   },

@@ -183,6 +183,31 @@ def dense_commands():
     return commands
 
 
+def loaded_commands():
+    # Rule i of the first eight holds values 20+6i and up of chunk 0 and up to
+    # 45+6i of chunk 2, so each run of consecutive rules is a phase-2 class
+    # (49 classes after the eighth insert, with the chunk-3 gap of rule 5), and
+    # overlapping chunk-4 windows give phase-1 table 2 its classes. The bench
+    # runs these commands under bursts of lookups; the indices count down from
+    # 63, so most hits carry bit 5.
+    commands = []
+    for i in range(1, 9):
+        chunk3 = (0, 127) if i == 5 else FULL
+        ranges = [(20 + 6 * i, 250), FULL, (0, 45 + 6 * i), chunk3, (9 * i, 9 * i + 14), FULL]
+        commands.append((rfc.OP_INSERT, 64 - i, ranges))
+    commands += [(rfc.OP_DELETE, 62, None), (rfc.OP_DELETE, 59, None)]
+
+    # upper bounds that differ between chunks, high in chunk 0 and low later, then the reverse
+    commands.append((rfc.OP_INSERT, 62, [(0x00, 0xF0), FULL, (0x00, 0x10), FULL, (0x18, 0x30), FULL]))
+    commands.append((rfc.OP_INSERT, 59, [(0x04, 0x10), FULL, (0x30, 0xF0), (0x20, 0xFF), (0x00, 0xF0), (0x01, 0xF0)]))
+    commands.append((rfc.OP_INSERT, 40, [(0x60, 0x9F), FULL, (0x10, 0x2F), FULL, (0x40, 0x5F), (0x80, 0x8F)]))
+
+    # an empty chunk-0 range, which matches no key
+    commands += [(rfc.OP_INSERT, 33, [(0x20, 0x1F)] + [FULL] * 5), (rfc.OP_DELETE, 33, None)]
+    commands.append((rfc.OP_INSERT, 35, [(0x33, 0x33), (0x44, 0x44), (0x00, 0x7F), FULL, (0x10, 0x10), FULL]))
+    return commands
+
+
 # lookup streams
 
 def rule_key(rng, ranges, edge):
@@ -312,6 +337,10 @@ def review_keys(model, rng):
 
 def dense_keys(model, rng):
     return corner_keys(model) + random_keys(rng, model, 1500)
+
+
+def loaded_keys(model, rng):
+    return corner_keys(model) + random_keys(rng, model, 600)
 
 
 # AHB register trace
@@ -451,6 +480,7 @@ def generate(folder):
     write_case(folder, "basic", basic_commands(), basic_keys, 0xB451C, 15, summary)
     write_case(folder, "review", review_commands(), review_keys, 0x5E71E, 10, summary)
     write_case(folder, "dense", dense_commands(), dense_keys, 0xDE25E, 10, summary)
+    write_case(folder, "loaded", loaded_commands(), loaded_keys, 0x10ADED, 10, summary)
     lines = ahb_trace(ahb_program())
     (folder / "ahb_regs.hex").write_text(file_text(lines, AHB_DIGITS))
     summary.append(f"ahb_regs: {len(lines)} hclk cycles")

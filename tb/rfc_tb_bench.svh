@@ -52,6 +52,8 @@
   logic [15:0] traffic_bits = 16'h0;
   int traffic_length = 1;
   int traffic_position = 0;
+  int burst_cycles = 64;
+  int burst_gap = 32;
   int traffic_keys = KEY_TRAFFIC;
   logic [47:0] fixed_key = '0;
   logic [15:0] next_tag = 16'h0;
@@ -185,6 +187,17 @@
     traffic_mode = TRAFFIC_PATTERN;
   endtask
 
+  // a lookup in every cycle for burst_cycles, then rate percent for burst_gap
+  task traffic_burst(int cycles, int gap, int rate);
+    core_cycles(1);
+    burst_cycles = cycles;
+    burst_gap = gap;
+    traffic_rate = rate;
+    traffic_position = 0;
+    traffic_keys = KEY_TRAFFIC;
+    traffic_mode = TRAFFIC_BURST;
+  endtask
+
   task traffic_off();
     core_cycles(1);
     traffic_mode = TRAFFIC_OFF;
@@ -256,6 +269,10 @@
         TRAFFIC_PATTERN: begin
           valid = traffic_bits[traffic_position];
           traffic_position = (traffic_position + 1) % traffic_length;
+        end
+        TRAFFIC_BURST: begin
+          valid = traffic_position < burst_cycles || $urandom_range(99) < traffic_rate;
+          traffic_position = (traffic_position + 1) % (burst_cycles + burst_gap);
         end
         default: valid = 1'b0;
       endcase

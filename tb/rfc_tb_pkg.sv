@@ -93,6 +93,7 @@ package rfc_tb_pkg;
   localparam int TRAFFIC_OFF = 0;
   localparam int TRAFFIC_RATE = 1;
   localparam int TRAFFIC_PATTERN = 2;
+  localparam int TRAFFIC_BURST = 3;
 
   localparam int KEY_TRAFFIC = 0;
   localparam int KEY_FIXED = 1;

@@ -884,8 +884,104 @@
     end
     delete_rule(1, OUT_DONE);
     delete_rule(3, OUT_DONE);
+
+    run_full_pair_tables();
     core_cycles(50);
     summary = $sformatf(" overflow=%0d rejected=%0d", cmd_outcomes[OUT_OVERFLOW], cmd_outcomes[OUT_REJECTED]);
+  endtask
+
+  // Rule i of a block of m rules at base b takes b+2i to b+2m+1 in its first
+  // chunk and b to b+2i+1 in its second, so the pair classes of the two
+  // chunks are the runs i..j of the block. Blocks of 10, 3, 1 and 1 rules
+  // give 55 + 6 + 1 + 1 runs plus the empty class: 64 classes.
+  function void block_rule(int index, bit first_pair, output bounds_t low, output bounds_t high);
+    int base;
+    int size;
+    int i;
+    if (index < 10) begin
+      base = 0;
+      size = 10;
+      i = index + 1;
+    end else if (index < 13) begin
+      base = 40;
+      size = 3;
+      i = index - 9;
+    end else begin
+      base = (index == 13) ? 60 : 70;
+      size = 1;
+      i = 1;
+    end
+    low = fill(8'h00);
+    high = fill(8'hff);
+    if (first_pair) begin
+      low[0] = 8'(base + 2 * i);
+      high[0] = 8'(base + 2 * size + 1);
+      low[1] = 8'(base);
+      high[1] = 8'(base + 2 * i + 1);
+      low[2] = 8'h01;
+      high[2] = 8'h00;
+    end else begin
+      low[0] = 8'h01;
+      high[0] = 8'h00;
+      low[2] = 8'(base + 2 * i);
+      high[2] = 8'(base + 2 * size + 1);
+      low[3] = 8'(base);
+      high[3] = 8'(base + 2 * i + 1);
+    end
+  endfunction
+
+  // Phase-1 tables 0 and 1 filled to 64 classes each. The rules of one table
+  // have an empty range in a chunk of the other, so the two never share a
+  // rule: all 4,096 counted phase-2 pairs answer class 0, which must stay
+  // live, and one more class overflows.
+  task run_full_pair_tables();
+    bounds_t low;
+    bounds_t high;
+    logic [127:0] data;
+    int outcome;
+    int counts[10];
+
+    clear_rules();
+    for (int index = 0; index < 15; index++) begin
+      block_rule(index, 1'b0, low, high);
+      insert_rule(index, low, high, OUT_DONE);
+    end
+    for (int index = 0; index < 15; index++) begin
+      block_rule(index, 1'b1, low, high);
+      insert_rule(15 + index, low, high, OUT_DONE);
+    end
+    class_counts(rules, counts);
+    checks++;
+    if (counts[6] != 64 || counts[7] != 64 || counts[9] != 1)
+      fail($sformatf("bench set-up: classes per table%s, expected 64 in both p1 tables 0 and 1 and one in p2", counts_text(rules)));
+
+    read_table(11, 226, data, outcome);
+    checks++;
+    if (data !== 128'hffff_ffff_ffff_ffff) fail($sformatf("full p1 table 0: live vector %h, expected every class", data));
+    read_table(12, 226, data, outcome);
+    checks++;
+    if (data !== 128'hffff_ffff_ffff_ffff) fail($sformatf("full p1 table 1: live vector %h, expected every class", data));
+    read_table(11, 227, data, outcome);
+    checks++;
+    if (data !== 128'h1) fail($sformatf("p2 after 4,096 answers of class 0: live vector %h, expected 1", data));
+    read_table(12, 227, data, outcome);
+    checks++;
+    if (data[127:64] !== '0 || !$onehot(data[63:0])) fail($sformatf("p1 table 2 live vector %h, expected one class", data));
+
+    // a block of one more rule needs a 65th class in p1 table 0
+    low = fill(8'h00);
+    high = fill(8'hff);
+    low[0] = 8'd102;
+    high[0] = 8'd103;
+    low[1] = 8'd100;
+    high[1] = 8'd103;
+    low[2] = 8'h01;
+    high[2] = 8'h00;
+    insert_rule(40, low, high, OUT_OVERFLOW);
+    read_table(11, 227, data, outcome);
+    checks++;
+    if (data !== 128'h1) fail($sformatf("p2 live vector %h after the overflow, expected 1", data));
+    clear_rules();
   endtask
 
   // bus: register map, responses, table reads
@@ -1233,6 +1329,7 @@
     int outcome;
     int line;
     int table_mismatches;
+    string load;
 
     base = {"tests/cases/", name};
     files = '{{base, "_cmds.hex"}, {base, "_lookups.hex"}, {base, "_expect.hex"}, {base, "_tables.hex"}};
@@ -1263,6 +1360,15 @@
     note($sformatf("trace %s: %0d commands, %0d lookup cycles", name, cmd_lines, lookup_trace_lines));
 
     bring_up();
+
+    // Under +traffic=burst the commands run while lookups come in bursts of
+    // 64 cycles with no idle slot, and at two in three for 32 cycles between
+    // them. Each burst fills the walk's queue of table writes, which then
+    // drains as slots return.
+    load = "none";
+    if ($value$plusargs("traffic=%s", load)) begin end
+    if (load == "burst") traffic_burst(64, 32, 67);
+    else if (load != "none") fail($sformatf("unknown traffic %s", load));
 
     // commands, polled as the model applies them
     for (int i = 0; i < cmd_lines; i++) begin
@@ -1312,7 +1418,8 @@
         line++;
       end
     end
-    summary = $sformatf(" trace_mismatches=%0d table_mismatches=%0d", lookup_trace_mismatches, table_mismatches);
+    summary = $sformatf(" trace_mismatches=%0d table_mismatches=%0d before_or_after=%0d after=%0d", lookup_trace_mismatches,
+                        table_mismatches, both_answers_seen, after_answers_seen);
   endtask
 
   task run_ahb_trace(string name);
