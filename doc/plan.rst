@@ -661,12 +661,14 @@ The specification and the Python reference model come before the RTL. The model 
      - every lookup during walks, switches and clears gets the answer before or after the command
    * - resets
      - each reset alone and both together, at the minimum length, from a random start state, in mid-traffic and in each cycle of a transfer between clocks, with an access in the first cycle after each reset ends
+   * - handshake
+     - a read command with the core reset, the fabric reset or both swept over every cycle of the handshake, each round ending with a read that must return its own data
    * - overflow
-     - class capacity, allocation with exactly one free row on consecutive cycles, REJECTED inserts and deletes
+     - class capacity, allocation with exactly one free row on consecutive cycles, phase-1 tables filled to 64 classes with 4,096 counted phase-2 pairs, REJECTED inserts and deletes
    * - bus
      - AHB responses, commands while busy or not ready, ``CTRL`` and ``RANGE`` writes during a command
    * - trace
-     - model traces (cases basic, review and dense), with every result and a read-back of all 13 macros
+     - model traces (cases basic, review, dense, and loaded, whose commands run under bursts of lookups so that the write queue fills), with every result and a read-back of all 13 macros
    * - ahb_trace
      - a cycle-exact register trace of the model on ``hclk``
 
