@@ -62,7 +62,7 @@ $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tc
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 	$(STAGE_ENV) STAGE_INPUT=$(SYNTH_NETLIST) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
-	grep -E "^floorplan:|^scan:" $(@D)/floorplan.log
+	grep -E "^floorplan:|^power:|^scan:" $(@D)/floorplan.log
 
 # global placement with scan chains stitched by location
 $(BUILD)/global_place/inputs.sha: $(FLOORPLAN_DB) $(FLOW_COMMON) flow/global_place.tcl flow/scan.tcl tools/tools.mk $(SDC_ALL) FORCE
@@ -272,7 +272,7 @@ cases:
 	python3 model/gen_cases.py
 
 # bench, design description, lock and mutants, as sign-off judges them
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/ci/signoff -j $(THREADS)
 
