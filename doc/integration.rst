@@ -98,35 +98,40 @@ Every minimum delay is zero. The block keeps hold on its inputs for a change rig
 Hand-off views
 --------------
 
-``make`` is to build every view of both revisions from a clean checkout into the build folder, one folder per revision. The target that builds them does not exist yet, and no view has been built.
+``make handoff`` builds the views of the base revision from its final database into ``build/handoff``, and writes ``manifest.txt`` beside them with the SHA-256 of each file, in the form that ``sha256sum -c`` reads. A view is rebuilt only when the content of its inputs changes. Until the base revision signs off, the views are those of its latest routed layout. The ECO revision's views will go to a folder of their own, named by the make variable ``HANDOFF``, and have not been built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - Status
    * - GDS
+     - ``rfc_engine.gds``
      - full layout, SRAM macros merged
-     - not built
    * - LEF
-     - outline, pins, M9 supply pins and obstructions
-     - not built
+     - ``rfc_engine.lef``
+     - outline, signal pins as placed (M4 and M5), ``VDD`` and ``VSS`` pins on M9, obstructions over the whole outline on M1 to M8
    * - Liberty
-     - one view per corner: slow (SS, 0.63 V, 100 C), typical and fast (FF)
-     - not built
+     - ``rfc_engine_SS.lib``, ``rfc_engine_TT.lib``, ``rfc_engine_FF.lib``
+     - one cell per corner in ``func`` mode: SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
    * - netlist
-     - routed Verilog netlist with the scan chains stitched
-     - not built
+     - ``rfc_engine.v``
+     - routed Verilog netlist with the scan chains stitched, without tap and fill cells
    * - SPEF
-     - one per corner, max RC at the slow corner and min RC at the fast corner
-     - not built
+     - ``rfc_engine_SS.spef``, ``rfc_engine_TT.spef``, ``rfc_engine_FF.spef``
+     - extracted parasitics of the routed layout, one file per corner
    * - SDC
-     - ``func`` and ``shift``
-     - written, not yet run on a layout
-   * - pin order
-     - the table above, as placed
-     - planned, not yet placed
+     - ``rfc_engine_func.sdc``, ``rfc_engine_shift.sdc``, ``rfc_engine_common.sdc``
+     - the committed constraints of both modes, and the common file that each of them sources
+
+M8 is blocked because it carries the block's own straps. M9 holds nothing but the supply pins, so the LEF leaves it open and the chip's straps can land on the pins.
+
+Each Liberty file is written in a run of its own with only its corner's cell libraries loaded, from the ``func`` constraints without their ``set_driving_cell`` line, so no arc contains the port driver. The arcs count from the clock pin and include the block's own tree, whose insertion delay the clock pins also give (``min_clock_tree_path`` and ``max_clock_tree_path``). The chip should time the block with propagated clocks, because with ideal clocks OpenSTA takes that insertion delay off every arc. ``scan_en`` and the unread AHB inputs have no arcs. Shift-mode timing is not modelled.
+
+The platform's extraction rules hold a single RC model, so the three SPEF files carry the same parasitics, and sign-off uses the same rules. There is no separate maximum or minimum RC corner.
+
+The mode files source the port-budget helper of the sign-off installation (``/opt/signoff/sdc.tcl``) to find the mean clock arrival, so a chip timing run needs that file at the same path.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at sign-off. Timing arcs of the block's Liberty that pass through an SRAM are therefore estimates.
 
