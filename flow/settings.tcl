@@ -26,8 +26,14 @@ set clock_layers M4-M7
 # power grid
 set rail_pitch 0.54
 set m5_pitch 5.4
+set m5_width 0.216
 set m6_pitch 5.4
 set mesh_pitch 21.6
+set bridge_pitch 10.8
+set mesh_width 1.6
+set mesh_offset 2.0
+# the M8 and M9 track pitch
+set mesh_grid 0.08
 
 # placement
 set place_density 0.60
