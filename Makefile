@@ -108,7 +108,7 @@ $(BUILD)/global_route/inputs.sha: $(TREE_DB) $(FLOW_COMMON) flow/global_route.tc
 $(GROUTE_DB): $(BUILD)/global_route/inputs.sha
 	$(LATE_STAGE_ENV) STAGE_INPUT=$(TREE_DB) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || { tail -30 $(@D)/global_route.log; exit 1; }
-	grep -E "^timing:|^congestion:|GRT-9038|GRT-9011" $(@D)/global_route.log
+	grep -E "^timing:|^congestion:|GRT-9038|GRT-9011|^Total " $(@D)/global_route.log
 
 # detailed routing, clean by the router's own check
 route: $(ROUTE_DB)
