@@ -8,7 +8,7 @@ read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-# the router stops with an error if overflow is left, and writes the report only then
+# the router stops with an error if overflow is left; a report of an earlier run must not stay beside this one
 file mkdir $::env(STAGE_DIR)
 file delete -force $::env(STAGE_DIR)/congestion.rpt
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
