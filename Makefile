@@ -28,7 +28,7 @@ LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
 .PHONY: all synth floorplan place clock-tree global-route route final gds signoff check-scan check-four-state \
 	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture ci-flow ci-flow-fails eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
-	ci check-tools check-model check-cases cases ci-signoff model
+	ci check-tools check-model check-cases cases ci-signoff model handoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -132,7 +132,10 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha
 	  $(ROUTER) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
 	grep -E "^finish:|^Design area" $(@D)/finish.log
 
+# the final stage writes these beside its database; their dates follow it so that the GDS and sign-off see a rerun
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
+	test -s $@
+	touch $@
 
 # GDS: the cells' layouts merged under the final DEF by KLayout
 gds: $(FINAL_GDS)
@@ -280,3 +283,6 @@ ci-signoff:
 model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur gcc; }
 	bash murphi/run.sh
+
+# hand-off views for chip integration
+include flow/handoff.mk
