@@ -206,11 +206,13 @@ check-floorplan-fails:
 # every part runs, and the target fails if any part does
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_JOBS := 4
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS :=
 SRAM_MODELS := $(wildcard tb/macros/*.sv)
 
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
