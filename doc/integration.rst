@@ -61,7 +61,7 @@ Clocks and resets
      - fabric reset, active low
      - asserted and released synchronously to ``hclk``, held low at least 4 ``hclk`` cycles
 
-The four-cycle minimum is the present figure. The handshake model is checking it, and its result is given in the Bokaro-RFC specification, section Protocol models. The two clocks need no phase relation, because every signal between them passes a synchronizer or a held register inside the block.
+Both minimum lengths are the smallest at which the handshake model passes, as the Bokaro-RFC specification gives in section Protocol models. The two clocks need no phase relation, because every signal between them passes a synchronizer or a held register inside the block.
 
 Constraints
 -----------
@@ -138,7 +138,7 @@ The SRAM macros have a typical Liberty view only, derated by 10% at sign-off. Ti
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 and both clocks at 100 MHz. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, and every clock gate is open while ``scan_en`` is high. The chain lengths and orders come from the layout of each revision and will be listed here once it is built. In the RTL the ``scan_out`` ports are tied low, so only the routed netlist serves for test.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 and both clocks at 100 MHz. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, and every clock gate is open while ``scan_en`` is high. The chains are ordered by location after the first global placement. In the base revision's layout chains 0 to 5 hold 1,119 flip-flops each, chain 6 holds 1,116 and chain 7 holds 412. Chains 0 to 5 invert from ``scan_in`` to ``scan_out``, because the ASAP7 scan flip-flop has only an inverted output, and chains 6 and 7 do not. The order of each chain is in the routed netlist. In the RTL the ``scan_out`` ports are tied low, so only the routed netlist serves for test.
 
 Power
 -----

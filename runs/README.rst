@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are the worst at the corner named, with TNS 0 unless stated. Area is the standard-cell area without macros, and overflow is global routing's at its last iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Overflow
+     - DRC
+     - Area
+     - Outcome
+   * - `001 <001_first_placement.rst>`_
+     - ``cbc3792``
+     - detailed placement
+     - +126.3 ps (ideal clocks)
+     - not run
+     - not run
+     - not run
+     - 5,446 um2 at the floorplan
+     - ``CLASS_ROWS`` kept at 64
+   * - `002 <002_first_signoff.rst>`_
+     - ``75e73c8``
+     - GDS, whole sign-off
+     - +111.9 ps
+     - +9.0 ps
+     - 4 tracks
+     - 0
+     - 5,976 um2
+     - SIGNOFF FAIL on mutants, IR drop and record
+   * - `003 <003_signoff_pass.rst>`_
+     - ``4515bd7``
+     - GDS, whole sign-off
+     - +137.1 ps
+     - +11.2 ps
+     - 4 tracks
+     - 0
+     - 6,103 um2
+     - SIGNOFF PASS, figures recorded in ``signoff.csv``
