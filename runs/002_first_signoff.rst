@@ -3,7 +3,7 @@ Run 002: first layout to GDS and first whole sign-off
 
 Commit ``75e73c8``, ``make signoff`` from a clean checkout on 8 threads (sign-off with 4 jobs), 40 minutes in all. It carried the placed design through the clock tree, global and detailed routing, fill and the GDS merge, then ran every sign-off check in both modes at SS, TT and FF and the project's own checks.
 
-The clock tree first left hold at FF at -24.4 ps (TNS -5,289 ps) before repair. Hold repair at FF with the SRAM clock pins on the register tree brought it to +14.4 ps, and setup at SS stood at +88.9 ps. Global routing converged to 4 overflowing tracks on 4 gcell edges (from 6,279 on its first routes). Detailed routing then finished with no violation.
+The clock tree first left hold at FF at -24.4 ps (TNS -5,289 ps) before repair. Hold repair at FF with the SRAM clock pins on the register tree brought it to +14.4 ps, and setup at SS stood at +88.9 ps. Global routing converged from 6,279 overflowing tracks on its first routes to none in its final usage table. Detailed routing then finished with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ The clock tree first left hold at FF at -24.4 ps (TNS -5,289 ps) before repair. 
    * - global route, repaired
      - +78.5 ps
      - +15.0 ps
-     - 4 tracks of overflow
+     - no overflow at the end
    * - sign-off, extracted
      - +111.9 ps
      - +9.0 ps

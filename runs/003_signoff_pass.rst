@@ -57,7 +57,8 @@ The project's own checks passed: the scan shift through all eight chains of the 
 
 Weaknesses and what was not judged:
 
-* Global routing ended with 4 overflowing tracks on 4 gcell edges, and detailed routing was started from there. The detailed router finished with no violation, and sign-off's routing, DRC and LVS checks passed.
+* Global routing went from 5,650 overflowing tracks on its first routes to none in its final usage table, with M6 at 25% over the whole core and at 23% to 31% over ``p2_table`` and the bitmap macros. Detailed routing finished with no violation.
+* The 64 row clock gates' inputs reach 69 ps of slew at SS in the flow's reports. The limit of 60 ps applies at the register pins at the typical corner, where sign-off read 32.6 ps, and the SDC sets no limit on other clock pins, so the gate inputs are not checked against it.
 * The DRC deck ran on a sample of the die's windows, as the command chooses, and 47,247 markers in rules that stock blocks also break were not judged.
 * Slack, power and IR drop at the SRAM pins rest on the typical-only SRAM Liberty (derated 10%) and are estimates. The macros' power (47.0 mW of 54.7 mW) comes from that Liberty and the specification's per-macro figures.
 * Hold at FF is +11.2 ps, the thinnest margin of the run, on the write data into ``p2_table``.

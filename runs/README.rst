@@ -29,7 +29,7 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - GDS, whole sign-off
      - +111.9 ps
      - +9.0 ps
-     - 4 tracks
+     - 0
      - 0
      - 5,976 um2
      - SIGNOFF FAIL on mutants, IR drop and record
@@ -38,7 +38,7 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - GDS, whole sign-off
      - +137.1 ps
      - +11.2 ps
-     - 4 tracks
+     - 0
      - 0
      - 6,103 um2
      - SIGNOFF PASS, figures recorded in ``signoff.csv``

@@ -44,7 +44,7 @@ Open:
 
 - The ECO revision (the allocator reserve in `CTRL` bits 10:8) is not built: no patch in `eco/`, no ECO script and no `signoff/rfc_engine_eco.toml` yet.
 - The synthesized design has 31,141 cells against the plan's estimate of about 48,000. `CLASS_ROWS` is at the top of its range, so no setting comes nearer, and the estimate stays an estimate.
-- Global routing ends with 4 overflowing tracks before detailed routing starts; the detailed router clears them.
+- The row clock gates' inputs reach 69 ps of slew at SS in the flow's reports; no check holds clock pins other than the registers' to a limit.
 - Hold at FF has 11.2 ps of margin, on the write data into `p2_table`.
 - The hand-off SPEF, from the router's own extraction, reads about 10% more wire capacitance than sign-off's extraction of the same layout, so it is pessimistic. The Liberty views model `func` only.
 - Two control mutants survive (the end of the six-cycle drain, and a chunk select that the walk never reads); the records give the reasons.
