@@ -82,3 +82,9 @@ max = 40000
 [[goal]]
 figure = "bench_peak_lookups_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: 47% utilization, twice as wide as tall (die 224.1 x 114.21 um)
+[[goal]]
+figure = "die_area_um2"
+min = 25500
+max = 25600
