@@ -45,15 +45,15 @@ subprocess.run(reference + [os.path.realpath(path) for path in args.rtl], check=
 text = open(args.netlist).read()
 header = re.search(r"module\s+" + re.escape(args.top) + r"\s*\((.*?)\);", text, re.S)
 if not header:
-    sys.exit(f"eqcheck_job: no module {args.top} in {args.netlist}")
+    sys.exit(f"equivalence_job: no module {args.top} in {args.netlist}")
 ports = [port.strip() for port in header.group(1).split(",")]
 if "scan_out" not in ports:
-    sys.exit(f"eqcheck_job: {args.netlist} has no port scan_out")
+    sys.exit(f"equivalence_job: {args.netlist} has no port scan_out")
 ports.remove("scan_out")
 text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
 text, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
 if count != 1:
-    sys.exit(f"eqcheck_job: the declaration of scan_out was not found once in {args.netlist}")
+    sys.exit(f"equivalence_job: the declaration of scan_out was not found once in {args.netlist}")
 open(os.path.join(inputs, "net.v"), "w").write(text)
 
 shutil.copytree(args.stages, os.path.join(inputs, "stages"), dirs_exist_ok=True)
@@ -80,4 +80,4 @@ budget_wall_s: {args.budget}
 report_json: 'report.json'
 """
 open(os.path.join(out, "job.yaml"), "w").write(job)
-print(f"eqcheck_job: {out}/job.yaml, golden_x {golden_x}")
+print(f"equivalence_job: {out}/job.yaml, golden_x {golden_x}")
