@@ -27,7 +27,7 @@ STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
 .PHONY: all synth floorplan place clock-tree global-route route final gds signoff check-scan check-four-state \
-	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture ci-flow ci-flow-fails eqcheck early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
+	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff model handoff
 .DELETE_ON_ERROR:
 
@@ -179,13 +179,13 @@ ci-flow-fails: $(GLOBAL_DB)
 	grep -E "^FAIL check_setup" $(BUILD)/ci/checks_fail.log | head -3
 
 # equivalence of the last netlist of ci-flow with the RTL, scan held off
-eqcheck: $(BUILD)/eqcheck/eqcheck.ok
+equivalence: $(BUILD)/equivalence/equivalence.ok
 
-$(BUILD)/eqcheck/eqcheck.ok: $(GLOBAL_DB) $(RTL) tools/eqcheck_job.py
+$(BUILD)/equivalence/equivalence.ok: $(GLOBAL_DB) $(RTL) tools/equivalence_job.py
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(EQUIVALENCE_JOB) --top $(TOP) --netlist $(BUILD)/global_place/global_place.v --stages $(BUILD)/synth/stages \
 	  --macros "$(MACROS)" --out $(@D) $(RTL)
-	cd $$(realpath $(@D)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	cd $$(realpath $(@D)) && $(EQUIVALENCE) job.yaml > equivalence.log 2>&1; status=$$?; tail -5 equivalence.log; exit $$status
 	touch $@
 
 # early sign-off: constraints and taps of a placed design (CI may give EARLY_DEF=$(GLOBAL_DEF))
@@ -259,7 +259,7 @@ clean:
 # continuous integration, as .ci/run calls it
 REQUIRED_TOOLS := signoff $(TOOL_COMMANDS) openroad verilator python3 sha256sum
 
-ci: check-tools check-model check-cases ci-signoff ci-flow eqcheck early check-floorplan check-floorplan-fails
+ci: check-tools check-model check-cases ci-signoff ci-flow equivalence early check-floorplan check-floorplan-fails
 
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done

@@ -64,7 +64,7 @@ The test command is `bash .ci/run`, which CI runs on every landing. It calls `ma
 | cases | `check-cases` | the committed trace cases equal what their generator writes |
 | function | `ci-signoff` | `signoff run --only lock,design,bench,coverage,mutants` |
 | flow | `ci-flow` | synthesis through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
-| equivalence | `eqcheck` | the netlist of global placement proved equal to the RTL |
+| equivalence | `equivalence` | the netlist of global placement proved equal to the RTL |
 | early sign-off | `early` | `signoff run --early` on the placed DEF |
 | floorplan | `check-floorplan` | utilization, outline, macro columns and orientations, keep-outs, pin sides, routing layers and scan chains of the placed design |
 | bad inputs | `check-floorplan-fails`, `ci-flow-fails` | the floorplan check and the flow's constraint checks fail on a bad layout and a bad SDC |
