@@ -484,4 +484,17 @@ module update_seq
   queue_empty_at_command: assert property (@(posedge clk) disable iff (!rst_n)
     command |-> queue_used == '0);
 
+  // the release that frees IDs starts at least the pipeline depth after the last phase-0 write, so no lookup
+  // that read an old phase-0 word is still in flight; checked at the macro pins, apart from the drain counter
+  logic phase0_written;
+  logic release_access;
+
+  assign phase0_written = |(upd_gnt[MACRO_P0 +: P0_TABLES] & upd_we[MACRO_P0 +: P0_TABLES]);
+  assign release_access = bitmap_a_ce | bitmap_b_ce;
+
+  freed_after_lookups: assert property (@(posedge clk) disable iff (!rst_n)
+    release_access && $past(state == S_RELEASE) |->
+      !(phase0_written || $past(phase0_written, 1) || $past(phase0_written, 2) || $past(phase0_written, 3)
+        || $past(phase0_written, 4) || $past(phase0_written, 5)));
+
 endmodule
