@@ -187,7 +187,7 @@ A transfer gets a two-cycle ERROR response (first cycle ``ahb_hreadyout`` = 0 an
 * ``ahb_hsize`` is not 3'b010 (32 bits);
 * a write to ``CMD`` while ``STATUS.BUSY`` is 1 or ``STATUS.READY`` is 0.
 
-Every other transfer gets OKAY in its first data-phase cycle. A write takes effect at the rising edge that ends its data phase, so a read in the next transfer returns the written value. Writes to read-only bits are ignored, and reserved bits read as zero. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is taken.
+Every other transfer gets OKAY in its first data-phase cycle. A write takes effect at the rising edge that ends its data phase, so a read in the next transfer returns the written value. Writes to read-only bits are ignored, and reserved bits read as zero. Software writes ``CTRL`` by read-modify-write, so that bits 10:8 keep their value in the revision that defines them (see the integration notes). While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is taken.
 
 Registers
 ~~~~~~~~~
@@ -204,7 +204,7 @@ Registers
      - ``CTRL``
      - RW
      - 0x0000_0000
-     - bit 0 ``IRQ_EN``; bits 10:8 reserved for the allocator reserve, read as zero; other bits reserved
+     - bit 0 ``IRQ_EN``; bits 10:8 reserved for the allocator reserve, read as zero and written back with the value read; other bits reserved
    * - 0x004
      - ``STATUS``
      - RO, W1C

@@ -641,9 +641,15 @@ The hold buffers would raise utilization from 47% to about 48%. SLVT cells stay 
 ECO provisions
 --------------
 
-The base revision leaves ``CTRL`` bits 10:8 reserved, read as zero, and R is 0. The ECO revision adds the allocator reserve, a 3-bit ``CTRL.RESERVE`` field in bits 10:8 that resets to 4, so ``CTRL`` resets to 0x0000_0400. The field is copied into the held command fields when a command is accepted, so a ``CTRL`` write during a walk cannot change it. The allocation term then takes R from the held field for an insert and 0 for a delete, so an insert that would take one of the last R free IDs of a table ends with OVERFLOW, while a delete may use every free ID. The compares stay on registers, so the loop keeps its 2:1 select.
+The base revision leaves ``CTRL`` bits 10:8 reserved, read as zero, and R is 0. Software writes ``CTRL`` by read-modify-write in both revisions, writing bits 10:8 back with the value read, so that a driver written for the base revision keeps the ECO revision's reserve. Reading ``CTRL[10:8]`` after a fabric reset tells the revisions apart (0 in the base, 4 in the ECO revision).
 
-The change adds three ``CTRL`` flip-flops, three held-field flip-flops and the compare logic, about 70 cells. It is a script on the routed base database, within 200 cells added or resized and 600 moved, with the SRAMs, pins and clock tree frozen. The new flip-flops join existing ``hclk`` clock leaves and chain 7. The RTL and test changes are a patch applied to a copy, and the ECO revision has its own sign-off configuration with the same limits. Both revisions ship.
+The ECO revision adds the allocator reserve, a 3-bit ``CTRL.RESERVE`` field in bits 10:8 that resets to 4, so ``CTRL`` resets to 0x0000_0400. The field is copied into the held command fields with the other fields, at the clock edge that ends the data phase of the ``CMD`` write. Every ``CTRL`` write whose data phase ends before that edge applies to the command, and none after it, so a ``CTRL`` write during a walk cannot change it. A fabric reset alone returns ``CTRL.RESERVE`` to 4 and leaves the held copy, so a running walk keeps its reserve.
+
+The allocation term takes R from the held field for an insert and 0 for every other command. The compares F > R and F > R+1 are formed on 7 bits, so R+1 reaches 8 without wrapping, and they stay on registers, so the loop keeps its 2:1 select. After a table's load, A is set from the free rows and R in the same way. Phase 3 allocates nothing, and ``CLEAR``, the initialization and read commands never use the allocator.
+
+With the reserve, the class capacity of the base revision applies to deletes only. An insert fits a table while its classes live before plus the new classes the insert creates are at most the table's IDs less R (32 - R for a phase-0 table, ``CLASS_ROWS`` - R for a phase-1 table and phase 2), because a walk holds the classes before and after at once. An insert that would take one of the last R free IDs ends with ``OVERFLOW`` and leaves the rule set whole, exactly like a capacity overflow, and ``STATUS`` does not tell the two apart. Software then either leaves the rule out or repeats the insert with a lower ``RESERVE``, without a ``CLEAR``. A reload by ``CLEAR`` and inserts needs ``RESERVE`` low enough for the whole rule set, and software restores it afterwards.
+
+The change adds three ``CTRL`` flip-flops, three held-field flip-flops, the insert select and the two compares, about 70 cells. It is a script on the routed base database, within 200 cells added or resized and 600 moved, with the SRAMs, pins and clock tree frozen. The new flip-flops are all on ``hclk``, join existing ``hclk`` clock leaves and chain 7. The RTL, reference model, bench and document changes are a patch applied to a copy, so the base revision's files and scripts stay as they are and make rebuilds its database. The reference model takes the reserve, and the base revision's trace cases run on the ECO revision with ``RESERVE`` written to 0 first, which also shows that a reserve of 0 gives the base revision's behaviour. The ECO revision has its own sign-off configuration with the same limits, a frozen table against the base database and its own disturbance goals. Both revisions ship.
 
 Verification
 ------------
