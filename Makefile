@@ -27,7 +27,7 @@ STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
 .PHONY: all synth floorplan place clock-tree global-route route final gds signoff check-scan check-four-state \
-	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
+	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture cell-units ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff model handoff
 .DELETE_ON_ERROR:
 
@@ -230,6 +230,11 @@ check-four-state: $(FINAL_NETLIST)
 # utilization, outline, SLVT share and cell count of the final layout
 check-targets: $(FINAL_DEF)
 	python3 scripts/check_targets.py --def $(FINAL_DEF)
+
+# cells of the synthesized and the final netlist by design unit
+cell-units: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	python3 scripts/cell_units.py $(SYNTH_NETLIST)
+	python3 scripts/cell_units.py $(FINAL_NETLIST)
 
 # each check fails on a bad input: one flip-flop's scan enable tied low, the core reset cut off,
 # every cell in SLVT

@@ -617,26 +617,43 @@ The macros draw 13.8 mW (6 x 0.6 mW for the 64x28, 3 x 1.0 mW for the 256x32, 2 
 Cell estimate and threshold voltages
 ------------------------------------
 
-.. list-table::
+The first estimate took the requirements' figure of about 48,000 cells and split it by the rule that half lies in the match array. Counted from the RTL after synthesis, the block is about two thirds of that. The array's compare needs about one cell per bitmap bit, because ASAP7's XNOR and AOI cells take two or three bits each, and its counts and free-row logic are small beside the 4,096 bitmap flip-flops. The lookup side is much smaller than the other half of the estimate assumed, since the tables are in SRAM and each stage keeps only a select and its registers. The update sequencer holds most of the rest, in the remap, the write queue and the walk's class vectors.
+
+.. list-table:: Cells by unit (``make cell-units``; synthesized netlist at RTL freeze, final netlist of the signed-off run given in the README)
    :header-rows: 1
 
    * - Part
-     - Cells
-     - Basis
-   * - ``class_match``
+     - First estimate
+     - Synthesized
+     - Final
+   * - class-match array (``class_match``)
      - about 24,000
-     - half of the block, with 4,096 bitmap flip-flops, 64 x 15 row flags and counts, and a compare and reduction per row
-   * - loop cone, within ``class_match``
-     - about 6,000
-     - LVT
-   * - lookup pipeline, update sequencer, fabric side
-     - about 24,000
-     - RVT and LVT
-   * - hold buffers added in layout
-     - about 3,800
-     - five on each of 766 SRAM inputs
+     - 17,617
+     - 17,318
+   * - update sequencer (``update_seq``)
+     - about 24,000, with the next two rows
+     - 10,406
+     - 10,511
+   * - fabric side (``ahb_slave``, ``cmd_sync``)
+     -
+     - 2,430
+     - 2,376
+   * - lookup pipeline (``lookup_pipe``)
+     -
+     - 679
+     - 692
+   * - added in layout (hold, repair, clock and port buffers)
+     - about 3,800 hold buffers
+     - 0
+     - 6,707
+   * - total, 13 SRAM macros apart
+     - about 51,800
+     - 31,141
+     - 37,605
 
-The hold buffers would raise utilization from 47% to about 48%. SLVT cells stay at or below 35% of all cells (the DPU's leakage budget), which is 16,800 cells at the estimate. None is planned. SLVT is used only where placed timing fails after LVT sizing, and the share is counted on the final netlist.
+Registers, clock gates and macros keep their names through synthesis and layout, so they carry their unit. A combinational cell is counted with the unit of most of the cells it drives, or else of its drivers, so the split between neighbouring units is approximate and the totals are exact. The loop cone within the array is about 6,000 cells, in LVT.
+
+SLVT cells stay at or below 35% of all cells (the DPU's leakage budget). None is planned. SLVT is used only where placed timing fails after LVT sizing, and the share is counted on the final netlist.
 
 ECO provisions
 --------------
