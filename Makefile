@@ -27,7 +27,7 @@ STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
 .PHONY: all synth floorplan place clock-tree global-route route final gds signoff check-scan check-four-state \
-	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture cell-units ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
+	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff model handoff
 .DELETE_ON_ERROR:
 
@@ -216,6 +216,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory report-paths || status=1; \
 	exit $$status
 
 # scan shift through every chain of the final netlist
@@ -230,6 +231,18 @@ check-four-state: $(FINAL_NETLIST)
 # utilization, outline, SLVT share and cell count of the final layout
 check-targets: $(FINAL_DEF)
 	python3 scripts/check_targets.py --def $(FINAL_DEF)
+
+# worst paths by group at SS (setup) and FF (hold) in func mode, on sign-off's parasitics, for the run records
+PATHS_OUT := $(BUILD)/checks/paths
+
+report-paths: $(FINAL_NETLIST)
+	@mkdir -p $(PATHS_OUT)
+	for corner in SS FF; do \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner SDC=$(SDC_FUNC) \
+	    OUT=$(PATHS_OUT)/func_$$corner.tsv sta -no_init -exit scripts/report_paths.tcl > $(PATHS_OUT)/func_$$corner.log 2>&1 \
+	    || { grep -i error $(PATHS_OUT)/func_$$corner.log; exit 1; }; \
+	  cat $(PATHS_OUT)/func_$$corner.tsv; \
+	done
 
 # cells of the synthesized and the final netlist by design unit
 cell-units: $(SYNTH_NETLIST) $(FINAL_NETLIST)
