@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slacks are the worst at the corner named, with TNS 0 unless stated. Area is the standard-cell area without macros, and overflow is global routing's at its last iteration.
+Each row is a run that decided something. Slacks are the worst at the corner named, and TNS is the sum of negative setup slack at SS over both modes. Area is the standard-cell area without macros, and overflow is global routing's at its last iteration.
 
 .. list-table::
    :header-rows: 1
@@ -10,6 +10,7 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - Commit
      - Stage reached
      - Setup WNS (SS)
+     - Setup TNS (SS)
      - Hold WNS (FF)
      - Overflow
      - DRC
@@ -19,6 +20,7 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - ``cbc3792``
      - detailed placement
      - +126.3 ps (ideal clocks)
+     - 0
      - not run
      - not run
      - not run
@@ -28,6 +30,7 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - ``75e73c8``
      - GDS, whole sign-off
      - +111.9 ps
+     - 0
      - +9.0 ps
      - 0
      - 0
@@ -37,6 +40,7 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - ``4515bd7``
      - GDS, whole sign-off
      - +137.1 ps
+     - 0
      - +11.2 ps
      - 0
      - 0
