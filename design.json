@@ -70,7 +70,7 @@
       "+test=trace +case=basic",
       "+test=trace +case=review",
       "+test=trace +case=dense",
-      "+test=trace +case=loaded +traffic=burst",
+      "+test=trace +case=loaded",
       "+test=ahb_trace +case=regs"
     ]
   },

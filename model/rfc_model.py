@@ -167,6 +167,40 @@ class WalkStats:
                 + 2 * self.switch_words + 20)
 
 
+class WalkPlan:
+    """What the walk's schedule depends on, table by table, in walk order."""
+
+    def __init__(self, op, rule, ranges):
+        self.op = op
+        self.rule = rule
+        self.ranges = ranges
+        self.tables = []
+        self.phase3 = None
+        self.switch = []
+        self.overflow = None
+
+
+class TablePlan:
+    def __init__(self, number, live):
+        self.number = number
+        self.live = live
+        self.operand_x = 0
+        self.operand_y = 0
+        self.new_x = 0
+        self.new_y = 0
+        self.new_rows = 0
+        self.overflow_at = None
+
+
+class SwitchPlan:
+    def __init__(self, chunk, active, first, last, changed):
+        self.chunk = chunk
+        self.active = active
+        self.first = first
+        self.last = last
+        self.changed = changed
+
+
 class RfcModel:
     def __init__(self, class_rows=CLASS_ROWS, self_check=True):
         if not 2 <= class_rows <= 64:
@@ -178,7 +212,10 @@ class RfcModel:
         self.present = 0
         self.ranges = [None] * RULES
         self.last_stats = None
+        self.last_plan = None
+        self.last_writes = []
         self._guard = None
+        self._log = None
         self.initialize()
 
     def clone(self):
@@ -209,6 +246,8 @@ class RfcModel:
             raise ModelError(f"{MACRO_NAMES[macro]} word {word}: value wider than the macro")
         if self._guard is not None and MACRO_P1 <= macro <= MACRO_P3:
             self._guard_write(macro, word, value)
+        if self._log is not None and macro <= MACRO_P3:
+            self._log.append((macro, word, value))
         self.mem[macro][word] = value
 
     def read_word(self, macro, word):
@@ -304,12 +343,16 @@ class RfcModel:
             raise ValueError("ranges must be six (low, high) pairs of bytes")
         if self.present >> rule & 1:
             self.last_stats = WalkStats()
+            self.last_plan = None
+            self.last_writes = []
             return OUTCOME_REJECTED
         return self._walk(OP_INSERT, rule, ranges)
 
     def delete(self, rule):
         if not self.present >> rule & 1:
             self.last_stats = WalkStats()
+            self.last_plan = None
+            self.last_writes = []
             return OUTCOME_REJECTED
         return self._walk(OP_DELETE, rule, self.ranges[rule])
 
@@ -318,6 +361,9 @@ class RfcModel:
     def _walk(self, op, rule, ranges):
         stats = WalkStats()
         self.last_stats = stats
+        self.last_plan = WalkPlan(op, rule, ranges)
+        self.last_writes = []
+        self._log = self.last_writes
         before_rules = (self.present, list(self.ranges))
         if op == OP_INSERT:
             after_present = self.present | 1 << rule
@@ -333,6 +379,7 @@ class RfcModel:
                                         (after_present, after_ranges))
         finally:
             self._guard = None
+            self._log = None
 
         if outcome == OUTCOME_DONE:
             self.present = after_present
@@ -347,14 +394,18 @@ class RfcModel:
         after = [None] * len(TABLES)
         new = [0] * len(TABLES)
         remaps = [None] * 6
+        plan = self.last_plan
 
         try:
             for k in CHUNK_TABLES:
                 stats.failed_table = k
                 array = self._load(k, self.phase0_rows, before[k], stats)
+                table_plan = TablePlan(k, before[k])
+                plan.tables.append(table_plan)
                 low, high = ranges[k]
                 remap = {}
                 for value in range(256):
+                    table_plan.overflow_at = value
                     present_class = self.p0_class(k, value)
                     candidate = self.bitmap(k, present_class)
                     if op == OP_INSERT:
@@ -368,7 +419,9 @@ class RfcModel:
                         if remap.get(present_class, answer) != answer:
                             raise ModelError(f"chunk {k} class {present_class} splits two ways")
                         remap[present_class] = answer
+                table_plan.overflow_at = None
                 after[k], new[k] = self._finish_table(k, array, stats)
+                table_plan.new_rows = new[k]
                 remaps[k] = remap
                 self._write_remap(k, remap)
 
@@ -380,6 +433,7 @@ class RfcModel:
             stats.failed_table = P2_TABLE
             self._pair_table(P2_TABLE, 6, 7, before, after, new, stats)
         except _Overflow:
+            plan.overflow = (stats.failed_table, plan.tables[-1].overflow_at)
             return OUTCOME_OVERFLOW
         stats.failed_table = None
 
@@ -438,6 +492,13 @@ class RfcModel:
         array = self._load(table_number, rows, before[table_number], stats)
         union_a = list(bits(before[first] | after[first]))
         union_b = list(bits(before[second] | after[second]))
+        table_plan = TablePlan(table_number, before[table_number])
+        table_plan.operand_x = before[first] | after[first]
+        table_plan.operand_y = before[second] | after[second]
+        table_plan.new_x = new[first]
+        table_plan.new_y = new[second]
+        self.last_plan.tables.append(table_plan)
+        issued = 0
         if table_number == P2_TABLE:
             macro = MACRO_P2
             group_bits = 4
@@ -455,7 +516,9 @@ class RfcModel:
                 candidate = bitmap_x & self.bitmap(second, y)
                 counted = bool(x_after and after[second] >> y & 1)
                 stats.candidates += 1
+                table_plan.overflow_at = issued
                 answer = array.answer(candidate, counted)
+                issued += 1
                 group_answers.append((y, answer))
                 group = y >> group_bits
                 last = position + 1 == len(union_b) or union_b[position + 1] >> group_bits != group
@@ -474,7 +537,9 @@ class RfcModel:
                     self._write(macro, address, value)
                 group_answers = []
 
+        table_plan.overflow_at = None
         after[table_number], new[table_number] = self._finish_table(table_number, array, stats)
+        table_plan.new_rows = new[table_number]
 
     def _word_needed(self, answers_new, operands_new):
         # a word with a new operand holds the entries of mixed pairs, which
@@ -484,6 +549,12 @@ class RfcModel:
     def _phase3(self, before, after, new, stats):
         union_x = list(bits(before[P2_TABLE] | after[P2_TABLE]))
         union_y = before[8] | after[8]
+        table_plan = TablePlan(P2_TABLE + 1, 0)
+        table_plan.operand_x = before[P2_TABLE] | after[P2_TABLE]
+        table_plan.operand_y = union_y
+        table_plan.new_x = new[P2_TABLE]
+        table_plan.new_y = new[8]
+        self.last_plan.phase3 = table_plan
         for x in union_x:
             bitmap_x = self.bitmap(P2_TABLE, x)
             x_new = new[P2_TABLE] >> x & 1
@@ -505,9 +576,15 @@ class RfcModel:
     def _switch(self, op, ranges, remaps, stats):
         for k in CHUNK_TABLES:
             remap = remaps[k]
+            low, high = ranges[k]
+            if op == OP_DELETE:
+                first, last = 0, 63
+            else:
+                first, last = low >> 2, high >> 2
+            switch_plan = SwitchPlan(k, bool(remap), first, last, set())
+            self.last_plan.switch.append(switch_plan)
             if not remap:
                 continue
-            low, high = ranges[k]
             for word in range(64):
                 old = self.mem[MACRO_P0 + k][word]
                 value = 0
@@ -522,6 +599,7 @@ class RfcModel:
                     value |= present_class << (5 * slot)
                 if changed:
                     self._write(MACRO_P0 + k, word, value)
+                    switch_plan.changed.add(word)
                     stats.switch_words += 1
 
     # self-checks

@@ -100,6 +100,62 @@
   logic [67:0] trace_lookups[0:199999];
   logic [31:0] trace_expect[0:200005];
 
+  // trace timeline: lookups drawn from the case's windows and key pool by one
+  // xorshift step per core cycle, each with the model's answer
+  bit timeline_on = 1'b0;
+  longint timeline_origin = 0;
+  longint timeline_last = 0;
+  logic [31:0] timeline_state = '0;
+  int timeline_window = 0;
+  int timeline_windows = 0;
+  int timeline_pool = 1;
+  int timeline_lookups = 0;
+  int timeline_answers = 0;
+  logic [127:0] trace_windows[0:1023];
+  logic [47:0] trace_keys[0:4095];
+  logic [127:0] trace_answers[0:65535];
+  bit expect_next = 1'b0;
+  answer_t expect_answer = '0;
+
+  function logic [31:0] xorshift(logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function bit timeline_step(output logic [47:0] key, output logic [15:0] tag, output answer_t answer);
+    longint cycle;
+    logic [127:0] window;
+    longint position;
+    longint burst;
+    longint gap;
+    bit valid;
+    cycle = (now_ps() - clk_first_ps) / clk_period_ps;
+    if (cycle >= timeline_last) begin
+      timeline_on = 1'b0;
+      return 1'b0;
+    end
+    if (cycle < timeline_origin) return 1'b0;
+    timeline_state = xorshift(timeline_state);
+    while (timeline_window < timeline_windows && cycle >= longint'(trace_windows[timeline_window + 2][95:64]))
+      timeline_window++;
+    if (timeline_window >= timeline_windows) return 1'b0;
+    window = trace_windows[timeline_window + 2];
+    if (cycle < longint'(window[127:96])) return 1'b0;
+    position = cycle - longint'(window[127:96]);
+    burst = longint'(window[63:48]);
+    gap = longint'(window[47:32]);
+    valid = (burst != 0 && position % (burst + gap) < burst) || (timeline_state % 100 < window[31:0]);
+    if (!valid) return 1'b0;
+    key = trace_keys[(timeline_state >> 8) % timeline_pool];
+    tag = 16'(timeline_lookups);
+    if (timeline_lookups >= timeline_answers) fail($sformatf("timeline lookup %0d has no answer in the case", timeline_lookups));
+    answer = answer_t'(trace_answers[timeline_lookups / 16][8 * (timeline_lookups % 16) +: 7]);
+    timeline_lookups++;
+    return 1'b1;
+  endfunction
+
   function void answers_now(logic [47:0] key, output answer_t first, output answer_t second);
     if (window_active && now_ps() >= window_open_time) begin
       first = classify(window_before, key);
@@ -228,7 +284,12 @@
       e.cycle = core_cycle;
       e.tag = lookup_tag;
       e.key = lookup_key;
-      answers_now(lookup_key, e.first, e.second);
+      if (expect_next) begin
+        e.first = expect_answer;
+        e.second = expect_answer;
+      end else begin
+        answers_now(lookup_key, e.first, e.second);
+      end
       pending.push_back(e);
       lookups_sent++;
     end
@@ -252,7 +313,19 @@
     if (core_check_on) check_result();
 
     valid = 1'b0;
-    if (lookup_trace_on) begin
+    expect_next = 1'b0;
+    if (timeline_on) begin
+      logic [47:0] key;
+      logic [15:0] tag;
+      answer_t answer;
+      if (timeline_step(key, tag, answer)) begin
+        valid = 1'b1;
+        pin_lookup_key = key;
+        pin_lookup_tag = tag;
+        expect_next = 1'b1;
+        expect_answer = answer;
+      end
+    end else if (lookup_trace_on) begin
       check_trace_line();
       if (lookup_trace_index < lookup_trace_lines) begin
         logic [67:0] line;
@@ -727,7 +800,7 @@
 
   // write the fields and CMD; the window opens at the edge that takes CMD
   task cmd_start(int op, int r, bounds_t low = '0, bounds_t high = '0, int expected = -1,
-                           bit ranges = 1'b1, output bit accepted);
+                           bit ranges = 1'b1, output bit accepted, input longint issue_edge = -1);
     RuleSet new_set;
     int status;
     if (op == OP_INSERT && ranges) write_ranges(low, high);
@@ -756,6 +829,7 @@
     end
     cmd_core_resets = core_resets;
     cmd_irq_rises = irq_rises;
+    if (issue_edge >= 0) issue_at(issue_edge);
     reg_write(A_CMD, {18'h0, 6'(r), 6'h0, 2'(op)}, status);
     checks++;
     accepted = (status == BUS_OKAY);
@@ -775,6 +849,19 @@
       if ((status & (ST_BUSY | ST_DONE | ST_OVERFLOW | ST_ABORTED | ST_REJECTED)) != ST_BUSY)
         fail($sformatf("%s rule %0d: STATUS %h just after CMD, expected BUSY and no outcome", op_name(op), r, status));
     end
+  endtask
+
+  // Hold the bus so that the next address phase is sampled at hclk rising
+  // edge number edge, counted from time zero. The transfer is queued after the
+  // falling edge before it, where the master takes it.
+  task issue_at(longint rise);
+    longint take_ps;
+    take_ps = hclk_first_ps + rise * hclk_period_ps;
+    if (now_ps() >= take_ps || transfer_queue.size() != 0 || address_valid) begin
+      fail($sformatf("command for hclk edge %0d: the bus is not free in time", rise));
+      return;
+    end
+    if (now_ps() < take_ps - hclk_period_ps + 1) #((take_ps - hclk_period_ps + 1 - now_ps()) * 1ps);
   endtask
 
   // the window closes when DONE is seen, by irq or by a STATUS read

@@ -1310,7 +1310,7 @@
 
   // reference model traces
 
-  logic [111:0] trace_cmds[0:4095];
+  logic [415:0] trace_cmds[0:4095];
   logic [127:0] trace_tables[0:2176];
 
   function bit file_exists(string path);
@@ -1321,18 +1321,29 @@
     return 1'b1;
   endfunction
 
+  function longint hclk_rise_ps(longint rise);
+    return hclk_first_ps + hclk_period_ps / 2 + rise * hclk_period_ps;
+  endfunction
+
+  // Each command is written at the hclk edge the model chose, so the core
+  // starts it in a known cycle while the timeline's lookups run. CYCLES and the
+  // edge at which irq rises must equal the model's, and every lookup its answer.
   task run_trace(string name);
     string base;
-    string files[4];
+    string files[7];
     int cmd_lines;
     logic [127:0] data;
     int outcome;
     int line;
     int table_mismatches;
-    string load;
+    int timed_commands;
+    int cycle_mismatches;
+    int edge_mismatches;
+    logic [127:0] clocks;
 
     base = {"tests/cases/", name};
-    files = '{{base, "_cmds.hex"}, {base, "_lookups.hex"}, {base, "_expect.hex"}, {base, "_tables.hex"}};
+    files = '{{base, "_cmds.hex"}, {base, "_lookups.hex"}, {base, "_expect.hex"}, {base, "_tables.hex"},
+              {base, "_traffic.hex"}, {base, "_keys.hex"}, {base, "_answers.hex"}};
     foreach (files[i]) begin
       if (!file_exists(files[i])) begin
         fail($sformatf("trace file %s is missing", files[i]));
@@ -1343,53 +1354,124 @@
     foreach (trace_lookups[i]) trace_lookups[i] = '1;
     foreach (trace_expect[i]) trace_expect[i] = '1;
     foreach (trace_tables[i]) trace_tables[i] = '1;
+    foreach (trace_windows[i]) trace_windows[i] = '1;
+    foreach (trace_keys[i]) trace_keys[i] = '1;
+    foreach (trace_answers[i]) trace_answers[i] = '1;
     $readmemh(files[0], trace_cmds);
     $readmemh(files[1], trace_lookups);
     $readmemh(files[2], trace_expect);
     $readmemh(files[3], trace_tables);
+    $readmemh(files[4], trace_windows);
+    $readmemh(files[5], trace_keys);
+    $readmemh(files[6], trace_answers);
     cmd_lines = 0;
     while (cmd_lines < 4096 && trace_cmds[cmd_lines] !== '1) cmd_lines++;
     lookup_trace_lines = 0;
     while (lookup_trace_lines < 200000 && trace_lookups[lookup_trace_lines] !== '1) lookup_trace_lines++;
     expect_lines = 0;
     while (expect_lines < 200006 && trace_expect[expect_lines] !== '1) expect_lines++;
+    timeline_windows = 0;
+    while (timeline_windows < 1022 && trace_windows[timeline_windows + 2] !== '1) timeline_windows++;
+    timeline_answers = 0;
+    while (timeline_answers < 65536 && trace_answers[timeline_answers] !== '1) timeline_answers++;
+    timeline_answers = 16 * timeline_answers;
     checks++;
     if (expect_lines != lookup_trace_lines + 6)
       fail($sformatf("trace %s: %0d lookup lines but %0d expect lines", name, lookup_trace_lines, expect_lines));
     if (trace_tables[2176] !== '1) fail($sformatf("trace %s: table file has no end line at 2176", name));
-    note($sformatf("trace %s: %0d commands, %0d lookup cycles", name, cmd_lines, lookup_trace_lines));
+    timeline_origin = longint'(trace_windows[0][127:96]);
+    timeline_last = longint'(trace_windows[0][95:64]);
+    timeline_state = trace_windows[0][63:32];
+    timeline_pool = int'(trace_windows[0][31:0]);
+    clocks = trace_windows[1];
+    checks++;
+    if (longint'(clocks[127:96]) != clk_period_ps || longint'(clocks[95:64]) != clk_first_ps ||
+        longint'(clocks[63:32]) != hclk_period_ps || longint'(clocks[31:0]) != hclk_rise_ps(0))
+      fail($sformatf("trace %s: the case assumes clk %0d ps from %0d ps and hclk %0d ps from %0d ps", name,
+                     clocks[127:96], clocks[95:64], clocks[63:32], clocks[31:0]));
+    if (timeline_pool < 1 || timeline_pool > 4096) fail($sformatf("trace %s: key pool of %0d", name, timeline_pool));
+    note($sformatf("trace %s: %0d commands, timeline of core cycles %0d to %0d, %0d lookup cycles after it", name,
+                   cmd_lines, timeline_origin, timeline_last, lookup_trace_lines));
 
     bring_up();
+    enable_irq();
+    checks++;
+    if ((now_ps() - clk_first_ps) / clk_period_ps >= timeline_origin - 2)
+      fail($sformatf("trace %s: the bench is ready only after the timeline should start", name));
+    timeline_window = 0;
+    timeline_lookups = 0;
+    timeline_on = 1'b1;
 
-    // Under +traffic=burst the commands run while lookups come in bursts of
-    // 64 cycles with no idle slot, and at two in three for 32 cycles between
-    // them. Each burst fills the walk's queue of table writes, which then
-    // drains as slots return.
-    load = "none";
-    if ($value$plusargs("traffic=%s", load)) begin end
-    if (load == "burst") traffic_burst(64, 32, 67);
-    else if (load != "none") fail($sformatf("unknown traffic %s", load));
-
-    // commands, polled as the model applies them
+    // commands at the model's edges
+    timed_commands = 0;
+    cycle_mismatches = 0;
+    edge_mismatches = 0;
     for (int i = 0; i < cmd_lines; i++) begin
-      logic [111:0] c;
+      logic [415:0] c;
       bounds_t low;
       bounds_t high;
       int op;
       int expected;
+      int r;
+      int macro;
+      int word;
+      bit accepted;
+      longint issue_edge;
+      longint cycles;
+      longint answer_edge;
       c = trace_cmds[i];
       op = int'(c[111:108]);
       expected = int'(c[107:104]);
+      r = int'(c[101:96]);
+      macro = int'(c[115:112]);
+      word = int'(c[127:120]);
+      issue_edge = longint'(c[159:128]);
+      cycles = longint'(c[223:192]);
+      answer_edge = longint'(c[287:256]);
       for (int k = 0; k < 6; k++) begin
         low[k] = c[95 - 16 * k -: 8];
         high[k] = c[87 - 16 * k -: 8];
       end
-      if (op > 2 || expected > 2) begin
+      if (expected > 2) begin
         fail($sformatf("trace %s: command line %0d unreadable: %h", name, i, c));
         continue;
       end
-      command(op, int'(c[101:96]), low, high, expected, 1'b0, outcome);
+      if (op == OP_READ) write_ok(A_TABLE_ADDR, {16'h0, 8'(word), 4'h0, 4'(macro)});
+      cmd_start(op, r, low, high, expected, op == OP_INSERT, accepted, issue_edge);
+      if (!accepted) continue;
+      cmd_finish(1'b1, outcome);
+      timed_commands++;
+      checks += 2;
+      if (longint'(shadow_cycles) != cycles) begin
+        cycle_mismatches++;
+        fail($sformatf("trace %s: %s line %0d: CYCLES %0d, model %0d (start %0d, end %0d)", name, op_name(op), i,
+                       shadow_cycles, cycles, c[191:160], c[255:224]));
+      end
+      if (irq_rise_time != hclk_rise_ps(answer_edge)) begin
+        edge_mismatches++;
+        fail($sformatf("trace %s: %s line %0d: irq rose at %0d ps, model %0d ps at hclk edge %0d for end cycle %0d",
+                       name, op_name(op), i, irq_rise_time, hclk_rise_ps(answer_edge), answer_edge, c[255:224]));
+      end
+      if (op == OP_READ && outcome == OUT_DONE) begin
+        int ids[4];
+        response_t resp;
+        for (int w = 0; w < 4; w++) ahb_push(make_transfer(1'b0, A_TABLE_DATA0 + 12'(4 * w), '0), ids[w]);
+        for (int w = 0; w < 4; w++) begin
+          ahb_wait(ids[w], resp);
+          data[32*w +: 32] = resp.rdata;
+        end
+        shadow_table_data = data;
+        checks++;
+        if (data !== c[415:288]) fail($sformatf("trace %s: read of macro %0d word %0d gave %h, model %h", name, macro,
+                                                word, data, c[415:288]));
+      end
     end
+
+    // the rest of the timeline
+    while (timeline_on) core_cycles(64);
+    checks++;
+    if (timeline_lookups != timeline_answers && timeline_lookups + 16 <= timeline_answers)
+      fail($sformatf("trace %s: %0d timeline lookups against %0d answers", name, timeline_lookups, timeline_answers));
 
     // lookups, cycle for cycle
     drain_lookups();
@@ -1402,7 +1484,6 @@
     core_cycles(10);
 
     // table dump
-    enable_irq();
     line = 0;
     table_mismatches = 0;
     for (int m = 0; m < 13; m++) begin
@@ -1418,8 +1499,9 @@
         line++;
       end
     end
-    summary = $sformatf(" trace_mismatches=%0d table_mismatches=%0d before_or_after=%0d after=%0d", lookup_trace_mismatches,
-                        table_mismatches, both_answers_seen, after_answers_seen);
+    summary = $sformatf(" timed_commands=%0d cycles_mismatches=%0d irq_edge_mismatches=%0d timeline_lookups=%0d trace_mismatches=%0d table_mismatches=%0d",
+                        timed_commands, cycle_mismatches, edge_mismatches, timeline_lookups, lookup_trace_mismatches,
+                        table_mismatches);
   endtask
 
   task run_ahb_trace(string name);
