@@ -326,6 +326,88 @@ The switch takes one phase-0 table at a time, with a read-ahead of four words, s
 
 Table writes keep pace with the candidates. A phase-1 table has at most 256 words, which need 768 cycles of one slot in three against its 1,024 candidate cycles, and phase 2 and phase 3 have 256 words each against 4,096. Where U is small the candidates are fewer than the writes' slots, so the walk waits on its queue, but a table then takes at most 768 cycles, less than at full size. The phase-0 reads of step 2 need 64 slots in 256 cycles. The workload run measures the figure.
 
+Command schedule
+~~~~~~~~~~~~~~~~
+
+This is the schedule that the frozen RTL implements, cycle by cycle, and the reference model follows it. Cycle n is the ``clk`` cycle that follows rising edge n. A lookup presented in cycle n owns the phase-0 macros in cycle n+1, the phase-1 macros in n+2, phase 2 in n+3 and phase 3 in n+4, so a macro is idle in cycle t when no lookup was presented in the cycle that owns it.
+
+The core starts a command in cycle S, the first cycle in which the synchronized request is high, which is two ``clk`` edges after the request flop rises at the ``hclk`` edge that ends the ``CMD`` data phase. The command ends in cycle E, in which the sequencer's end strobe is high, and ``CYCLES`` is E - S + 1. The acknowledge rises at the edge that ends cycle E, and ``STATUS.DONE`` (with ``irq``) rises at the second ``hclk`` edge after the one that first samples it.
+
+The write queue holds four entries in order. The head requests its macros from its registers and each macro is granted in a cycle in which that macro is idle. The head leaves at the end of the cycle in which its last macro is granted, and an entry pushed in cycle t can be granted from cycle t+1. A granted write is applied at the end of its cycle, and a granted read returns its word in the next cycle. At most one entry is pushed per cycle, and every room test uses the entry count at the start of the cycle.
+
+.. list-table:: Commands other than walks
+   :header-rows: 1
+
+   * - Command
+     - Schedule
+     - E
+   * - insert of a present rule, delete of an absent one, read of macro 13 to 15
+     - ends at once with REJECTED
+     - S+1
+   * - read of ``bitmap_a`` or ``bitmap_b``
+     - three cycles of the bitmap read
+     - S+4
+   * - read of a lookup macro
+     - pushed in S+1, granted in cycle g
+     - g+2 (S+4 with no lookups)
+   * - ``CLEAR``
+     - from S+1, one entry per cycle while the queue holds fewer than four: words 0 to 255 of the five wide macros (one entry for all five), then words 0 to 63 of the six phase-0 macros; z is the first later cycle that starts with an empty queue, and lookups presented in cycles S+1 to z are forced to miss
+     - z+5
+
+A walk runs from cycle S+1 through the steps below, table by table, each step starting in the cycle after the last one ends. L is the number of live classes loaded and N the number of new rows of the table.
+
+.. list-table:: Walk steps
+   :header-rows: 1
+
+   * - Step
+     - Phase-0 table
+     - Phase-1 table, phase 2
+     - Phase 3
+   * - live-vector read
+     - 3
+     - 3
+     - 1
+   * - load, one class per cycle and a last empty cycle
+     - L+1
+     - L+1
+     -
+   * - operand vectors
+     -
+     - 4
+     - 4
+   * - settle
+     - 3
+     - 3
+     - 3
+   * - candidates
+     - one value per cycle, 0 to 255, while its word is available
+     - one pair per cycle, with the stall below
+     - one pair per cycle, and one cycle for each group that is not written
+   * - flush, until no candidate is in the five-stage answer pipeline
+     - 6
+     - 6
+     - up to 6
+   * - new rows written back
+     - 2 with none, N+4
+     - 2 with none, N+4
+     -
+   * - after-vector
+     - 3 (chunks 0 to 3), 1 (chunks 4 and 5)
+     - 1
+     -
+   * - remap words
+     - 4
+     -
+     -
+   * - next table
+     - 1
+     - 1
+     -
+
+A phase-0 table fetches its 64 words in order through the queue from the first cycle of its live-vector read until its last candidate. A word is pushed in a cycle in which fewer than four words are fetched and not yet used and the queue holds fewer than four entries. A word returned in cycle r can be used from cycle r+1, and a word is used up with its fourth value. A pair whose answer completes a written word (the last pair of a group whose x or any y is new) issues only while the queue's entries and the words pending in the answer pipeline are fewer than four, and the word is pushed with that pair's answer, five cycles after the issue. A candidate that finds no free row stops the walk with its answer five cycles after its issue. The walk then waits for the answer pipeline and the queue to empty, and with o the first cycle in which both are empty, E is o+2.
+
+Phase 3 is followed by the switch, chunk 0 first. Each chunk takes six cycles to read its remap and one cycle after its words. A chunk with no changed class, or an insert with an empty range in that chunk, has no words. Otherwise the words from 0 (delete) or low[7:2] (insert) to 63 (delete) or high[7:2] (insert) are fetched under the phase-0 rule, except that no word is pushed in the cycle of a switch write. One value is stepped per cycle while its word is available, and at the fourth value of a changed word its write is pushed, which waits while the queue holds four entries. After chunk 5 the drain waits for an empty queue and then counts six cycles with the queue empty. With d the last of them, the release copies the four after-vector words in cycles d+2 to d+13 and E is d+14.
+
 Fabric interface and crossings
 ------------------------------
 
@@ -691,8 +773,10 @@ The specification and the Python reference model come before the RTL. The model 
    * - bus
      - AHB responses, commands while busy or not ready, ``CTRL`` and ``RANGE`` writes during a command
    * - trace
-     - model traces (cases basic, review, dense, and loaded, whose commands run under bursts of lookups so that the write queue fills), with every result and a read-back of all 13 macros
+     - model traces (cases basic, review, dense and loaded), each a timeline of commands and lookups, then a lookup trace of the final rule set and a read-back of all 13 macros
    * - ahb_trace
      - a cycle-exact register trace of the model on ``hclk``
+
+In a trace run the clocks have the fixed periods and phase of the testbench (``clk`` rising at 560 ps plus multiples of 1,119 ps, ``hclk`` at 1,620 ps plus multiples of 2,500 ps), so the command handshake is deterministic. The case generator writes each command at an ``hclk`` edge that it chooses so that neither the request edge nor the acknowledge edge falls within 100 ps of an edge of the other clock. From the schedule above it predicts S, E, ``CYCLES`` and the ``hclk`` edge at which ``irq`` rises. The lookups of the timeline come from windows around the commands (bursts with no idle slot, two lookups in three, and random rates), with keys from a pool of rule corners and random keys, chosen by one xorshift step per core cycle from a cycle that the case gives, and the model gives the answer of each lookup from the table words as they change. The testbench compares ``CYCLES``, the edge at which ``irq`` rises and every lookup answer exactly, so the end cycle is checked through the cycle count and the acknowledge edge, and the switch writes and the first forced miss of a ``CLEAR`` through the answers. The testbench reaches no signal inside the design.
 
 The protocol models check the command handshake with both resets (the handshake model) and the walk against lookups in flight (the walk model). Sign-off covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at the slow and fast corners, electrical limits, layout, the power grid and IR drop, DRC and LVS. The project's own scripts add the scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, the SLVT share, and the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers). The block is one flat level, so flat timing across a hierarchy does not apply.

@@ -1,9 +1,4 @@
-"""Cycle schedule of the update sequencer against a lookup stream.
-
-Cycle n is the core clock cycle that follows rising edge n of clk. A lookup
-presented in cycle n reads phase 0 in n+1, phase 1 in n+2, phase 2 in n+3 and
-phase 3 in n+4, and owns each of those macros in that cycle.
-"""
+"""Cycle n is the core clock cycle that follows rising edge n of clk."""
 
 from collections import deque
 
