@@ -1,67 +1,153 @@
-source [file join [file dirname [info script]] setup.tcl]
-
 set output_dir $::env(STAGE_DIR)
 file mkdir $output_dir
 
-if {$::env(HANDOFF_VIEW) eq "abstract"} {
-  # abstract: pins, and every layer that the block uses blocked over the whole outline
-  set lef $output_dir/$::env(TOP).lef
-  write_abstract_lef -bloat_occupied_layers $lef
+switch $::env(HANDOFF_VIEW) {
+  abstract {
+    source [file join [file dirname [info script]] setup.tcl]
 
-  # the M9 obstruction is dropped, because it would cover the supply pins that the chip's straps land on;
-  # signals stop at M7, so M9 holds nothing but those pins
-  set stream [open $lef]
-  set text [read $stream]
-  close $stream
-  set kept {}
-  set blocked {}
-  set in_obstruction 0
-  set skip 0
-  foreach line [split [string trimright $text "\n"] "\n"] {
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
-    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      set skip [expr {$layer eq "M9"}]
-      if {!$skip} { lappend blocked $layer }
+    # abstract: pins, and every layer that the block uses blocked over the whole outline
+    set lef $output_dir/$::env(TOP).lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # the M9 obstruction is dropped, because it would cover the supply pins that the chip's straps land on;
+    # signals stop at M7, so M9 holds nothing but those pins
+    set stream [open $lef]
+    set text [read $stream]
+    close $stream
+    set kept {}
+    set blocked {}
+    set in_obstruction 0
+    set skip 0
+    foreach line [split [string trimright $text "\n"] "\n"] {
+      if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+      if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set skip [expr {$layer eq "M9"}]
+        if {!$skip} { lappend blocked $layer }
+      }
+      if {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+        set skip 0
+      }
+      if {!$skip} { lappend kept $line }
     }
-    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set in_obstruction 0
-      set skip 0
+    set stream [open $lef w]
+    puts $stream [join $kept "\n"]
+    close $stream
+
+    set supply_layers {}
+    foreach net {VDD VSS} {
+      foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+        foreach box [$pin getBoxes] { lappend supply_layers [[$box getTechLayer] getName] }
+      }
     }
-    if {!$skip} { lappend kept $line }
+    puts "handoff: $lef, supply pins on [lsort -unique $supply_layers], obstructions on [join $blocked { }]"
   }
-  set stream [open $lef w]
-  puts $stream [join $kept "\n"]
-  close $stream
 
-  set supply_layers {}
-  foreach net {VDD VSS} {
-    foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
-      foreach box [$pin getBoxes] { lappend supply_layers [[$box getTechLayer] getName] }
+  parasitics {
+    # OpenROAD's extractor on the final DEF, as sign-off extracts: the router's own extractor read 9.9% more
+    # wire capacitance than sign-off from the same rules on the same layout
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-  }
-  puts "handoff: $lef, supply pins on [lsort -unique $supply_layers], obstructions on [join $blocked { }]"
-} else {
-  set corner $::env(CORNERS)
-  if {[llength $corner] != 1} { error "handoff: a timing view takes one corner a session, not $corner" }
+    foreach macro $::env(MACROS) {
+      read_lef $platform/lef/$macro.lef
+    }
+    read_def $::env(STAGE_INPUT)
 
-  # the constraints again as sign-off reads them: clocks propagated, scan_en held at its mode's value
-  set ::clock_tree_built 1
-  foreach sdc $::env(SDC) {
-    read_sdc $sdc
-  }
+    # via resistances in ohms: the technology LEF has none, and setRC.tcl gives them in kilohms for estimates,
+    # without V9, which takes the V8 value
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
 
-  # the platform's rules hold one RC model, which serves every corner
-  set spef $output_dir/$::env(TOP)_$corner.spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-
-  foreach side {max min} {
-    with_output_to_variable text { report_worst_slack -$side -digits 1 }
-    puts "handoff: $corner [string trim $text] ps"
+    # the platform's rules hold one RC model, which serves every corner
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $output_dir/$::env(TOP).spef
+    write_spef $spef
+    puts "handoff: $spef"
   }
 
-  set lib $output_dir/$::env(TOP)_$corner.lib
-  write_timing_model -library_name $::env(TOP)_$corner $lib
-  puts "handoff: $spef, $lib"
+  constraints {
+    # every corner loaded, so that the register chosen for the mean clock arrival suits all three
+    source [file join [file dirname [info script]] setup.tcl]
+    read_spef $::env(HANDOFF_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+
+    set arrivals {}
+    foreach clock {clk hclk} {
+      set options {}
+      foreach word [at_mean_arrival $clock] {
+        if {[string match -* $word] || $word eq $clock} {
+          lappend options $word
+        } else {
+          lappend options "\[get_pins {[get_full_name $word]}\]"
+        }
+      }
+      if {"-reference_pin" ni $options} { error "handoff: no register gives the mean arrival of $clock" }
+      dict set arrivals $clock "\[list [join $options { }]\]"
+    }
+
+    # the mode file with the common file in place of its source line, the helper's source line dropped
+    # and each mean arrival replaced by the reference pin of this layout
+    set lines [list "# generated by make handoff from [file tail $::env(SDC)] and the file it sources, for this layout"]
+    set stream [open $::env(SDC)]
+    foreach line [split [string trimright [read $stream] "\n"] "\n"] {
+      if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$} $line -> name]} {
+        set common [open [file join [file dirname $::env(SDC)] $name]]
+        lappend lines {*}[split [string trimright [read $common] "\n"] "\n"]
+        close $common
+      } else {
+        lappend lines $line
+      }
+    }
+    close $stream
+    set resolved {}
+    foreach line $lines {
+      if {[regexp {^\s*source\s+/} $line]} continue
+      foreach {clock options} $arrivals {
+        set line [string map [list "\[at_mean_arrival $clock\]" $options] $line]
+      }
+      if {[regexp {at_mean_arrival|mean_clock_arrival|^\s*source\s} $line]} {
+        error "handoff: line left unresolved: $line"
+      }
+      lappend resolved $line
+    }
+    set sdc $output_dir/[file tail $::env(SDC)]
+    set stream [open $sdc w]
+    puts $stream [join $resolved "\n"]
+    close $stream
+    puts "handoff: $sdc, mean arrival of [join [dict values $arrivals] { and }]"
+  }
+
+  timing {
+    source [file join [file dirname [info script]] setup.tcl]
+    set corner $::env(CORNERS)
+    if {[llength $corner] != 1} { error "handoff: a timing view takes one corner a session, not $corner" }
+    set mode $::env(HANDOFF_MODE)
+
+    # the constraints again as sign-off reads them: parasitics first, clocks propagated, scan_en held at its
+    # mode's value
+    read_spef $::env(HANDOFF_SPEF)
+    set ::clock_tree_built 1
+    foreach sdc $::env(SDC) {
+      read_sdc $sdc
+    }
+
+    foreach side {max min} {
+      with_output_to_variable text { report_worst_slack -$side -digits 1 }
+      puts "handoff: $mode $corner [string trim $text] ps"
+    }
+
+    set lib $output_dir/$::env(TOP)_${mode}_$corner.lib
+    write_timing_model -library_name $::env(TOP)_${mode}_$corner $lib
+    puts "handoff: $lib"
+  }
+
+  default {
+    error "handoff: no view $::env(HANDOFF_VIEW)"
+  }
 }
