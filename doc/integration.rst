@@ -37,7 +37,7 @@ Pins
      - 19
      - M5
 
-Pins are 0.192 um apart. A group that would meet a macro's keep-out moves along the edge to the nearest free stretch, so the exact positions are those of the LEF. The block uses every metal layer from M1 to M9, so chip signals must route around it.
+The ECO revision keeps the base revision's pins where they are. Pins are 0.192 um apart. A group that would meet a macro's keep-out moves along the edge to the nearest free stretch, so the exact positions are those of the LEF. When the views are built, every signal pin is read back from each revision's LEF, and the hand-off stops if a pin lies on another edge or out of the order in this table. The LEF blocks M1 to M8 over the whole outline, so chip signals must route around the block.
 
 Clocks and resets
 -----------------
@@ -98,7 +98,7 @@ Every minimum delay is zero. The block keeps hold on its inputs for a change rig
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the base revision from its final database into ``build/handoff``, and writes ``manifest.txt`` beside them with the SHA-256 of each file, in the form that ``sha256sum -c`` reads. A view is rebuilt only when the content of its inputs changes. Until the base revision signs off, the views are those of its latest routed layout. The ECO revision's views will go to a folder of their own, named by the make variable ``HANDOFF``, and have not been built.
+``make handoff`` builds the views of both revisions, each from its own final database, into a folder for each: ``build/handoff/base`` and ``build/handoff/eco``. ``make handoff-base`` and ``make handoff-eco`` build one of them, and neither rebuilds the other revision's database. Each folder holds the same file names and a ``manifest.txt`` with the SHA-256 of every view, in the form that ``sha256sum -c`` reads. A view is rebuilt only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -113,25 +113,54 @@ Hand-off views
      - ``rfc_engine.lef``
      - outline, signal pins as placed (M4 and M5), ``VDD`` and ``VSS`` pins on M9, obstructions over the whole outline on M1 to M8
    * - Liberty
-     - ``rfc_engine_SS.lib``, ``rfc_engine_TT.lib``, ``rfc_engine_FF.lib``
-     - one cell per corner in ``func`` mode: SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - ``rfc_engine_func_SS.lib``, ``rfc_engine_func_TT.lib``, ``rfc_engine_func_FF.lib``, ``rfc_engine_shift_SS.lib``, ``rfc_engine_shift_TT.lib``, ``rfc_engine_shift_FF.lib``
+     - cell ``rfc_engine`` for each mode and corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
    * - netlist
      - ``rfc_engine.v``
      - routed Verilog netlist with the scan chains stitched, without tap and fill cells
    * - SPEF
      - ``rfc_engine_SS.spef``, ``rfc_engine_TT.spef``, ``rfc_engine_FF.spef``
-     - extracted parasitics of the routed layout, one file per corner
+     - extracted parasitics of the routed layout, the same in all three files
    * - SDC
-     - ``rfc_engine_func.sdc``, ``rfc_engine_shift.sdc``, ``rfc_engine_common.sdc``
-     - the committed constraints of both modes, and the common file that each of them sources
+     - ``rfc_engine_func.sdc``, ``rfc_engine_shift.sdc``
+     - the constraints of each mode in one file, generated for this layout
+
+The two revisions differ only in the allocator reserve, which is inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - folder
+     - ``build/handoff/base``
+     - ``build/handoff/eco``
+   * - ports and pins
+     - as under Pins
+     - identical to the base revision
+   * - ``CTRL`` bits 10:8
+     - reserved, read as zero, writes ignored
+     - ``RESERVE`` (R), read and write
+   * - ``CTRL`` after reset
+     - 0x0000_0000
+     - 0x0000_0400 (R = 4)
+   * - insert ending with ``OVERFLOW``
+     - only when a table has no free class ID left
+     - also when it would take one of the last R free class IDs of a table, so that at least R stay free for deletes
+   * - to be taken
+     - until the control-plane team approves the reserve
+     - once the control-plane team approves the reserve
+
+Both revisions ship. Software tells them apart by ``CTRL[10:8]`` after a fabric reset, and writes ``CTRL`` by read-modify-write in both.
 
 M8 is blocked because it carries the block's own straps. M9 holds nothing but the supply pins, so the LEF leaves it open and the chip's straps can land on the pins.
 
-Each Liberty file is written in a run of its own with only its corner's cell libraries loaded, from the ``func`` constraints without their ``set_driving_cell`` line, so no arc contains the port driver. The arcs count from the clock pin and include the block's own tree, whose insertion delay the clock pins also give (``min_clock_tree_path`` and ``max_clock_tree_path``). The chip should time the block with propagated clocks, because with ideal clocks OpenSTA takes that insertion delay off every arc. ``scan_en`` and the unread AHB inputs have no arcs. Shift-mode timing is not modelled.
+Each Liberty file is written in a run of its own with only its corner's cell libraries loaded, from its mode's constraints without their ``set_driving_cell`` line, so no arc contains the port driver. The arcs count from the clock pin and include the block's own tree, whose insertion delay the clock pins also give (``min_clock_tree_path`` and ``max_clock_tree_path``). The chip should time the block with propagated clocks, because with ideal clocks OpenSTA takes that insertion delay off every arc. The ``shift`` files are written from the shift constraints, with both clocks at 100 MHz, ``scan_en`` held at 1 and every clock gate open, and serve a chip that times scan shift through the block's ports: ``scan_in`` setup and hold and ``scan_out`` clock-to-output against ``clk`` (chains 0 to 6) and ``hclk`` (chain 7). ``scan_en`` is held constant in both modes, so neither view has an arc for it, and its timing at the change between shift and capture is not modelled. The unread AHB inputs have no arcs either.
 
-The platform's extraction rules hold a single RC model, so the three SPEF files carry the same parasitics, and sign-off uses the same rules. There is no separate maximum or minimum RC corner.
+The SPEF is extracted by OpenROAD's extractor from the final DEF, with the platform's rules, their single process corner and the kit's via resistances, as sign-off extracts it. On the layout of run 003 the router's own extractor read 50.25 pF of wire capacitance from the same rules, 9.9% more than sign-off's 45.72 pF, with the difference spread over all nets, so it is not used for the hand-off. ``make compare-spef`` runs sign-off's extraction on the DEF that the base SPEF came from and compares the two, in total and net by net. The rules hold a single RC model, so there is no separate maximum or minimum RC corner.
 
-The mode files source the port-budget helper of the sign-off installation (``/opt/signoff/sdc.tcl``) to find the mean clock arrival, so a chip timing run needs that file at the same path.
+The committed mode files source the port-budget helper of the sign-off installation by an absolute path (``/opt/signoff/sdc.tcl``), which a chip team does not have. The hand-off SDC is therefore generated: the mode file with the common file in place of its ``source`` line, the helper left out, and each mean clock arrival replaced by the register clock pin that the helper chooses on this layout with the three corners loaded (``-reference_pin``). The generated files read in OpenROAD without the helper, and the Liberty files are written from them. Sign-off chooses that pin at each corner on its own, so its port budgets may refer to a different register near the same mean arrival.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at sign-off. Timing arcs of the block's Liberty that pass through an SRAM are therefore estimates.
 
