@@ -54,6 +54,7 @@ TRAFFIC = {
     "load": (2, 1, 0, 2000),
     "dense": (100, 20, 50, 1500),
     "light": (0, 0, 30, 2000),
+    "burst_walk": (64, 32, 67, 40000),
     "burst_switch": (64, 32, 67, None),
     "load_switch": (2, 1, 0, None),
     "dense_switch": (100, 20, 50, None),
@@ -220,9 +221,10 @@ def loaded_commands():
     # Rule i of the first eight holds values 20+6i and up of chunk 0 and up to
     # 45+6i of chunk 2, so each run of consecutive rules is a phase-2 class
     # (49 classes after the eighth insert, with the chunk-3 gap of rule 5), and
-    # overlapping chunk-4 windows give phase-1 table 2 its classes. The bench
-    # runs these commands under bursts of lookups; the indices count down from
-    # 63, so most hits carry bit 5.
+    # overlapping chunk-4 windows give phase-1 table 2 its classes. The commands
+    # run under bursts of lookups, every third from start to end so that the
+    # write queue fills in every phase; the indices count down from 63, so most
+    # hits carry bit 5.
     commands = []
     for i in range(1, 9):
         chunk3 = (0, 127) if i == 5 else FULL
@@ -238,7 +240,8 @@ def loaded_commands():
     # an empty chunk-0 range, which matches no key
     commands += [(rfc.OP_INSERT, 33, [(0x20, 0x1F)] + [FULL] * 5), (rfc.OP_DELETE, 33, None)]
     commands.append((rfc.OP_INSERT, 35, [(0x33, 0x33), (0x44, 0x44), (0x00, 0x7F), FULL, (0x10, 0x10), FULL]))
-    return [command + ("burst" if index % 2 else "burst_switch",) for index, command in enumerate(commands)]
+    styles = ("burst_walk", "burst", "burst_switch")
+    return [command + (styles[index % 3],) for index, command in enumerate(commands)]
 
 
 # lookup streams
