@@ -71,6 +71,7 @@
       "+test=trace +case=review",
       "+test=trace +case=dense",
       "+test=trace +case=loaded",
+      "+test=trace +case=clear",
       "+test=ahb_trace +case=regs"
     ]
   },

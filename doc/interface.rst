@@ -174,7 +174,7 @@ The key is cut into six 8-bit chunks. Chunk k is ``lookup_key[47-8k -: 8]``, so 
 Rule set seen by a lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lookup sees one rule set whole. A lookup presented before a command is accepted sees the rule set before the command. A lookup presented after ``STATUS.DONE`` has been read as 1 for that command sees the rule set after it. A lookup presented while an insert or delete runs gets exactly the answer of the set before or of the set after, and never a mixture. Lookups are forced to miss from the start of a ``CLEAR`` command, or of the initialization that follows a core reset, until its last phase-0 write. Afterwards they see the empty rule set.
+Every lookup sees one rule set whole. A lookup presented before a command is accepted sees the rule set before the command. A lookup presented after ``STATUS.DONE`` has been read as 1 for that command sees the rule set after it. A lookup presented while an insert or delete runs gets exactly the answer of the set before or of the set after, and never a mixture. A lookup presented in the cycle in which a ``CLEAR`` command starts (the first cycle that ``CYCLES`` counts), or in any later cycle up to its last phase-0 write, is forced to miss. The same holds from the first cycle of the initialization that follows a core reset. Afterwards lookups see the empty rule set.
 
 Fabric interface
 ----------------

@@ -75,7 +75,7 @@ The register that carries p1(2)[5:4] into cycle n+4 is placed halfway between ``
 
 Each of the 11 lookup macros has an arbiter. A lookup stage owns its macro in the cycle in which it reads it, and the stage's valid register is the grant, so no port input reaches an SRAM pin in the cycle it arrives. ``update_seq`` holds a request with its address and data until a cycle in which that stage is idle, and the access is applied in that cycle. Read data is valid in the cycle after a granted read. Lookups are never delayed. The bitmap macros are never read by lookups and ``update_seq`` drives them directly.
 
-A lookup captured while ``update_seq`` raises its forced-miss signal carries a flag that makes its result a miss (``result_hit`` 0, ``result_rule`` 0). The signal is raised from the start of a ``CLEAR`` or of the initialization until the last phase-0 write. It is high out of a core reset, so a lookup in the first cycle after ``rst_n`` rises is taken and forced to miss.
+A lookup captured while ``update_seq`` raises its forced-miss signal carries a flag that makes its result a miss (``result_hit`` 0, ``result_rule`` 0). The signal is high from the cycle in which a ``CLEAR`` starts until the last phase-0 write, and through the initialization. It is high out of a core reset, so a lookup in the first cycle after ``rst_n`` rises is taken and forced to miss. The lookup presented in the start cycle itself must be forced as well, because it reads phase 2 and phase 3 after the first zero writes can land. It could otherwise join a zeroed phase-2 word with an old phase-3 entry and hit a rule that the key does not match.
 
 Memories
 --------
@@ -351,7 +351,7 @@ The write queue holds four entries in order. The head requests its macros from i
      - pushed in S+1, granted in cycle g
      - g+2 (S+4 with no lookups)
    * - ``CLEAR``
-     - from S+1, one entry per cycle while the queue holds fewer than four: words 0 to 255 of the five wide macros (one entry for all five), then words 0 to 63 of the six phase-0 macros; z is the first later cycle that starts with an empty queue, and lookups presented in cycles S+1 to z are forced to miss
+     - from S+1, one entry per cycle while the queue holds fewer than four: words 0 to 255 of the five wide macros (one entry for all five), then words 0 to 63 of the six phase-0 macros; z is the first later cycle that starts with an empty queue, and lookups presented in cycles S to z are forced to miss
      - z+5
 
 A walk runs from cycle S+1 through the steps below, table by table, each step starting in the cycle after the last one ends. L is the number of live classes loaded and N the number of new rows of the table.
@@ -773,10 +773,10 @@ The specification and the Python reference model come before the RTL. The model 
    * - bus
      - AHB responses, commands while busy or not ready, ``CTRL`` and ``RANGE`` writes during a command
    * - trace
-     - model traces (cases basic, review, dense and loaded), each a timeline of commands and lookups, then a lookup trace of the final rule set and a read-back of all 13 macros
+     - model traces (cases basic, review, dense, loaded and clear), each a timeline of commands and lookups, then a lookup trace of the final rule set and a read-back of all 13 macros
    * - ahb_trace
      - a cycle-exact register trace of the model on ``hclk``
 
-In a trace run the clocks have the fixed periods and phase of the testbench (``clk`` rising at 560 ps plus multiples of 1,119 ps, ``hclk`` at 1,620 ps plus multiples of 2,500 ps), so the command handshake is deterministic. The case generator writes each command at an ``hclk`` edge that it chooses so that neither the request edge nor the acknowledge edge falls within 100 ps of an edge of the other clock. From the schedule above it predicts S, E, ``CYCLES`` and the ``hclk`` edge at which ``irq`` rises. The lookups of the timeline come from windows around the commands (bursts with no idle slot, two lookups in three, and random rates), with keys from a pool of rule corners and random keys, chosen by one xorshift step per core cycle from a cycle that the case gives, and the model gives the answer of each lookup from the table words as they change. The testbench compares ``CYCLES``, the edge at which ``irq`` rises and every lookup answer exactly, so the end cycle is checked through the cycle count and the acknowledge edge, and the switch writes and the first forced miss of a ``CLEAR`` through the answers. The testbench reaches no signal inside the design.
+In a trace run the clocks have the fixed periods and phase of the testbench (``clk`` rising at 560 ps plus multiples of 1,119 ps, ``hclk`` at 1,620 ps plus multiples of 2,500 ps), so the command handshake is deterministic. The case generator writes each command at an ``hclk`` edge that it chooses so that neither the request edge nor the acknowledge edge falls within 100 ps of an edge of the other clock. From the schedule above it predicts S, E, ``CYCLES`` and the ``hclk`` edge at which ``irq`` rises. The lookups of the timeline come from windows around the commands (bursts with no idle slot, two lookups in three, and random rates), with keys from a pool of rule corners and random keys, chosen by one xorshift step per core cycle from a cycle that the case gives, and the model gives the answer of each lookup from the table words as they change. The testbench compares ``CYCLES``, the edge at which ``irq`` rises and every lookup answer exactly, so the end cycle is checked through the cycle count and the acknowledge edge, and the switch writes and the first forced miss of a ``CLEAR`` through the answers. In the case clear, phase-2 class 0 has been freed by a rule over every value and taken again by a later insert, and phase-1 table 2 holds 25 classes. A ``CLEAR`` then starts with a lookup in cycle S and none in S-1, so phase 2 is idle when the first zero write reaches word 0. The key reaches phase-2 word 0 and phase-3 word 1, and unless it is forced to miss it answers rule 0 from an old phase-3 entry, where the rule set before gives rule 2. The testbench reaches no signal inside the design.
 
 The protocol models check the command handshake with both resets (the handshake model) and the walk against lookups in flight (the walk model). Sign-off covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at the slow and fast corners, electrical limits, layout, the power grid and IR drop, DRC and LVS. The project's own scripts add the scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, the SLVT share, and the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers). The block is one flat level, so flat timing across a hierarchy does not apply.

@@ -58,7 +58,11 @@ TRAFFIC = {
     "burst_switch": (64, 32, 67, None),
     "load_switch": (2, 1, 0, None),
     "dense_switch": (100, 20, 50, None),
+    "start": (1, 2, 0, None),
 }
+
+# cycles of lookups before the start, where a style needs other than 40
+LEAD = {"start": 0}
 
 # core cycle at which the trace timeline starts, after the initialization
 TIMELINE_ORIGIN = 1024
@@ -244,6 +248,28 @@ def loaded_commands():
     return [command + (styles[index % 3],) for index, command in enumerate(commands)]
 
 
+# Rules 10 to 13 nest in chunk 4 and rules 20 to 23 in chunk 5, so phase-1
+# table 2 holds 25 classes. After rule 2, which covers every value, phase 2
+# has class 1 alone, and rule 0 takes the free class 0 for the keys inside its
+# chunk-2 range. CLEAR_KEY lies outside it and reaches phase-2 word 0 at class
+# 1 and phase-3 word 1, where class 0 answers rule 0 and class 1 rule 2. The
+# clear starts with its lookup and none in the cycle before.
+CLEAR_KEY = 0x0000C8007832
+
+
+def clear_commands():
+    commands = []
+    for i in range(4):
+        commands.append((rfc.OP_INSERT, 10 + i, [FULL] * 4 + [(40 * (i + 1), 255), FULL], None))
+    for i in range(4):
+        commands.append((rfc.OP_INSERT, 20 + i, [FULL] * 5 + [(50 * (i + 1), 255)], None))
+    commands.append((rfc.OP_INSERT, 2, [FULL] * 6, None))
+    commands.append((rfc.OP_INSERT, 0, [FULL, FULL, (0, 127), FULL, FULL, FULL], None))
+    commands.append((rfc.OP_CLEAR, 0, None, "start"))
+    commands.append((rfc.OP_INSERT, 0, [FULL, FULL, (0, 127), FULL, FULL, FULL], None))
+    return commands
+
+
 # lookup streams
 
 def rule_key(rng, ranges, edge):
@@ -347,10 +373,11 @@ def command_line(command):
     return hex_line(value, CMD_DIGITS)
 
 
-def run_timeline(commands, rng):
+def run_timeline(commands, rng, pool=None):
     """The case's commands on a fresh model, each at the edge and under the lookups the model chooses."""
     model = rfc.RfcModel()
-    pool = key_pool(rng, commands)
+    if pool is None:
+        pool = key_pool(rng, commands)
     timeline = timing.Timeline(model, TIMELINE_ORIGIN, rng.bits(32) | 1, pool)
     overflows = []
     for op, first, second, style in commands:
@@ -358,15 +385,16 @@ def run_timeline(commands, rng):
             timeline.run(op, macro=first, word=second, traffic=TRAFFIC[style], delay=rng.below(16))
             continue
         ranges = second or [(0, 0)] * rfc.CHUNKS
-        issued = timeline.run(op, first, ranges, traffic=TRAFFIC[style], delay=rng.below(16))
+        issued = timeline.run(op, first, ranges, traffic=TRAFFIC[style], delay=rng.below(16),
+                              lead=LEAD.get(style, 40))
         if issued.outcome == rfc.OUTCOME_OVERFLOW:
             overflows.append(rfc.TABLE_NAMES[model.last_stats.failed_table])
     return model, pool, timeline, overflows
 
 
-def write_case(folder, name, commands, lookup_keys, seed, idle_percent, summary):
+def write_case(folder, name, commands, lookup_keys, seed, idle_percent, summary, pool=None):
     rng = Rng(seed)
-    model, pool, timeline, overflows = run_timeline(commands, rng)
+    model, pool, timeline, overflows = run_timeline(commands, rng, pool)
     results = timeline.lookups()
     problems = timeline.check_lookups(results)
     if problems:
@@ -443,6 +471,10 @@ def dense_keys(model, rng):
 
 def loaded_keys(model, rng):
     return corner_keys(model) + random_keys(rng, model, 600)
+
+
+def clear_keys(model, rng):
+    return [CLEAR_KEY] + corner_keys(model) + random_keys(rng, model, 100)
 
 
 # AHB register trace
@@ -583,6 +615,7 @@ def generate(folder):
     write_case(folder, "review", review_commands(), review_keys, 0x5E71E, 10, summary)
     write_case(folder, "dense", dense_commands(), dense_keys, 0xDE25E, 10, summary)
     write_case(folder, "loaded", loaded_commands(), loaded_keys, 0x10ADED, 10, summary)
+    write_case(folder, "clear", clear_commands(), clear_keys, 0xC1EA2, 10, summary, pool=[CLEAR_KEY])
     lines = ahb_trace(ahb_program())
     (folder / "ahb_regs.hex").write_text(file_text(lines, AHB_DIGITS))
     summary.append(f"ahb_regs: {len(lines)} hclk cycles")

@@ -627,7 +627,8 @@ class Timeline:
                 end = core.read(start, macro)
             elif op == rfc.OP_CLEAR:
                 end, last_forced = core.clear(start)
-                forced = (start + 1, last_forced)
+                # the lookup in S reads phases 2 and 3 after the first zero writes may land, so it is forced too
+                forced = (start, last_forced)
             else:
                 end = core.walk(start, plan, writes)
             answer, margin = answer_edge(end)

@@ -8,6 +8,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import rfc_model as rfc  # noqa: E402
 import rfc_timing as timing  # noqa: E402
+import gen_cases  # noqa: E402
 
 FULL = (0, 255)
 ORIGIN = 1024
@@ -54,7 +55,7 @@ class CommandLengths(unittest.TestCase):
         line = timeline()
         command = line.run(rfc.OP_CLEAR)
         self.assertEqual(command.cycles, 328)
-        self.assertEqual(command.forced, (command.start + 1, command.start + 322))
+        self.assertEqual(command.forced, (command.start, command.start + 322))
 
     def test_first_walk_from_the_step_table(self):
         # one live class per table, one new row each, every chunk value moves
@@ -121,16 +122,35 @@ class LookupAnswers(unittest.TestCase):
         self.assertEqual(during, sorted(during))
         self.assertEqual(line.check_lookups(results), [])
 
-    def test_clear_misses_from_the_cycle_after_its_start(self):
+    def test_clear_misses_from_its_start_cycle(self):
         key = rfc.make_key([1] * 6)
         line = timeline(pool=[key])
         line.run(rfc.OP_INSERT, 0, [FULL] * 6)
         command = line.run(rfc.OP_CLEAR, traffic=(2, 1, 0, 3000))
         results = line.lookups()
+        self.assertIn(command.start, [cycle for cycle, _, _, _, _ in results])
         self.assertLess(command.forced[1], results[-1][0])
         for cycle, _, _, hit, _ in results:
-            self.assertEqual(hit, cycle <= command.start, cycle)
+            self.assertEqual(hit, cycle < command.start, cycle)
         self.assertEqual(line.check_lookups(results), [])
+
+    def test_clear_start_lookup_unforced_mixes_rule_sets(self):
+        # the clear case: left unforced, the lookup in S answers rule 0, which
+        # neither the rule set before (rule 2) nor the empty set gives
+        line = gen_cases.run_timeline(gen_cases.clear_commands(), gen_cases.Rng(0xC1EA2),
+                                      [gen_cases.CLEAR_KEY])[2]
+        command = next(c for c in line.commands if c.op == rfc.OP_CLEAR)
+        self.assertEqual([line.traffic.valid[command.start + d] for d in (-2, -1, 0)], [0, 0, 1])
+        results = line.lookups()
+        first = next(r for r in results if r[0] == command.start)
+        self.assertEqual(first[3:], (False, 0))
+        self.assertEqual(timing.rule_answer(command.before, gen_cases.CLEAR_KEY), (True, 2))
+        self.assertEqual(line.check_lookups(results), [])
+
+        command.forced = (command.start + 1, command.forced[1])
+        problems = line.check_lookups(line.lookups())
+        self.assertEqual(len(problems), 1)
+        self.assertIn(f"lookup in cycle {command.start} key {gen_cases.CLEAR_KEY:012x}: (True, 0)", problems[0])
 
     def test_checker_catches_a_wrong_answer(self):
         key = rfc.make_key([40] * 6)
