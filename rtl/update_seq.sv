@@ -94,6 +94,7 @@ module update_seq
   seq_state_t state;
   logic [7:0] counter;
   logic clearing;
+  logic force_miss_held;
   logic [63:0] present;
 
   // lookup macro queue
@@ -342,7 +343,7 @@ module update_seq
       state <= S_ZERO_WIDE;
       counter <= '0;
       clearing <= 1'b0;
-      force_miss <= 1'b1;
+      force_miss_held <= 1'b1;
       ready <= 1'b0;
       cmd_end <= 1'b0;
       cmd_outcome <= OUTCOME_DONE;
@@ -374,7 +375,7 @@ module update_seq
         S_ZERO_WAIT: begin
           counter <= '0;
           if (queue_used == '0) begin
-            force_miss <= 1'b0;
+            force_miss_held <= 1'b0;
             state <= S_LIVE_SET;
           end
         end
@@ -394,7 +395,7 @@ module update_seq
             case (cmd_op)
               OP_CLEAR: begin
                 clearing <= 1'b1;
-                force_miss <= 1'b1;
+                force_miss_held <= 1'b1;
                 state <= S_ZERO_WIDE;
               end
               OP_READ: begin
@@ -476,6 +477,9 @@ module update_seq
   end
 
   assign busy = state != S_IDLE;
+
+  // the lookup presented in the start cycle of a clear is forced too
+  assign force_miss = force_miss_held | (command && cmd_op == OP_CLEAR);
 
   // checks
   walk_alone: assert property (@(posedge clk) disable iff (!rst_n)
