@@ -114,3 +114,8 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - minor
      - The ECO revision's interface gives its own ``CTRL`` row and held fields, and the integration notes list what differs between the revisions.
      - ECO bench reset-value check; integration notes
+   * - 21
+     - Found by reading the RTL while the command schedule was specified. The forced-miss flag was set at the edge that ends the start cycle of a ``CLEAR``, so the lookup presented in that cycle was not forced. With no lookup in the cycle before, the clear zeroed word 0 of ``p2_table`` before that lookup's phase-2 read, and with phase-2 class 0 reused by a non-empty class the lookup read an old phase-3 entry. Key 0x0000_c800_7832 then hit rule 0, which neither the rule set before (hit rule 2) nor after (miss) gives.
+     - serious
+     - The lookup presented in the start cycle of a ``CLEAR`` is forced to miss too.
+     - trace (case clear), which failed on the RTL before the fix

@@ -3,7 +3,7 @@ Bokaro-RFC specification
 
 Bokaro-RFC is one per-port slice of a router-class DPU and sits between the header parser and the action stage. It classifies one packet header per core clock cycle by recursive flow classification over six 8-bit chunks of a 48-bit key, and it applies rule inserts and deletes while lookups continue. The block is one flat level, ``rfc_engine``, in ASAP7, with 13 SRAM macros and about 48,000 standard cells, and it runs at 893 MHz (``clk``, 1.119 ns) at the slow corner (SS, 0.63 V, 100 C). What is seen at its ports and registers is given in the Bokaro-RFC interface. This document gives the internal organization, the floorplan and the clocking.
 
-The figures below are derived from the plan, and the run records give the measured ones. The RTL is frozen at commit ``fb3edfe``. Its netlist gives a core of 219.78 x 109.89 um (24,152 um2) and a die of 224.1 x 114.21 um (25,594 um2), sized for 47% utilization before the clock tree and repairs, which bring it to 49.8% (run 003). A later RTL change needs a reason from a report, a review or a failing test.
+The figures below are derived from the plan, and the run records give the measured ones. The RTL was frozen at commit ``fb3edfe``, and changed once since, at commit ``7fe2a33``, where a failing trace case showed that the lookup presented in the start cycle of a ``CLEAR`` was not forced to miss (design review row 21). The change is one OR gate on the forced-miss flag and leaves the outline as it was. Its netlist gives a core of 219.78 x 109.89 um (24,152 um2) and a die of 224.1 x 114.21 um (25,594 um2), sized for 47% utilization before the clock tree and repairs, which bring it to 49.8% (run 003). A later RTL change needs a reason from a report, a review or a failing test.
 
 Units
 -----
