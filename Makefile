@@ -306,3 +306,6 @@ model:
 
 # hand-off views for chip integration
 include flow/handoff.mk
+
+# the ECO revision
+include flow/eco.mk
