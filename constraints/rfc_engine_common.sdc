@@ -2,6 +2,7 @@ set port_driver BUFx4_ASAP7_75t_R
 set port_load 4.0
 set reset_budget_pct 30
 set crossing_bound 1119
+set clock_slew_limit 60
 
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
 set_load $port_load [all_outputs]
@@ -24,8 +25,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# the slew limit holds at every pin of the built trees, at every corner; before them the clocks are ideal
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+  set_max_transition -clock_path $clock_slew_limit [get_clocks {clk hclk}]
 }
 source /opt/signoff/sdc.tcl
 

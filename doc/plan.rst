@@ -466,7 +466,11 @@ Protocol models
 Clocks
 ------
 
-``clk`` enters at the middle of the south edge and ``hclk`` at the middle of the north edge. The SRAM clock pins hang on the register tree of ``clk``, with no macro tree of their own. Every clock-tree pin is held to 60 ps of slew, and the row clock gates of the match array are sized for it. A row gate sits one level above its flip-flops, so its enable is checked against an earlier clock, and the loop budget below includes this. The port budgets count from the mean clock arrival, so the west input registers and the east result registers must lie close to the mean arrival of ``clk``.
+``clk`` enters at the middle of the south edge and ``hclk`` at the middle of the north edge. The SRAM clock pins hang on the register tree of ``clk``, with no macro tree of their own. A row gate of the match array sits one level above its flip-flops, so its enable is checked against an earlier clock, and the loop budget below includes this. The port budgets count from the mean clock arrival, so the west input registers and the east result registers must lie close to the mean arrival of ``clk``.
+
+The slew limit of both clock networks is 60 ps. Both modes set it with ``set_max_transition -clock_path``, and it holds at every pin of the trees (buffer inputs and outputs, clock gate inputs and outputs, register and SRAM clock pins) at every corner, so the slow corner binds. The value is the one that sign-off applies to register clock pins at the typical corner, extended to the whole network, so that no buffer or gate hands its loads a slower edge than a register may take and the margin that sign-off sees at TT is kept at SS. It is not set lower because the tree already aims at 45 ps at register pins, which leaves room for routing and for the flip-flops that the ECO adds to frozen leaves, while a tighter limit on the rest of the tree would only add levels and latency.
+
+The tree builder's own options name only the slew at register pins, so the limit is given to it before the tree is built. It then sizes every level for the limit, the leaves of the row gates (about 6 fF of clock input each) included, and its skew bound of 20 ps keeps the row flip-flops balanced with the rest.
 
 Scan
 ----

@@ -15,6 +15,10 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# the constraints set the clock-path slew limit only on a built tree; given it now, the tree builder holds every pin of
+# the tree to it, the row gates' inputs too, and not only the register pins that its own options name
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
 # the router's own limits on skew and slew come from its hook
 set tree_options {}
 if {[info exists ::env(TREE_HOOK)]} {
@@ -107,6 +111,41 @@ stage_report clock_tree
 report_clock_skew -scenes SS
 report_clock_skew -scenes FF
 report_design_area
+
+# slew at every pin of both trees against the clock-path limit, by kind; the slow corner gives the largest
+set worst {buffer 0 gate_in 0 gate_out 0 register 0 sram 0}
+set over 0
+foreach clock {clk hclk} {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      set terms [list $term]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        set kinds {buffer buffer}
+        lappend terms [$inst findITerm Y]
+      } elseif {[regexp {^ICG} [$master getName]]} {
+        set kinds {gate_in gate_out}
+        lappend terms [$inst findITerm GCLK]
+      } else {
+        set kinds [expr {[$master isBlock] ? "sram" : "register"}]
+      }
+      if {[llength $terms] > 1} { lappend nets [[lindex $terms 1] getNet] }
+      foreach one $terms kind $kinds {
+        set pin [get_pins "[$inst getName]/[[$one getMTerm] getName]"]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        dict set worst $kind [expr {max([dict get $worst $kind], $slew)}]
+        if {$slew > $::clock_slew_limit} { incr over }
+      }
+    }
+  }
+}
+puts [format "clock: tree slew up to %.1f ps at buffers, %.1f at gate inputs, %.1f at gate outputs, %.1f at registers, %.1f at SRAMs; %d pins over %s ps" \
+  {*}[dict values $worst] $over $::clock_slew_limit]
 
 # scan_en keeps its buffer tree through the repairs: buffers and inverters behind the port, the enable pins they
 # reach, and the largest fanout among them

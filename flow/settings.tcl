@@ -44,7 +44,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_slew_aim 45
-set clock_skew_limit 30
+set clock_skew_limit 20
 set clock_span 30
 set clock_stage_delay 26
 
