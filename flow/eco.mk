@@ -81,8 +81,8 @@ signoff-eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FINAL_DB=$(ECO_FINAL_DB) \
-	    FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) -o $(ECO_FINAL_DB) -o $(ECO_FINAL_DEF) \
-	    -o $(ECO_FINAL_NETLIST) || status=1; \
+	    FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) SRAM_MODELS="$(wildcard $(ECO_SOURCE)/tb/macros/*.sv)" \
+	    -o $(ECO_FINAL_DB) -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_NETLIST) || status=1; \
 	done; \
 	exit $$status
 

@@ -32,18 +32,25 @@ def move_list(values):
     return [move(value) for value in values] if isinstance(values, list) else move(values)
 
 
+def move_define(value):
+    # a string define carries its own quotes
+    if not isinstance(value, str):
+        return value
+    if len(value) > 1 and value.startswith('"') and value.endswith('"'):
+        return '"' + move(value[1:-1]) + '"'
+    return move(value)
+
+
 def move_defines(defines):
     # defines come as a table of names to values or as NAME=VALUE strings
     if isinstance(defines, dict):
-        return {name: move(value) if isinstance(value, str) else value for name, value in defines.items()}
+        return {name: move_define(value) for name, value in defines.items()}
     if isinstance(defines, list):
         result = []
         for item in defines:
             if isinstance(item, str) and "=" in item:
                 name, value = item.split("=", 1)
-                quoted = value.startswith('"') and value.endswith('"')
-                value = move(value.strip('"'))
-                result.append(f'{name}="{value}"' if quoted else f"{name}={value}")
+                result.append(f"{name}={move_define(value)}")
             else:
                 result.append(item)
         return result
