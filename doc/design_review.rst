@@ -88,12 +88,12 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - ECO review. On the ECO revision ``CTRL`` resets to 0x0000_0400, and a driver written for the base revision enables the interrupt with a plain write of 0x0000_0001, which sets the reserve to 0. Inserts then fill a phase-0 table to 32 classes, and a later delete that needs one new class there overflows.
      - serious
      - ``CTRL`` is written by read-modify-write in both revisions, and ``CTRL[10:8]`` after reset tells the revisions apart.
-     - ECO reserve run: read-modify-write of ``CTRL`` keeps the reserve, reset value read back
+     - overflow run of the ECO bench: ``CTRL`` read as 0x0000_0400 after ``hresetn`` and set by read-modify-write before an insert refused at R = 4, then written 0x0000_0001 and read back with R = 0
    * - 16
      - ECO review. A phase-0 table has 15 live classes and R = 4. An insert with chunk 1 from 0x00 to 0xFF needs 15 new classes, and the 14th overflows, although the table would afterwards hold 15 classes with 17 IDs free. The base capacity statement and the reload advice (``CLEAR``, then insert in any order) are false for inserts, and a rule set needing 29 phase-0 classes can never be reloaded at R = 4.
      - serious
      - An insert fits while the classes live before plus the new ones are at most the table's IDs less R, and a delete while they are at most its IDs. ``OVERFLOW`` on an insert includes the reserve case. Software retries with a lower ``RESERVE`` without a ``CLEAR``, and reloads with ``RESERVE`` low enough.
-     - ECO reserve run: the wide insert refused at R = 4 and taken after ``RESERVE`` is written to 0, with the rule set unchanged in between
+     - overflow run of the ECO bench: the insert over every value of a phase-0 table with 15 classes refused at R = 4, with probe answers, live vectors and phase-0 tables 0 and 1 unchanged, then taken at R = 0 with no ``CLEAR`` between
    * - 17
      - ECO review. The ECO plan named no change to the reference model and no ECO cases. On the ECO RTL the reset check read ``CTRL`` = 0x400 against 0, and with R = 4 eleven of the 41 inserts of the dense trace change outcome.
      - serious
@@ -103,17 +103,17 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - ECO review. "Copied when a command is accepted" allowed the copy at the address phase of the ``CMD`` write. With a ``CTRL`` write of 0 in the cycle before, that reading takes R = 4 and the data-phase copy takes R = 0, so an insert with three free IDs overflows under one reading only.
      - minor
      - ``RESERVE`` is copied with the other fields at the edge that ends the ``CMD`` data phase. Every ``CTRL`` write that ends before it applies.
-     - ECO reserve run: ``CTRL`` written just before and just after ``CMD``
+     - overflow run of the ECO bench: ``CTRL`` written in the transfer just before and just after ``CMD``, one transfer later, and during a walk
    * - 19
      - ECO review. With R = 7 and eight free rows, R+1 formed on 3 bits wraps to 0, so a second new class on the next cycle also allocates and leaves six free rows, inside the reserve.
      - minor
      - The compares are specified on 7 bits, and the ECO equivalence proof covers the rebuilt compare.
-     - ECO reserve run: R = 7 with eight free rows and two new classes on consecutive cycles; ECO sign-off equivalence
+     - overflow run of the ECO bench: R = 7 with eight free phase-0 IDs and two new classes on consecutive candidate cycles (consecutive in the cycle model), with ``CYCLES`` equal to the model's; ECO sign-off equivalence
    * - 20
      - ECO review. The interface gave only the base ``CTRL`` row and the base list of held fields, so an ECO part reading 0x400 at reset contradicted it.
      - minor
      - The ECO revision's interface gives its own ``CTRL`` row and held fields, and the integration notes list what differs between the revisions.
-     - ECO bench reset-value check; integration notes
+     - ECO bench (``CTRL`` reset value in the bus, resets and overflow runs); integration notes
    * - 21
      - Found by reading the RTL while the command schedule was specified. The forced-miss flag was set at the edge that ends the start cycle of a ``CLEAR``, so the lookup presented in that cycle was not forced. With no lookup in the cycle before, the clear zeroed word 0 of ``p2_table`` before that lookup's phase-2 read, and with phase-2 class 0 reused by a non-empty class the lookup read an old phase-3 entry. Key 0x0000_c800_7832 then hit rule 0, which neither the rule set before (hit rule 2) nor after (miss) gives.
      - serious
