@@ -27,7 +27,7 @@ STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
 .PHONY: all synth floorplan place clock-tree global-route route final gds signoff check-scan check-four-state \
-	check-targets check-scan-fails check-four-state-fails check-targets-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
+	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff model handoff
 .DELETE_ON_ERROR:
 
@@ -216,6 +216,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory check-clock-slew || status=1; \
 	$(MAKE) --no-print-directory report-paths || status=1; \
 	exit $$status
 
@@ -267,6 +268,26 @@ check-targets-fails: $(FINAL_DEF)
 	mkdir -p $(BUILD)/checks
 	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BUILD)/checks/all_slvt.def
 	! python3 scripts/check_targets.py --def $(BUILD)/checks/all_slvt.def
+
+# slew at every clock-tree pin of the final layout, both modes and every corner, on the sign-off run's parasitics
+CLOCK_SLEW_MODES := --mode func=constraints/rfc_engine_func.sdc --mode shift=constraints/rfc_engine_shift.sdc
+
+check-clock-slew: $(FINAL_DEF)
+	python3 scripts/check_clock_slew.py --def $(FINAL_DEF) --parasitics $(SIGNOFF_OUT)/parasitics $(CLOCK_SLEW_MODES) \
+	  --macros $(MACROS) --jobs $(SIGNOFF_JOBS) --out $(BUILD)/checks/clock_slew
+
+# the same check must fail with the capacitance of the clk root net ten times over at SS
+CLOCK_SLEW_BAD := $(BUILD)/checks/clock_slew_bad
+
+check-clock-slew-fails: $(FINAL_DEF)
+	rm -rf $(CLOCK_SLEW_BAD) && mkdir -p $(CLOCK_SLEW_BAD)/parasitics $(CLOCK_SLEW_BAD)/layout
+	ln -s $(abspath $(SIGNOFF_OUT)/layout/final.def) $(CLOCK_SLEW_BAD)/layout/final.def
+	awk '/^\*[0-9]/ && $$2 == "clknet_0_clk" { id = $$1 } \
+	  $$1 == "*D_NET" { hit = $$2 == id; if (hit) $$3 *= 10 } /^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } \
+	  hit && cap && /^[0-9]/ { $$NF *= 10 } { print }' $(SIGNOFF_OUT)/parasitics/SS.spef > $(CLOCK_SLEW_BAD)/parasitics/SS.spef
+	! python3 scripts/check_clock_slew.py --def $(FINAL_DEF) --parasitics $(CLOCK_SLEW_BAD)/parasitics $(CLOCK_SLEW_MODES) \
+	  --corners SS --macros $(MACROS) --jobs $(SIGNOFF_JOBS) --out $(CLOCK_SLEW_BAD)/check > $(CLOCK_SLEW_BAD)/check.log
+	grep -E "^clock-slew: FAIL .* over" $(CLOCK_SLEW_BAD)/check.log | head -3
 
 tool-versions:
 	$(TOOL_VERSIONS)
