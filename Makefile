@@ -26,7 +26,7 @@ STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
 # from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
-.PHONY: all synth floorplan place clock-tree global-route route final gds signoff check-scan check-four-state \
+.PHONY: all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
 	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff model handoff
 .DELETE_ON_ERROR:
@@ -202,15 +202,21 @@ check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.cfg
 
-# sign-off: the command in full, both modes and all corners, then the project's own checks of the final layout;
-# every part runs, and the target fails if any part does
+# sign-off of both revisions: for each, the command in full, both modes and all corners, then the project's own
+# checks of the final layout and the path report; every part runs, and the target fails if any part does
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_JOBS := 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS :=
 SRAM_MODELS := $(wildcard tb/macros/*.sv)
 
-signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: $(FINAL_GDS) $(FINAL_NETLIST)
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
