@@ -3,7 +3,7 @@ Bokaro-RFC integration notes
 
 Bokaro-RFC is delivered as one hard block, ``rfc_engine``, in two revisions of one footprint: the base revision and the ECO revision, which adds the allocator reserve. The core is planned at about 222 x 111 um, twice as wide as tall, and the LEF gives the final outline. The ports and their behaviour are given in the Bokaro-RFC interface, and the internal organization in the Bokaro-RFC specification.
 
-Neither revision has been built or signed off yet. Every figure here is a planned value from the specification until a hand-off view replaces it.
+Both revisions are built by make from the same checkout, and the README gives the sign-off state and the run that each figure comes from. The hand-off views below are the reference for every figure of the layout.
 
 Pins
 ----
@@ -177,4 +177,4 @@ Power
 ECO revision
 ------------
 
-The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The change is about 70 cells placed on the routed base layout, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built after the base revision signs off, and neither exists yet.
+The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The change is about 70 cells placed on the routed base layout, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built by a script on the base revision's final layout, so the two share every cell and wire outside the change.
