@@ -1,8 +1,11 @@
-# ECO revision: the patched sources in a copy, their synthesis, the ECO on the base revision's final database, GDS
+# ECO revision folders and files
 ECO_BUILD ?= build/$(TOP)_eco
 ECO_PATCH := eco/$(TOP)_eco.patch
 ECO_FOLDERS := rtl tb model tests doc
 ECO_SOURCE := $(ECO_BUILD)/src
+
+# the ECO starts from the base revision's final database, with its fill, so that only the fill beside new cells
+# changes; BUILD=FOLDER points it at another base build
 ECO_BASE_DB := $(FINAL_DB)
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 ECO_FINAL_DB := $(ECO_BUILD)/final/$(TOP).odb
