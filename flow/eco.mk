@@ -27,7 +27,10 @@ ifneq ($(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
 # patched copy of the sources, with its design description pointing into the copy
 eco-source: $(ECO_SOURCE)/design.json
 
-$(ECO_BUILD)/source.sha: $(ECO_PATCH) design.json $(sort $(shell find $(ECO_FOLDERS) -type f)) scripts/eco_design.py FORCE
+# the layout picture has a rule of its own that would rebuild the base, and the patch does not read it
+ECO_SOURCE_FILES := $(filter-out doc/layout.png,$(sort $(shell find $(ECO_FOLDERS) -type f)))
+
+$(ECO_BUILD)/source.sha: $(ECO_PATCH) design.json $(ECO_SOURCE_FILES) scripts/eco_design.py FORCE
 	$(call stamp,$(ECO_FOLDERS))
 
 # patch refuses fuzz and stops on a rejected hunk; an offset alone is taken
