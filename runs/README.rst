@@ -46,3 +46,13 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 6,103 um2
      - SIGNOFF PASS, figures recorded in ``signoff.csv``
+   * - `004 <004_base_closure.rst>`_
+     - ``b9e4e3f``
+     - GDS, whole sign-off of the base revision
+     - +150.6 ps
+     - 0
+     - +12.8 ps
+     - 0
+     - 0
+     - 5,987 um2
+     - SIGNOFF PASS with every clock-tree pin within 60 ps, figures recorded in ``signoff.csv``
