@@ -705,7 +705,7 @@ Cell estimate and threshold voltages
 
 The first estimate took the requirements' figure of about 48,000 cells and split it by the rule that half lies in the match array. Counted from the RTL after synthesis, the block is about two thirds of that. The array's compare needs about one cell per bitmap bit, because ASAP7's XNOR and AOI cells take two or three bits each, and its counts and free-row logic are small beside the 4,096 bitmap flip-flops. The lookup side is much smaller than the other half of the estimate assumed, since the tables are in SRAM and each stage keeps only a select and its registers. The update sequencer holds most of the rest, in the remap, the write queue and the walk's class vectors.
 
-.. list-table:: Cells by unit (``make cell-units``; synthesized netlist at RTL freeze, final netlist of the signed-off run given in the README)
+.. list-table:: Cells by unit (``make cell-units`` on the synthesized and final netlists of run 004)
    :header-rows: 1
 
    * - Part
@@ -714,28 +714,28 @@ The first estimate took the requirements' figure of about 48,000 cells and split
      - Final
    * - class-match array (``class_match``)
      - about 24,000
-     - 17,617
-     - 17,318
+     - 17,640
+     - 16,992
    * - update sequencer (``update_seq``)
      - about 24,000, with the next two rows
-     - 10,406
-     - 10,511
+     - 10,408
+     - 10,501
    * - fabric side (``ahb_slave``, ``cmd_sync``)
      -
-     - 2,430
-     - 2,376
+     - 2,455
+     - 2,511
    * - lookup pipeline (``lookup_pipe``)
      -
-     - 679
-     - 692
+     - 668
+     - 664
    * - added in layout (hold, repair, clock and port buffers)
      - about 3,800 hold buffers
      - 0
-     - 6,707
+     - 6,015
    * - total, 13 SRAM macros apart
      - about 51,800
-     - 31,141
-     - 37,605
+     - 31,180
+     - 36,684
 
 Registers, clock gates and macros keep their names through synthesis and layout, so they carry their unit. A combinational cell is counted with the unit of most of the cells it drives, or else of its drivers, so the split between neighbouring units is approximate and the totals are exact. The loop cone within the array is about 6,000 cells, in LVT.
 
