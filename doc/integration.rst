@@ -167,7 +167,7 @@ The SRAM macros have a typical Liberty view only, derated by 10% at sign-off. Ti
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 and both clocks at 100 MHz. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, and every clock gate is open while ``scan_en`` is high. The chains are ordered by location after the first global placement. In the base revision's layout chains 0 to 5 hold 1,119 flip-flops each, chain 6 holds 1,116 and chain 7 holds 412. Chains 0 to 5 invert from ``scan_in`` to ``scan_out``, because the ASAP7 scan flip-flop has only an inverted output, and chains 6 and 7 do not. The order of each chain is in the routed netlist. In the RTL the ``scan_out`` ports are tied low, so only the routed netlist serves for test.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 and both clocks at 100 MHz. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, and every clock gate is open while ``scan_en`` is high. The chains are ordered by location after the first global placement. In the base revision's layout chains 0 to 5 hold 1,119 flip-flops each, chain 6 holds 1,116 and chain 7 holds 412. Chains 0 to 5 invert from ``scan_in`` to ``scan_out``, because the ASAP7 scan flip-flop has only an inverted output, and chains 6 and 7 do not. In the ECO revision the six new flip-flops join chain 7, which then holds 418 and does not invert. The order of each chain is in the routed netlist. In the RTL the ``scan_out`` ports are tied low, so only the routed netlist serves for test.
 
 Power
 -----
@@ -177,4 +177,4 @@ Power
 ECO revision
 ------------
 
-The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The change is about 70 cells placed on the routed base layout, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built by a script on the base revision's final layout, so the two share every cell and wire outside the change.
+The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The ECO added 61 cells to the routed base layout, six of them flip-flops, removed 26, resized 5 and moved 3, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built by a script on the base revision's final layout, so the two share every cell and wire outside the change.

@@ -752,7 +752,7 @@ The allocation term takes R from the held field for an insert and 0 for every ot
 
 With the reserve, the class capacity of the base revision applies to deletes only. An insert fits a table while its classes live before plus the new classes the insert creates are at most the table's IDs less R (32 - R for a phase-0 table, ``CLASS_ROWS`` - R for a phase-1 table and phase 2), because a walk holds the classes before and after at once. An insert that would take one of the last R free IDs ends with ``OVERFLOW`` and leaves the rule set whole, exactly like a capacity overflow, and ``STATUS`` does not tell the two apart. Software then either leaves the rule out or repeats the insert with a lower ``RESERVE``, without a ``CLEAR``. A reload by ``CLEAR`` and inserts needs ``RESERVE`` low enough for the whole rule set, and software restores it afterwards.
 
-The change adds three ``CTRL`` flip-flops, three held-field flip-flops, the insert select and the two compares, about 70 cells. It is a script on the routed base database, within 200 cells added or resized and 600 moved, with the SRAMs, pins and clock tree frozen. The new flip-flops are all on ``hclk``, join existing ``hclk`` clock leaves and chain 7. The RTL, reference model, bench and document changes are a patch applied to a copy, so the base revision's files and scripts stay as they are and make rebuilds its database. The reference model takes the reserve, and the base revision's trace cases run on the ECO revision with ``RESERVE`` written to 0 first, which also shows that a reserve of 0 gives the base revision's behaviour. The ECO revision has its own sign-off configuration with the same limits, a frozen table against the base database and its own disturbance goals. Both revisions ship.
+The change adds three ``CTRL`` flip-flops, three held-field flip-flops, the insert select and the two compares, about 70 cells. The ECO of run 005 added 61 cells, six of them flip-flops, removed 26 that the change left without loads, resized 5 and moved 3. It is a script on the routed base database, within 200 cells added or resized and 600 moved, with the SRAMs, pins and clock tree frozen. The new flip-flops are all on ``hclk``, join existing ``hclk`` clock leaves and chain 7. The RTL, reference model, bench and document changes are a patch applied to a copy, so the base revision's files and scripts stay as they are and make rebuilds its database. The reference model takes the reserve, and the base revision's trace cases run on the ECO revision with ``RESERVE`` written to 0 first, which also shows that a reserve of 0 gives the base revision's behaviour. The ECO revision has its own sign-off configuration with the same limits, a frozen table against the base database and its own disturbance goals. Both revisions ship.
 
 Verification
 ------------

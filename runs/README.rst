@@ -56,3 +56,13 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 5,987 um2
      - SIGNOFF PASS with every clock-tree pin within 60 ps, figures recorded in ``signoff.csv``
+   * - `005 <005_eco_revision.rst>`_
+     - ``b9e4e3f``
+     - ECO on run 004's layout, GDS, whole sign-off of the ECO revision
+     - +100.7 ps
+     - 0
+     - +12.4 ps
+     - 0
+     - 0
+     - 5,992 um2
+     - SIGNOFF PASS, 66 cells added or resized and 3 moved, figures recorded in ``signoff.csv``
