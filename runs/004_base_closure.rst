@@ -107,6 +107,8 @@ The project's own checks passed: the scan shift through all eight chains, the fo
 
 Mutant 102 is equivalent at the ports. The loop that selects the chunk's range assigns ``range_low[k]`` and ``range_high[k]`` when ``chunk`` equals k, for k from 0 to 5. Stuck at 1 for k = 0, it makes ``range_high[0]`` the default in place of 0, which a later pass overrides whenever ``chunk`` is 1 to 5. ``chunk`` is the low three bits of the table index, so it is 6 or 7 only for phase-1 tables 0 and 1, and the range compare is read only for phase-0 tables. No proof was run, and the mutant check left it a survivor. Mutant 95 (the early end of the drain) is now caught by the release assertion and by the exact ``CYCLES`` comparison.
 
+After the figures were recorded and committed (commit ``2003abe``), ``signoff run signoff/rfc_engine.toml --release`` on this run's build gave ``SIGNOFF PASS rfc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check comparing every figure with ``runs/signoff.csv``.
+
 Weaknesses and what was not judged:
 
 * Clock latency at SS rose from 190.8 ps to 215.7 ps. The port budgets count from the mean arrival, and the port skew stays at 6.7 ps.

@@ -109,6 +109,8 @@ Sign-off lines (``signoff run -v``, goals and frozen):
 
 The project's own checks passed on the ECO revision's files: the scan shift through all eight chains, the four-state run, the targets (SLVT 2,264 of 36,719 cells) and the clock-slew check (every clock-tree pin within 60 ps in both modes at three corners).
 
+After the figures were recorded and committed (commit ``2003abe``), ``signoff run signoff/rfc_engine_eco.toml --release`` on this run's build gave ``SIGNOFF PASS rfc_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with the record check comparing every figure with ``runs/signoff.csv``.
+
 Weaknesses and what was not judged:
 
 * The changed endpoints are found by simulation on random values, not by proof. Sign-off's equivalence check against the patched synthesis is the proof that the result is complete.

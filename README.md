@@ -8,7 +8,9 @@ The routed base layout, 224 x 114 um. The six phase-0 tables and phase-1 table 2
 
 ## Sign-off
 
-Both revisions are signed off. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `b9e4e3f` built both from the RTL to GDS, gave **SIGNOFF PASS** for each, and passed the project's own checks on each (runs 004 and 005, [runs/004_base_closure.rst](runs/004_base_closure.rst) and [runs/005_eco_revision.rst](runs/005_eco_revision.rst)). Later commits change only records and documents. The hand-off views of both revisions are built by `make handoff`. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
+Both revisions are signed off. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `b9e4e3f` built both from the RTL to GDS, gave **SIGNOFF PASS** for each, and passed the project's own checks on each (runs 004 and 005, [runs/004_base_closure.rst](runs/004_base_closure.rst) and [runs/005_eco_revision.rst](runs/005_eco_revision.rst)). Later commits change only records and documents.
+
+**Release 1.0 is commit `faf52d9`.** It holds the sources and scripts of `b9e4e3f` with the recorded figures, run records and documents. `signoff run --release` on the build of that run, with the records of commit `2003abe` (the same sources as `faf52d9`), gave SIGNOFF PASS for the base revision (29 checks passed, record 20 of 20) and for the ECO revision (30 checks passed, record 21 of 21). `make handoff` in a clean checkout of `2003abe` wrote the views of both revisions into `build/handoff/base` and `build/handoff/eco`, from layouts identical to the sign-off run's, with the pin order checked on both LEF files. CI (`bash .ci/run`) passed 11 of 11 steps on a clean checkout of `faf52d9`. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
 
 ## Targets and results
 
@@ -48,6 +50,10 @@ Closed:
 Open:
 
 - Hold at FF keeps about 12 ps of margin in both revisions.
+- The clock-path slew limit took the `clk` tree from four levels to seven, so latency at SS rose from 190.8 ps to 215.7 ps, while skew fell to 14.8 ps.
+- The ECO revision's worst setup path (+100.7 ps) runs through the new reserve compare into the allocation term. The ECO stage finds the changed endpoints by simulation on random values, and sign-off's equivalence check against the patched synthesis proves the result.
+- The hand-off timing views read hold at FF about 1 ps below sign-off (11.8 ps against 12.8 ps). The port driver, which the views leave out, is the likely cause and was not confirmed.
+- No trace case has a phase-0 overflow under lookups, so that stop is compared cycle for cycle only in phase-1 table 2; the overflow run covers phase-0 capacity without the cycle comparison.
 - Mutant 102 survives. It changes the range select only for chunk codes that the walk never uses with it, so it is equivalent at the ports by the argument in run 004, which no proof has confirmed.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command chooses. The kit has no antenna rules.
 - SRAM-dependent timing, power and IR drop rest on typical-only SRAM Liberty and are estimates.
