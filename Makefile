@@ -1,12 +1,20 @@
 include tools/tools.mk
 
 TOP := rfc_engine
-BUILD ?= build/$(TOP)
+
+# speed grade: empty for the 893 MHz revisions, GRADE=1g for the 1 GHz grade with its own constraints, design
+# description, flow settings and build folders
+GRADE ?=
+CONFIG := $(TOP)$(if $(GRADE),_$(GRADE))
+BUILD ?= build/$(CONFIG)
+DESIGN := design$(if $(GRADE),_$(GRADE)).json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS := fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128
-SDC_FUNC := constraints/rfc_engine_func.sdc
-SDC_ALL := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+SDC_FUNC := constraints/$(CONFIG)_func.sdc
+SDC_SHIFT := constraints/$(CONFIG)_shift.sdc
+SDC_ALL := constraints/rfc_engine_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
@@ -22,11 +30,11 @@ FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
-STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)"
+STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)"
 # from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
-.PHONY: all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
+.PHONY: signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
 	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff ci-eco model handoff
 .DELETE_ON_ERROR:
@@ -191,7 +199,7 @@ $(BUILD)/equivalence/equivalence.ok: $(GLOBAL_DB) $(RTL) tools/equivalence_job.p
 # early sign-off: constraints and taps of a placed design (CI may give EARLY_DEF=$(GLOBAL_DEF))
 EARLY_DEF ?= $(PLACE_DEF)
 early: $(EARLY_DEF)
-	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out build/signoff_early -j $(THREADS)
+	signoff run signoff/$(CONFIG).toml --early $(EARLY_DEF) --out build/signoff_early -j $(THREADS)
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(PLACE_DEF)
@@ -204,13 +212,31 @@ check-floorplan-fails:
 
 # sign-off of both revisions: for each, the command in full, both modes and all corners, then the project's own
 # checks of the final layout and the path report; every part runs, and the target fails if any part does
-SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_JOBS := 4
+SIGNOFF_OUT := build/signoff/$(CONFIG)
+SIGNOFF_JOBS := 6
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS :=
 SRAM_MODELS := $(wildcard tb/macros/*.sv)
 
+# both grades side by side, each in a make of its own with its log under build/signoff_logs
+SIGNOFF_GRADES := 893 1g
+SIGNOFF_LOGS := build/signoff_logs
+
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$(test $$grade = 893 || echo $$grade) \
+	    > $(SIGNOFF_LOGS)/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "== grade $$grade"; grep -E "^SIGNOFF|^[a-z-]+: (PASS|FAIL)|^make.*Error" $(SIGNOFF_LOGS)/$$grade.log; \
+	done; \
+	exit $$status
+
+# one grade: its base revision, then the ECO revision on the base's final layout
+signoff-grade:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -218,7 +244,7 @@ signoff:
 
 signoff-base: $(FINAL_GDS) $(FINAL_NETLIST)
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(CONFIG).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
@@ -276,7 +302,7 @@ check-targets-fails: $(FINAL_DEF)
 	! python3 scripts/check_targets.py --def $(BUILD)/checks/all_slvt.def
 
 # slew at every clock-tree pin of the final layout, both modes and every corner, on the sign-off run's parasitics
-CLOCK_SLEW_MODES := --mode func=constraints/rfc_engine_func.sdc --mode shift=constraints/rfc_engine_shift.sdc
+CLOCK_SLEW_MODES := --mode func=$(SDC_FUNC) --mode shift=$(SDC_SHIFT)
 
 check-clock-slew: $(FINAL_DEF)
 	python3 scripts/check_clock_slew.py --def $(FINAL_DEF) --parasitics $(SIGNOFF_OUT)/parasitics $(CLOCK_SLEW_MODES) \
@@ -324,11 +350,11 @@ cases:
 # bench, design description, lock and mutants, as sign-off judges them
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/ci/signoff -j $(THREADS)
+	signoff run signoff/$(CONFIG).toml --only $(CI_CHECKS) --out build/ci/signoff$(if $(GRADE),_$(GRADE)) -j $(THREADS)
 
 # the ECO patch applies to the base sources without fuzz, and the bench passes on the patched copy
 ci-eco: eco-source
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/signoff_eco -j $(THREADS)
+	signoff run signoff/$(CONFIG)_eco.toml --only lock,design,bench --out build/ci/signoff$(if $(GRADE),_$(GRADE))_eco -j $(THREADS)
 
 # protocol models, outside CI
 model:

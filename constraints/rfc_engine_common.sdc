@@ -1,7 +1,6 @@
 set port_driver BUFx4_ASAP7_75t_R
 set port_load 4.0
 set reset_budget_pct 30
-set crossing_bound 1119
 set clock_slew_limit 60
 
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
@@ -16,7 +15,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # clock crossings
-# clk and hclk are asynchronous: a path into a sync_2ff or a held command or result register is bounded to one core period
+# clk and hclk are asynchronous: a path into a sync_2ff or a held command or result register is bounded to one
+# functional core period of the grade, in shift mode too
+set crossing_bound $core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # same bound from hclk into the core side
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,4 +1,5 @@
-set clk_period 1119
+set core_period 1119
+set clk_period $core_period
 set hclk_period 2500
 
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -1,3 +1,4 @@
+set core_period 1119
 set clk_period 10000
 set hclk_period 10000
 

@@ -1,5 +1,5 @@
 # ECO revision folders and files
-ECO_BUILD ?= build/$(TOP)_eco
+ECO_BUILD ?= build/$(CONFIG)_eco
 ECO_PATCH := eco/$(TOP)_eco.patch
 ECO_FOLDERS := rtl tb model tests doc
 ECO_SOURCE := $(ECO_BUILD)/src
@@ -12,7 +12,7 @@ ECO_FINAL_DB := $(ECO_BUILD)/final/$(TOP).odb
 ECO_FINAL_DEF := $(ECO_BUILD)/final/$(TOP).def
 ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(TOP).v
 ECO_FINAL_GDS := $(ECO_BUILD)/final/$(TOP).gds
-ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
+ECO_SIGNOFF_OUT := build/signoff/$(CONFIG)_eco
 
 # the project's own checks of a final layout and the path report, run on the ECO revision's files by a second make
 ECO_CHECKS := check-scan check-four-state check-targets \
@@ -30,7 +30,7 @@ eco-source: $(ECO_SOURCE)/design.json
 # the layout picture has a rule of its own that would rebuild the base, and the patch does not read it
 ECO_SOURCE_FILES := $(filter-out doc/layout.png,$(sort $(shell find $(ECO_FOLDERS) -type f)))
 
-$(ECO_BUILD)/source.sha: $(ECO_PATCH) design.json $(ECO_SOURCE_FILES) scripts/eco_design.py FORCE
+$(ECO_BUILD)/source.sha: $(ECO_PATCH) design.json $(ECO_SOURCE_FILES) scripts/eco_design.py $(if $(GRADE),scripts/grade_design.py) FORCE
 	$(call stamp,$(ECO_FOLDERS))
 
 # patch refuses fuzz and stops on a rejected hunk; an offset alone is taken
@@ -42,6 +42,9 @@ $(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.sha
 	! grep -iE "fuzz|reject|hunk .*FAILED" $(ECO_BUILD)/patch.log
 	test -z "$$(find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig')"
 	python3 scripts/eco_design.py --copy $(ECO_SOURCE) --folders "$(ECO_FOLDERS)"
+	$(if $(GRADE),python3 scripts/grade_design.py --grade $(GRADE) --design $(ECO_SOURCE)/design.json \
+	  --out $(ECO_SOURCE)/$(DESIGN))
+	$(if $(GRADE),python3 $(ECO_SOURCE)/model/gen_grade_cases.py --grade $(GRADE) --cases $(ECO_SOURCE)/tests/cases --check)
 
 # synthesis of the patched RTL with the base revision's script and settings
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -83,7 +86,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
 # sign-off of the ECO revision, then the project's own checks on its final files; every part runs
 signoff-eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 	status=0; \
-	signoff run signoff/$(TOP)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(CONFIG)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FINAL_DB=$(ECO_FINAL_DB) \

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# a speed grade's own choices on top of the release settings
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 

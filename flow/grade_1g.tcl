@@ -1,0 +1,1 @@
+# 1 GHz grade: choices on top of the release settings
