@@ -1,18 +1,31 @@
 # hand-off views for chip integration: one folder a revision, each read from that revision's final files
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
-HANDOFF_ECO_FINAL ?= $(or $(ECO_BUILD),build/$(TOP)_eco)/final
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 EXTRACTOR = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: handoff-base handoff-eco handoff-views check-pin-order-fails compare-spef
+# the 893 MHz revisions in base and eco, each speed grade's in a folder of its own below
+HANDOFF_GRADES := 1g
+GRADE_HANDOFF := $(HANDOFF)$(if $(GRADE),/$(GRADE))
+GRADE_HANDOFF_WORK := $(HANDOFF_WORK)$(if $(GRADE),/$(GRADE))
 
-handoff: handoff-base handoff-eco
+# the final folders that the views are read from; another folder given here is read as it is and never rebuilt
+HANDOFF_BASE_FINAL ?= $(BUILD)/final
+HANDOFF_ECO_FINAL ?= $(ECO_BUILD)/final
+
+.PHONY: handoff-base handoff-eco handoff-grades handoff-views check-pin-order-fails compare-spef
+
+handoff: handoff-base handoff-eco $(if $(GRADE),,handoff-grades)
+
+# every grade by a make of its own; folders given on the command line reach it too, so point one grade at a time
+# at other final folders
+handoff-grades:
+	for grade in $(HANDOFF_GRADES); do $(MAKE) --no-print-directory handoff GRADE=$$grade || exit 1; done
 
 # each revision by a second make, given its final folder; neither builds the other's database
 handoff-base:
-	$(MAKE) --no-print-directory handoff-views REVISION=base REVISION_FINAL=$(BUILD)/final
+	$(MAKE) --no-print-directory handoff-views REVISION=base REVISION_FINAL=$(HANDOFF_BASE_FINAL)
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff-views REVISION=eco REVISION_FINAL=$(HANDOFF_ECO_FINAL)
@@ -22,8 +35,8 @@ handoff-eco:
 $(FINAL_GDS): $(FINAL_DB)
 
 ifdef REVISION
-VIEWS := $(HANDOFF)/$(REVISION)
-VIEW_WORK := $(HANDOFF_WORK)/$(REVISION)
+VIEWS := $(GRADE_HANDOFF)/$(REVISION)
+VIEW_WORK := $(GRADE_HANDOFF_WORK)/$(REVISION)
 REVISION_DB := $(REVISION_FINAL)/$(TOP).odb
 REVISION_DEF := $(REVISION_FINAL)/$(TOP).def
 REVISION_SPEF := $(VIEW_WORK)/parasitics/$(TOP).spef
@@ -82,8 +95,8 @@ $(VIEW_WORK)/constraints_%/inputs.sha: $(REVISION_DB) $(REVISION_SPEF) $(FLOW_CO
 
 $(HANDOFF_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEW_WORK)/constraints_%/inputs.sha
 	@mkdir -p $(@D)
-	TOP=$(TOP) SDC=constraints/$(TOP)_$*.sdc CORNERS="$(HANDOFF_CORNERS)" STAGE_INPUT=$(REVISION_DB) STAGE_DIR=$(@D) \
-	  HANDOFF_SPEF=$(REVISION_SPEF) HANDOFF_VIEW=constraints \
+	TOP=$(TOP) SDC=$(filter %_$*.sdc,$(SDC_FUNC) $(SDC_SHIFT)) CORNERS="$(HANDOFF_CORNERS)" STAGE_INPUT=$(REVISION_DB) \
+	  STAGE_DIR=$(@D) HANDOFF_MODE=$* HANDOFF_SPEF=$(REVISION_SPEF) HANDOFF_VIEW=constraints \
 	  $(ROUTER) flow/handoff.tcl > $(<D)/handoff.log 2>&1 || { tail -30 $(<D)/handoff.log; exit 1; }
 	grep "^handoff:" $(<D)/handoff.log
 
@@ -116,21 +129,21 @@ handoff-views:
 endif
 
 # the pin-order check on the base LEF with the first two key pins swapped must fail
-check-pin-order-fails: $(HANDOFF)/base/$(TOP).lef
-	mkdir -p $(HANDOFF_WORK)/checks
+check-pin-order-fails: $(GRADE_HANDOFF)/base/$(TOP).lef
+	mkdir -p $(GRADE_HANDOFF_WORK)/checks
 	sed -e 's/lookup_key\[47\]/SWAPPED/' -e 's/lookup_key\[46\]/lookup_key[47]/' -e 's/SWAPPED/lookup_key[46]/' \
-	  $(HANDOFF)/base/$(TOP).lef > $(HANDOFF_WORK)/checks/swapped_pins.lef
-	! python3 scripts/check_pin_order.py --lef $(HANDOFF_WORK)/checks/swapped_pins.lef --pins flow/pin_order.cfg
+	  $(GRADE_HANDOFF)/base/$(TOP).lef > $(GRADE_HANDOFF_WORK)/checks/swapped_pins.lef
+	! python3 scripts/check_pin_order.py --lef $(GRADE_HANDOFF_WORK)/checks/swapped_pins.lef --pins flow/pin_order.cfg
 
 # the base SPEF against sign-off's extraction of the DEF that it was extracted from; not part of the hand-off
-SPEF_SIGNOFF_OUT := build/hand_sig
-SPEF_SOURCE := $(HANDOFF_WORK)/base/parasitics/def.sha256
+SPEF_SIGNOFF_OUT := build/hand_sig$(if $(GRADE),_$(GRADE))
+SPEF_SOURCE := $(GRADE_HANDOFF_WORK)/base/parasitics/def.sha256
 
 compare-spef:
 	sha256sum --quiet -c $(SPEF_SOURCE)
 	def=$$(cut -d' ' -f3 $(SPEF_SOURCE)); \
-	signoff run signoff/$(TOP).toml -D build=$$(dirname $$(dirname $$def)) --only parasitics --out $(SPEF_SIGNOFF_OUT) \
+	signoff run signoff/$(CONFIG).toml -D build=$$(dirname $$(dirname $$def)) --only parasitics --out $(SPEF_SIGNOFF_OUT) \
 	  -j $(SIGNOFF_JOBS) && \
 	sha256sum --quiet -c $(SPEF_SOURCE) && \
-	python3 scripts/compare_spef.py --spef $(HANDOFF)/base/$(TOP)_SS.spef --reference $(SPEF_SIGNOFF_OUT)/parasitics/SS.spef \
+	python3 scripts/compare_spef.py --spef $(GRADE_HANDOFF)/base/$(TOP)_SS.spef --reference $(SPEF_SIGNOFF_OUT)/parasitics/SS.spef \
 	  --report $(SPEF_SIGNOFF_OUT)/report.json --def $$def

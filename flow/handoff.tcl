@@ -116,7 +116,7 @@ switch $::env(HANDOFF_VIEW) {
       }
       lappend resolved $line
     }
-    set sdc $output_dir/[file tail $::env(SDC)]
+    set sdc $output_dir/$::env(TOP)_$::env(HANDOFF_MODE).sdc
     set stream [open $sdc w]
     puts $stream [join $resolved "\n"]
     close $stream
