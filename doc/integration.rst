@@ -1,9 +1,9 @@
 Bokaro-RFC integration notes
 ============================
 
-Bokaro-RFC is delivered as one hard block, ``rfc_engine``, in two revisions of one footprint: the base revision and the ECO revision, which adds the allocator reserve. The core is planned at about 222 x 111 um, twice as wide as tall, and the LEF gives the final outline. The ports and their behaviour are given in the Bokaro-RFC interface, and the internal organization in the Bokaro-RFC specification.
+Bokaro-RFC is delivered as one hard block, ``rfc_engine``, in two revisions of one footprint: the base revision and the ECO revision, which adds the allocator reserve. Each revision is built at two speed grades, 893 MHz and 1 GHz, from the same RTL and with the same pins. The core is planned at about 222 x 111 um, twice as wide as tall, and the LEF gives the final outline. The ports and their behaviour are given in the Bokaro-RFC interface, and the internal organization in the Bokaro-RFC specification.
 
-Both revisions are built by make from the same checkout, and the README gives the sign-off state and the run that each figure comes from. The hand-off views below are the reference for every figure of the layout.
+Both revisions of both grades are built by make from the same checkout, and the README gives the sign-off state and the run that each figure comes from. The hand-off views below are the reference for every figure of the layout.
 
 Pins
 ----
@@ -49,7 +49,7 @@ Clocks and resets
      - Kind
      - Requirement
    * - ``clk``
-     - core clock, 893 MHz (1.119 ns), 100 MHz in scan shift
+     - core clock, 893 MHz (1.119 ns) or 1 GHz (1.000 ns) by speed grade, 100 MHz in scan shift
      - enters at the middle of the south edge
    * - ``hclk``
      - fabric clock, 400 MHz (2.5 ns), 100 MHz in scan shift
@@ -84,7 +84,7 @@ The SDC of each mode is part of the hand-off, in ps and fF. Input delays count f
      - 1,250 ps outside the block each way, on ``hclk``
      - as ``func``
    * - ``rst_n``, ``hresetn``
-     - at most 30% of their own clock period outside (336 ps, 750 ps)
+     - at most 30% of their own clock period outside: ``rst_n`` 336 ps at 893 MHz and 300 ps at 1 GHz, ``hresetn`` 750 ps
      - 30% of 10 ns
    * - ``scan_in``, ``scan_out``
      - 30% of the chain's clock period (idle)
@@ -98,7 +98,20 @@ Every minimum delay is zero. The block keeps hold on its inputs for a change rig
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions, each from its own final database, into a folder for each: ``build/handoff/base`` and ``build/handoff/eco``. ``make handoff-base`` and ``make handoff-eco`` build one of them, and neither rebuilds the other revision's database. Each folder holds the same file names and a ``manifest.txt`` with the SHA-256 of every view, in the form that ``sha256sum -c`` reads. A view is rebuilt only when the content of its inputs changes.
+``make handoff`` builds the views of both revisions at both speed grades, each from its own final database, into a folder for each. ``make handoff GRADE=1g`` builds the two folders of the 1 GHz grade alone. ``make handoff-base`` and ``make handoff-eco`` build one revision of the 893 MHz grade, or of the grade that ``GRADE`` names, and neither rebuilds the other revision's database. Each folder holds the same file names and a ``manifest.txt`` with the SHA-256 of every view, in the form that ``sha256sum -c`` reads. A view is rebuilt only when the content of its inputs changes. ``HANDOFF_BASE_FINAL`` and ``HANDOFF_ECO_FINAL`` point the views at other final folders, which are then read as they are and never rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Base revision
+     - ECO revision
+   * - 893 MHz
+     - ``build/handoff/base``
+     - ``build/handoff/eco``
+   * - 1 GHz
+     - ``build/handoff/1g/base``
+     - ``build/handoff/1g/eco``
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +147,8 @@ The two revisions differ only in the allocator reserve, which is inside the bloc
      - Base revision
      - ECO revision
    * - folder
-     - ``build/handoff/base``
-     - ``build/handoff/eco``
+     - ``build/handoff/base``, ``build/handoff/1g/base``
+     - ``build/handoff/eco``, ``build/handoff/1g/eco``
    * - ports and pins
      - as under Pins
      - identical to the base revision
@@ -156,7 +169,7 @@ Both revisions ship. Software tells them apart by ``CTRL[10:8]`` after a fabric 
 
 M8 is blocked because it carries the block's own straps. M9 holds nothing but the supply pins, so the LEF leaves it open and the chip's straps can land on the pins.
 
-Each Liberty file is written in a run of its own with only its corner's cell libraries loaded, from its mode's constraints without their ``set_driving_cell`` line, so no arc contains the port driver. The arcs count from the clock pin and include the block's own tree, whose insertion delay the clock pins also give (``min_clock_tree_path`` and ``max_clock_tree_path``). The chip should time the block with propagated clocks, because with ideal clocks OpenSTA takes that insertion delay off every arc. The ``shift`` files are written from the shift constraints, with both clocks at 100 MHz, ``scan_en`` held at 1 and every clock gate open, and serve a chip that times scan shift through the block's ports: ``scan_in`` setup and hold and ``scan_out`` clock-to-output against ``clk`` (chains 0 to 6) and ``hclk`` (chain 7). ``scan_en`` is held constant in both modes, so neither view has an arc for it, and its timing at the change between shift and capture is not modelled. The unread AHB inputs have no arcs either.
+Each Liberty file is written in a run of its own with only its corner's cell libraries loaded, from its mode's constraints without their ``set_driving_cell`` line, so no arc contains the port driver. The arcs count from the clock pin and include the block's own tree, whose insertion delay the clock pins also give (``min_clock_tree_path`` and ``max_clock_tree_path``). The chip should time the block with propagated clocks, because with ideal clocks OpenSTA takes that insertion delay off every arc. The arcs are tables over the input slew, so the chip's own driver sets the delay and slew at each input. The runs that write the Liberty files have no driver at the inputs, and the worst hold slack that they print at FF can therefore be an input path and lie below sign-off's figure, which is taken with the BUFx4 driver. The ``shift`` files are written from the shift constraints, with both clocks at 100 MHz, ``scan_en`` held at 1 and every clock gate open, and serve a chip that times scan shift through the block's ports: ``scan_in`` setup and hold and ``scan_out`` clock-to-output against ``clk`` (chains 0 to 6) and ``hclk`` (chain 7). ``scan_en`` is held constant in both modes, so neither view has an arc for it, and its timing at the change between shift and capture is not modelled. The unread AHB inputs have no arcs either.
 
 The SPEF is extracted by OpenROAD's extractor from the final DEF, with the platform's rules, their single process corner and the kit's via resistances, as sign-off extracts it. On the layout of run 003 the router's own extractor read 50.25 pF of wire capacitance from the same rules, 9.9% more than sign-off's 45.72 pF, with the difference spread over all nets, so it is not used for the hand-off. ``make compare-spef`` runs sign-off's extraction on the DEF that the base SPEF came from and compares the two, in total and net by net. The rules hold a single RC model, so there is no separate maximum or minimum RC corner.
 
@@ -178,3 +191,54 @@ ECO revision
 ------------
 
 The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The ECO added 61 cells to the routed base layout, six of them flip-flops, removed 26, resized 5 and moved 3, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built by a script on the base revision's final layout, so the two share every cell and wire outside the change.
+
+Speed grades
+------------
+
+The 1 GHz grade is the same block for the same slot in the port pipeline, laid out again to close at a core period of 1.000 ns. Both of its revisions are built from the frozen RTL and the same ECO patch, on the same die (224.1 x 114.21 um) with the same pins and pin order, and the ECO revision of the grade is built on the grade's own base layout. The registers are the same in both grades, so software cannot tell them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 893 MHz
+     - 1 GHz
+   * - ``clk`` period in ``func``
+     - 1.119 ns
+     - 1.000 ns
+   * - ``clk`` uncertainty, ``hclk``, both clocks in ``shift``
+     - 35 ps setup and 10 ps hold, 2.5 ns, 10 ns
+     - as 893 MHz
+   * - bound on every path between ``clk`` and ``hclk``
+     - 1,119 ps
+     - 1,000 ps
+   * - ``rst_n`` input budget, and ``scan_in[0:6]`` and ``scan_out[0:6]`` in ``func``
+     - 336 ps
+     - 300 ps
+   * - ``hresetn`` input budget
+     - 750 ps
+     - 750 ps
+   * - ``lookup_*``, ``result_*``, ``ahb_*`` and ``irq`` budgets
+     - 450 ps in, 560 ps out, 1,250 ps each way
+     - as 893 MHz
+   * - minimum reset lengths
+     - 12 ``clk`` cycles, 4 ``hclk`` cycles
+     - as 893 MHz, so 12 ns for ``rst_n``
+   * - macro power
+     - 13.8 mW
+     - 15.4 mW
+   * - Liberty, SPEF, netlist and GDS
+     - from the 893 MHz layouts
+     - from the 1 GHz layouts
+   * - SDC
+     - generated from the 893 MHz mode files
+     - generated from the 1 GHz mode files
+   * - folders
+     - ``build/handoff/base``, ``build/handoff/eco``
+     - ``build/handoff/1g/base``, ``build/handoff/1g/eco``
+
+The crossing bound is one core period in every grade, in ``shift`` as well as in ``func``. The budgets of ``rst_n`` and of the idle ``clk`` scan ports in ``func`` are 30% of the ``clk`` period, so they shrink with the grade and are given here in time. Every other port budget is the same number of picoseconds in both grades.
+
+A slot whose core clock runs at 893 MHz takes the 893 MHz folders, and a slot at 1 GHz takes the 1 GHz folders. Within a grade, the base or the ECO revision is taken as under Hand-off views. Views must not be mixed across grades. The Liberty view holds only the arcs at the ports, so a chip that timed the 893 MHz view at 1 GHz would see every port met, while the paths inside the block were closed only at 1.119 ns. The 1 GHz layouts are checked against the 1 GHz constraints only, so an 893 MHz slot takes the 893 MHz views as well.
+
+The layouts of the two grades differ cell by cell. The SPEF, netlist and GDS, the clock insertion delay that the Liberty view reports and the register chosen for the mean clock arrival in the SDC all belong to one grade, and the chip balances its clock at the parser and the action stage to the grade that it places. The 1 GHz layouts stitch their scan chains by location again, so the order, length and inversion of each chain must be read from the grade's own routed netlist, not from the Scan section.
