@@ -34,7 +34,7 @@ STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)"
 # from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
-.PHONY: signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
+.PHONY: ir-estimate signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
 	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff ci-eco model handoff
 .DELETE_ON_ERROR:
@@ -168,6 +168,14 @@ $(BUILD)/detail_place/detail_place.png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE=$@ \
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
+
+# static drop of the placed design before routing, at TT, for the grid's sizing; sign-off's drop is the figure
+ir-estimate: $(PLACE_DB) flow/ir_estimate.tcl
+	@mkdir -p $(BUILD)/ir_estimate
+	TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)" CORNERS=TT STAGE_INPUT=$(PLACE_DB) \
+	  STAGE_DIR=$(BUILD)/ir_estimate $(ROUTER) flow/ir_estimate.tcl > $(BUILD)/ir_estimate/ir_estimate.log 2>&1 \
+	  || { tail -20 $(BUILD)/ir_estimate/ir_estimate.log; exit 1; }
+	grep "^ir_estimate:" $(BUILD)/ir_estimate/ir_estimate.log
 
 # continuous integration: synthesis through global placement, then the constraint, macro and supply checks
 ci-flow: $(BUILD)/ci/checks.ok
