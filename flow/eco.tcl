@@ -33,7 +33,21 @@ foreach net [$block getNets] {
 }
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# the reserve compare feeds the allocation term, the one loop endpoint that the patch changes
+proc allocation_report {stage} {
+  set pins [get_pins -quiet {u_class_match.alloc_term*/D}]
+  if {[llength $pins] != 1} { error "eco: [llength $pins] allocation term inputs found" }
+  with_output_to_variable text { report_checks -path_delay max -scenes SS -to $pins -fields {fanout cap slew} -digits 1 }
+  set slacks [regexp -all -inline {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text]
+  if {$slacks eq ""} { error "eco: no allocation term slack at $stage" }
+  set worst [tcl::mathfunc::min {*}[dict values $slacks]]
+  puts $text
+  puts "eco: $stage allocation term setup SS slack $worst ps"
+}
+
 stage_report eco_start
+allocation_report eco_start
 
 # the database's netlist, for the patch script
 set dump_file $::env(STAGE_DIR)/base_netlist.tsv
@@ -337,6 +351,7 @@ proc worst_slack {corner delay} {
   return $worst
 }
 
+
 foreach inst $added {
   lassign [dict get $place [$inst getName]] x y
   set master [$inst getMaster]
@@ -349,6 +364,7 @@ puts "eco: patch of [llength $added] cells placed, $removed dead cells removed, 
 global_route -end_incremental -verbose
 estimate_parasitics -global_routing
 stage_report eco_placed
+allocation_report eco_placed
 
 # repair where the patch misses, on the failing paths alone (-few_cells) and with the clock tree left as it is;
 # a hold margin just under zero keeps the repair from padding ends that meet
@@ -369,6 +385,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   global_route -end_incremental -verbose
   estimate_parasitics -global_routing
   stage_report eco_repaired
+  allocation_report eco_repaired
 }
 
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -416,6 +433,7 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::env(STAG
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_report eco
+allocation_report eco
 puts "eco: $added_count cells added, $removed removed, $resized resized, $moved moved, $rerouted nets rerouted"
 
 if {$violations || $antennas || $wiring} {
