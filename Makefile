@@ -348,9 +348,28 @@ check-tools:
 check-model:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
-# the committed traces equal what their generator writes
+# the committed traces and the grade's design description equal what their generators write
 check-cases:
 	python3 model/gen_cases.py --check
+	python3 model/gen_grade_cases.py --grade 1g --check
+	python3 scripts/grade_design.py --grade 1g --design design.json --out design_1g.json --check
+
+# the grade checks must fail on a scratch copy of the 1 GHz cases with one byte changed, and on a grade design
+# description that keeps the base period
+CASES_BAD ?= build/cases_bad
+
+.PHONY: check-cases-fails
+check-cases-fails:
+	rm -rf $(CASES_BAD) && mkdir -p $(CASES_BAD)/cases
+	cp tests/cases/*_1g_*.hex $(CASES_BAD)/cases/
+	sed -i '2s/^0/1/;t;2s/^./0/' $(CASES_BAD)/cases/dense_1g_cmds.hex
+	! python3 model/gen_grade_cases.py --grade 1g --cases $(CASES_BAD)/cases --check > $(CASES_BAD)/cases.log
+	grep "^differs from the generator: dense_1g_cmds.hex" $(CASES_BAD)/cases.log
+	sed 's/"period_ns": 1.0,/"period_ns": 1.119,/' design_1g.json > $(CASES_BAD)/design_1g.json
+	! python3 scripts/grade_design.py --grade 1g --design design.json --out $(CASES_BAD)/design_1g.json --check \
+	  > $(CASES_BAD)/design.log
+	grep "^FAIL" $(CASES_BAD)/design.log
+
 
 cases:
 	python3 model/gen_cases.py
