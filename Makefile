@@ -370,7 +370,6 @@ check-cases-fails:
 	  > $(CASES_BAD)/design.log
 	grep "^FAIL" $(CASES_BAD)/design.log
 
-
 cases:
 	python3 model/gen_cases.py
 
