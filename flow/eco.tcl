@@ -373,7 +373,7 @@ set hold_worst [worst_slack FF min]
 if {$setup_worst < 0 || $hold_worst < 0} {
   global_route -start_incremental
   if {$setup_worst < 0} {
-    repair_timing -setup -setup_margin 10 -few_cells -skip_last_gasp -skip_cell_moves
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_last_gasp -skip_cell_moves
   }
   if {$hold_worst < 0} {
     repair_timing -hold -hold_margin -0.001 -skip_cell_moves

@@ -52,6 +52,9 @@ set clock_stage_delay 26
 set setup_margin 40
 set hold_margin 15
 
+# repair of the ECO's own paths on the routed database
+set eco_setup_margin 10
+
 # global routing
 set route_adjustment 0.25
 set congestion_layers {M5 M6 M7}
