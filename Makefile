@@ -34,7 +34,7 @@ STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)"
 # from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
-.PHONY: ir-estimate signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
+.PHONY: ci-grade ir-estimate signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
 	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff ci-eco model handoff
 .DELETE_ON_ERROR:
@@ -338,7 +338,7 @@ clean:
 # continuous integration, as .ci/run calls it
 REQUIRED_TOOLS := signoff $(TOOL_COMMANDS) openroad verilator python3 sha256sum
 
-ci: check-tools check-model check-cases ci-signoff ci-eco ci-flow equivalence early check-floorplan check-floorplan-fails
+ci: check-tools check-model check-cases ci-signoff ci-grade ci-eco ci-flow equivalence early check-floorplan check-floorplan-fails
 
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
@@ -377,6 +377,10 @@ cases:
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run signoff/$(CONFIG).toml --only $(CI_CHECKS) --out build/ci/signoff$(if $(GRADE),_$(GRADE)) -j $(THREADS)
+
+# the 1 GHz grade's design description and bench, on its own trace cases
+ci-grade:
+	signoff run signoff/$(TOP)_1g.toml --only lock,design,bench --out build/ci/signoff_1g -j $(THREADS)
 
 # the ECO patch applies to the base sources without fuzz, and the bench passes on the patched copy
 ci-eco: eco-source
