@@ -1,7 +1,7 @@
 Bokaro-RFC specification
 ========================
 
-Bokaro-RFC is one per-port slice of a router-class DPU and sits between the header parser and the action stage. It classifies one packet header per core clock cycle by recursive flow classification over six 8-bit chunks of a 48-bit key, and it applies rule inserts and deletes while lookups continue. The block is one flat level, ``rfc_engine``, in ASAP7, with 13 SRAM macros and about 48,000 standard cells, and it runs at 893 MHz (``clk``, 1.119 ns) at the slow corner (SS, 0.63 V, 100 C). What is seen at its ports and registers is given in the Bokaro-RFC interface. This document gives the internal organization, the floorplan and the clocking.
+Bokaro-RFC is one per-port slice of a router-class DPU and sits between the header parser and the action stage. It classifies one packet header per core clock cycle by recursive flow classification over six 8-bit chunks of a 48-bit key, and it applies rule inserts and deletes while lookups continue. The block is one flat level, ``rfc_engine``, in ASAP7, with 13 SRAM macros and about 48,000 standard cells, and it runs at 893 MHz (``clk``, 1.119 ns) at the slow corner (SS, 0.63 V, 100 C). What is seen at its ports and registers is given in the Bokaro-RFC interface. This document gives the internal organization, the floorplan and the clocking. A 1 GHz grade of the same RTL and outline is built beside the 893 MHz revisions, as given in Speed grade 1 GHz.
 
 The figures below are derived from the plan, and the run records give the measured ones. The RTL was frozen at commit ``fb3edfe``, and changed once since, at commit ``7fe2a33``, where a failing trace case showed that the lookup presented in the start cycle of a ``CLEAR`` was not forced to miss (design review row 21). The change is one OR gate on the forced-miss flag and leaves the outline as it was. Its netlist gives a core of 219.78 x 109.89 um (24,152 um2) and a die of 224.1 x 114.21 um (25,594 um2), sized for 47% utilization before the clock tree and repairs, which bring it to 49.8% (run 003). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -753,6 +753,109 @@ The allocation term takes R from the held field for an insert and 0 for every ot
 With the reserve, the class capacity of the base revision applies to deletes only. An insert fits a table while its classes live before plus the new classes the insert creates are at most the table's IDs less R (32 - R for a phase-0 table, ``CLASS_ROWS`` - R for a phase-1 table and phase 2), because a walk holds the classes before and after at once. An insert that would take one of the last R free IDs ends with ``OVERFLOW`` and leaves the rule set whole, exactly like a capacity overflow, and ``STATUS`` does not tell the two apart. Software then either leaves the rule out or repeats the insert with a lower ``RESERVE``, without a ``CLEAR``. A reload by ``CLEAR`` and inserts needs ``RESERVE`` low enough for the whole rule set, and software restores it afterwards.
 
 The change adds three ``CTRL`` flip-flops, three held-field flip-flops, the insert select and the two compares, about 70 cells. The ECO of run 005 added 61 cells, six of them flip-flops, removed 26 that the change left without loads, resized 5 and moved 3. It is a script on the routed base database, within 200 cells added or resized and 600 moved, with the SRAMs, pins and clock tree frozen. The new flip-flops are all on ``hclk``, join existing ``hclk`` clock leaves and chain 7. The RTL, reference model, bench and document changes are a patch applied to a copy, so the base revision's files and scripts stay as they are and make rebuilds its database. The reference model takes the reserve, and the base revision's trace cases run on the ECO revision with ``RESERVE`` written to 0 first, which also shows that a reserve of 0 gives the base revision's behaviour. The ECO revision has its own sign-off configuration with the same limits, a frozen table against the base database and its own disturbance goals. Both revisions ship.
+
+Speed grade 1 GHz
+-----------------
+
+The 1 GHz grade is the same block with ``clk`` at 1,000 ps in ``func``, built in both revisions: the base function, and the ECO revision made by the same patch and ECO stage on the grade base's final database. The RTL, outline, ports, pin sides, pin order and macro places are those of the 893 MHz revisions, which are built and signed off beside it unchanged. ``make`` selects the grade with ``GRADE=1g``, which names its constraints by mode, its design description (written from the base one by ``scripts/grade_design.py``), its flow settings and its build folders, and the sign-off configurations ``rfc_engine_1g`` and ``rfc_engine_1g_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 893 MHz
+     - 1 GHz
+   * - ``clk`` period in ``func``
+     - 1,119 ps
+     - 1,000 ps
+   * - bound on paths between ``clk`` and ``hclk``, both modes
+     - 1,119 ps
+     - 1,000 ps
+   * - ``rst_n`` input delay, 30% of the period
+     - 336 ps
+     - 300 ps
+   * - scan ports in ``func``, 30% of the chain's period
+     - 336 ps on ``clk`` chains
+     - 300 ps on ``clk`` chains
+   * - macro power, the limits' figures
+     - 13.8 mW
+     - 15.4 mW
+   * - M7 and M8 straps of the grid (pitch setting, fitted pitch)
+     - 10.8 um (10.48 and 10.08 um)
+     - 7.2 um (6.96 and 6.72 um)
+   * - hold repair margin in layout
+     - 15 ps
+     - 20 ps
+   * - setup repair margin of the ECO stage
+     - 10 ps
+     - 40 ps
+
+The trace cases carry their clocks, so the grade's trace runs read their own cases (``NAME_1g``), written by the same model with ``clk`` at 1,000 ps from 500 ps. The case ``dense_1g`` ends with three inserts that overflow in phase 0 under lookups, which the 893 MHz cases do not have.
+
+Budgets
+~~~~~~~
+
+Run 004's worst setup paths at SS set the grade's budgets. A path keeps its slack less 119 ps, since the uncertainty, derates, clock latency, port budgets and SRAM access time do not scale with the period. The crossing bound falls by the same 119 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 004 (893 MHz)
+     - 1 GHz budget
+   * - class-match loop
+     - +188.0 ps
+     - +69 ps
+   * - update walk, phase-3 result
+     - +150.6 ps
+     - +32 ps
+   * - SRAM read chain
+     - +252.3 ps
+     - +133 ps
+   * - SRAM inputs
+     - +252.9 ps
+     - +134 ps
+   * - key input
+     - +237.2 ps
+     - +118 ps
+   * - result output
+     - +261.2 ps
+     - +142 ps
+   * - ``hclk`` to ``clk`` crossings, against the bound
+     - +371.1 ps
+     - +252 ps
+
+Hold at FF does not depend on the period. The grade's first layout, with the release's hold margin of 15 ps, ended at +11.2 ps at FF on an AHB address input, so the grade repairs hold to 20 ps. The clock trees keep the 60 ps slew limit at every pin.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Static drop scales with power, and the macros draw most of it. Run 004 dropped 12.8 mV (1.83%) at the phase-0 tables on the west edge. At 1 GHz on the same grid that becomes about 14.3 mV (2.05%), over the 2% limit (14.0 mV).
+
+``make ir-estimate`` solves the grid of the placed design at TT with the router's static analysis, before routing. On the 893 MHz placement it reads 9.13 mV at the same macro, 0.71 of sign-off's figure, and that ratio turns the estimates below into expected sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, on the grade's placement
+     - Estimate
+     - Expected at sign-off
+   * - release grid
+     - 10.05 mV
+     - 14.1 mV (2.01%)
+   * - M5 straps widened from 0.216 to 0.312 um
+     - 9.47 mV
+     - 13.3 mV (1.90%)
+   * - M7 and M8 straps at 7.2 um
+     - 7.77 mV
+     - 10.9 mV (1.56%)
+
+Most of the drop lies between the mesh and the tables' M4 stripes. Denser M7 and M8 straps shorten the path from the M9 pins to the M6 straps over the whole block, at the cost of M7 tracks, which carry little signal (under 9% of the tracks over any macro). The wider M5 straps gain less and take M5 tracks from the pins and the clock wires, so the grade keeps the release's M5 and M6, and M6 stays free for the signals that cross the macros.
+
+Room for the ECO at the allocator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's reserve compares start from registers, but the select between them hangs on the allocation signal, which the loop drives. On the grade's placement the patch, placed with every other cell locked, takes the allocation term's setup slack from about +110 ps to about -95 ps, since the new select loads the loop's any-match node. The grade's base leaves the placement room beside the allocator that the 893 MHz floorplan reserves, and the ECO stage repairs its own paths with a 40 ps margin, which sizes the drivers of that node along with the new cells. With the release's 10 ps margin the repaired allocator path left the row gate enables, which share the node, at +14.7 ps. The run record gives the figures of each step.
 
 Verification
 ------------
