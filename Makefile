@@ -372,6 +372,8 @@ check-cases-fails:
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_grade_cases.py --grade 1g
+	python3 scripts/grade_design.py --grade 1g --design design.json --out design_1g.json
 
 # bench, design description, lock and mutants, as sign-off judges them
 CI_CHECKS ?= lock,design,bench,coverage,mutants
