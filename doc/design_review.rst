@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault that a review of the specification showed with a worked case, with its severity, the fix now in the Bokaro-RFC specification and the bench run or layout run that is to cover it.
 
-Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written.
+Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,28 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - serious
      - The lookup presented in the start cycle of a ``CLEAR`` is forced to miss too.
      - trace (case clear), which failed on the RTL before the fix
+   * - 22
+     - Grade review. The release's ``func`` constraints set the 1,119 ps period, and the common file bounded the crossings at 1,119 ps. Reused, they fail sign-off's constraint check at 1 GHz. Edited to 1,000 ps, they would move the 893 MHz revisions' slack by 119 ps, out of their record, and by the plan's arithmetic take the ECO revision to about -18 ps. A grade file that sources the common one leaves the crossings bounded at 1,119 ps.
+     - serious
+     - Grade constraint files set the period. The crossing bound is one core period of the grade in both modes, set in the mode files and applied in the common file, and the grade's locked limits bound crossings to 1.000 ns.
+     - sign-off sdc, constrained and exceptions checks of both grades; record check of the 893 MHz revisions
+   * - 23
+     - Grade review. The locked trace cases carry ``clk`` at 1,119 ps from 560 ps. With the grade's design description at 1.000 ns all five trace runs stop with "the case assumes clk 1119 ps". With the release's description the workload runs 11.9% slower than the constraints, and the power check fails.
+     - serious
+     - The case generator takes the grade's periods and writes 1 GHz cases into new files beside the locked ones (``NAME_1g``), and the grade's design description names them. The ECO revision's patched model writes the same 1 GHz cases, which the ECO copy checks.
+     - bench of both grades; committed-cases check of the 1 GHz cases and design description, with its bad-input target
+   * - 24
+     - Grade review. Run 004's static drop of 1.83% at 54.8 mW scales with the clock to about 2.05% (14.3 mV against 14.0 mV). With the macros held at their 893 MHz power it is 1.99%, before any upsizing.
+     - serious
+     - Macro power is scaled to 1 GHz in the grade's limits. The grade's grid has its M7 and M8 straps at 7.2 um in place of 10.8 um, and the drop is estimated on the placed design before routing.
+     - sign-off ir check of both grades
+   * - 25
+     - Grade review. A grade edit of the shared RTL near the allocation term stops the ECO patch applying without fuzz. Any shared RTL or flow edit rebuilds a different 893 MHz base than the released one, which the record's 2% window can let pass.
+     - serious
+     - The grade changes no RTL. Its flow choices are in a grade settings file that ``GRADE=1g`` selects, and the 893 MHz final DEF and netlist are compared byte for byte with a rebuild of release 1.0.
+     - ``make signoff`` of all four configurations; the ECO patch check in CI; the comparison in the grade's run record
+   * - 26
+     - Grade review. The resets' budget is 30% of the period, 336 ps at 893 MHz but 300 ps at 1 GHz, while the plan said that the port budgets in time were unchanged.
+     - minor
+     - The grade's reset budget is given in time in the integration notes.
+     - sign-off port budgets of the grade
