@@ -161,12 +161,12 @@ layout-picture: doc/layout.png
 
 doc/layout.png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=800 \
-	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	  openroad -no_init -gui -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	test -s $@
 
 $(BUILD)/detail_place/detail_place.png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE=$@ \
-	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	  openroad -no_init -gui -threads $(THREADS) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
 # static drop of the placed design before routing, at TT, for the grid's sizing; sign-off's drop is the figure

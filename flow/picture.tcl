@@ -8,8 +8,169 @@ foreach macro {fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
 }
 read_def $::env(PICTURE_DEF)
 
-# the supply nets would hide the cells; save_image takes one display option, so the ground net is
-# marked as power in this session to be hidden with it
-[[ord::get_db_block] findNet VSS] setSigType POWER
+# highlights and display controls need the viewer, and without them every wire would be drawn
+# again, so a batch run stops here
+if {![gui::enabled]} {
+  error "picture.tcl must run in openroad -gui (offscreen)"
+}
+set block [ord::get_db_block]
+
+# units by register name
+# highlight groups: 0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 7 blue
+set unit_groups {u_class_match 0 u_update_seq 3 u_lookup 2 u_ahb_slave 1 u_cmd_sync 1}
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set name [$inst getName]
+  lappend cells $name
+  set top [lindex [split $name .] 0]
+  if {[dict exists $unit_groups $top]} {
+    set unit($name) [dict get $unit_groups $top]
+  }
+}
+
+# cell graph
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set drivers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    } else {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  foreach driver $drivers {
+    lappend fanout($driver) {*}$loads
+    foreach load $loads {
+      lappend fanin($load) $driver
+    }
+  }
+}
+
+proc majority_unit {names} {
+  global unit
+  set counts {}
+  foreach name $names {
+    if {[info exists unit($name)]} {
+      dict incr counts $unit($name)
+    }
+  }
+  set best -1
+  set most 0
+  dict for {group count} $counts {
+    if {$count > $most} {
+      set best $group
+      set most $count
+    }
+  }
+  return $best
+}
+
+# a combinational or layout cell takes the unit of most of its loads, else of its drivers, as the
+# cell counts by unit do
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name $cells {
+    if {[info exists unit($name)]} {
+      continue
+    }
+    set group -1
+    if {[info exists fanout($name)]} {
+      set group [majority_unit $fanout($name)]
+    }
+    if {$group < 0 && [info exists fanin($name)]} {
+      set group [majority_unit $fanin($name)]
+    }
+    if {$group >= 0} {
+      set unit($name) $group
+      incr changed
+    }
+  }
+}
+
+set counts {}
+foreach name $cells {
+  if {[info exists unit($name)]} {
+    gui::highlight_inst $name $unit($name)
+    dict incr counts $unit($name)
+  } else {
+    dict incr counts none
+  }
+}
+puts "picture: cells by highlight group $counts"
+
+# view
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-save_image -width $width -display_option {Nets/Power false} $::env(PICTURE)
+set scale [expr {$width / 800.0}]
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Blockages/*" visible false
+
+# at the width of the documents a standard cell is about one pixel high, below the viewer's size
+# limit, so the detailed view is forced or no cell is drawn
+gui::set_display_controls "Misc/Detailed view" visible true
+
+# macros
+foreach inst $macros {
+  set name [$inst getName]
+  gui::highlight_inst $name [expr {[string match bitmap_* $name] ? 7 : 4}]
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set label [string map {\\ "" .u_sram.u_macro "" .u_macro "" _table ""} $name]
+  add_label -position [list $x $y] -anchor center -color white -size [expr {round(8 * $scale)}] $label
+}
+
+# legend below the die
+set die [$block getDieArea]
+set left [ord::dbu_to_microns [$die xMin]]
+set right [ord::dbu_to_microns [$die xMax]]
+set bottom [ord::dbu_to_microns [$die yMin]]
+set top [ord::dbu_to_microns [$die yMax]]
+# a highlight fills at alpha 100 of 255, so on black a macro shows in a dark shade of its group
+set legend {
+  #00ff00 "class-match array"
+  #ff00ff "update sequencer"
+  #00ffff "lookup pipeline"
+  #ffff00 "fabric side"
+  #640000 "lookup tables p0 to p3"
+  #000064 "bitmap_a and bitmap_b"
+}
+set column_width [expr {($right - $left) / 3}]
+set column 0
+set row 0
+foreach {color text} $legend {
+  set x [expr {$left + $column_width * $column}]
+  set y [expr {$bottom - 9 - 6 * $row}]
+  add_label -position [list $x $y] -anchor "left center" -color $color -size [expr {round(10 * $scale)}] "\u25a0"
+  add_label -position [list [expr {$x + 4}] $y] -anchor "left center" -color #d0d0d0 -size [expr {round(9 * $scale)}] $text
+  if {[incr column] == 3} {
+    set column 0
+    incr row
+  }
+}
+
+# save_image only warns when it writes nothing, so a stale picture is removed first
+file delete $::env(PICTURE)
+gui::fit
+save_image -area [list [expr {$left - 3}] [expr {$bottom - 19}] [expr {$right + 3}] [expr {$top + 3}]] \
+  -width $width $::env(PICTURE)
+if {![file exists $::env(PICTURE)]} {
+  error "no picture written to $::env(PICTURE)"
+}
