@@ -157,9 +157,11 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 picture: $(BUILD)/detail_place/detail_place.png
 
 # picture of the routed design for the documents, committed
-layout-picture: doc/layout.png
+LAYOUT_PICTURE := doc/layout$(if $(GRADE),_$(GRADE)).png
 
-doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=800 \
 	  openroad -no_init -gui -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	test -s $@

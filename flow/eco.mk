@@ -27,8 +27,8 @@ ifneq ($(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
 # patched copy of the sources, with its design description pointing into the copy
 eco-source: $(ECO_SOURCE)/design.json
 
-# the layout picture has a rule of its own that would rebuild the base, and the patch does not read it
-ECO_SOURCE_FILES := $(filter-out doc/layout.png,$(sort $(shell find $(ECO_FOLDERS) -type f)))
+# the layout pictures have a rule of their own that would rebuild the base, and the patch does not read them
+ECO_SOURCE_FILES := $(filter-out doc/layout%.png,$(sort $(shell find $(ECO_FOLDERS) -type f)))
 
 $(ECO_BUILD)/source.sha: $(ECO_PATCH) design.json $(ECO_SOURCE_FILES) scripts/eco_design.py $(if $(GRADE),scripts/grade_design.py) FORCE
 	$(call stamp,$(ECO_FOLDERS))
