@@ -66,3 +66,23 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 5,992 um2
      - SIGNOFF PASS, 66 cells added or resized and 3 moved, figures recorded in ``signoff.csv``
+   * - `006 <006_speed_grade_base.rst>`_
+     - ``f1d5d7a``
+     - GDS, whole sign-off of all four configurations; this record covers the 1 GHz base and the 893 MHz rebuild
+     - +64.2 ps (1 GHz)
+     - 0
+     - +16.0 ps
+     - 0
+     - 0
+     - 6,218 um2
+     - SIGNOFF PASS for the 1 GHz base and both 893 MHz revisions, whose layouts equal release 1.0's byte for byte; figures recorded in ``signoff.csv``
+   * - `007 <007_speed_grade_eco.rst>`_
+     - ``f1d5d7a``
+     - ECO on run 006's 1 GHz layout, GDS, whole sign-off of the 1 GHz ECO revision
+     - +63.9 ps
+     - 0
+     - +16.0 ps
+     - 0
+     - 0
+     - 6,223 um2
+     - SIGNOFF PASS, 77 cells added or resized and 6 moved, figures recorded in ``signoff.csv``

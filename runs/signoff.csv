@@ -17,6 +17,43 @@ rfc_engine,setup_slack_ns,0.150567
 rfc_engine,synth_cells,31180
 rfc_engine,timed_endpoints,34760
 rfc_engine,wire_length_um,319457
+rfc_engine_1g,bench_latency_max_cycles,6
+rfc_engine_1g,bench_latency_min_cycles,6
+rfc_engine_1g,bench_peak_lookups_per_cycle,1
+rfc_engine_1g,bench_update_max_cycles,11365
+rfc_engine_1g,cell_area_um2,6218.12
+rfc_engine_1g,core_area_um2,24151.6
+rfc_engine_1g,die_area_um2,25594.5
+rfc_engine_1g,excepted_endpoints,4392
+rfc_engine_1g,exceptions,6
+rfc_engine_1g,hold_slack_ns,0.015959
+rfc_engine_1g,latency_spread_cycles,0
+rfc_engine_1g,max_delays_ns,1
+rfc_engine_1g,period_ns,1
+rfc_engine_1g,power_mw,61.1018
+rfc_engine_1g,setup_slack_ns,0.064203
+rfc_engine_1g,synth_cells,31192
+rfc_engine_1g,timed_endpoints,34760
+rfc_engine_1g,wire_length_um,320391
+rfc_engine_1g_eco,bench_latency_max_cycles,6
+rfc_engine_1g_eco,bench_latency_min_cycles,6
+rfc_engine_1g_eco,bench_peak_lookups_per_cycle,1
+rfc_engine_1g_eco,bench_update_max_cycles,11365
+rfc_engine_1g_eco,cell_area_um2,6223.39
+rfc_engine_1g_eco,core_area_um2,24151.6
+rfc_engine_1g_eco,die_area_um2,25594.5
+rfc_engine_1g_eco,eco_cells_changed,77
+rfc_engine_1g_eco,excepted_endpoints,4396
+rfc_engine_1g_eco,exceptions,6
+rfc_engine_1g_eco,hold_slack_ns,0.015985
+rfc_engine_1g_eco,latency_spread_cycles,0
+rfc_engine_1g_eco,max_delays_ns,1
+rfc_engine_1g_eco,period_ns,1
+rfc_engine_1g_eco,power_mw,61.1066
+rfc_engine_1g_eco,setup_slack_ns,0.063928
+rfc_engine_1g_eco,synth_cells,31175
+rfc_engine_1g_eco,timed_endpoints,34784
+rfc_engine_1g_eco,wire_length_um,321601
 rfc_engine_eco,bench_latency_max_cycles,6
 rfc_engine_eco,bench_latency_min_cycles,6
 rfc_engine_eco,bench_peak_lookups_per_cycle,1
