@@ -200,6 +200,11 @@ The project's own checks passed on the 1 GHz base: the scan shift through all ei
 
 Trace case ``dense_1g`` ends with three inserts that overflow in phase 0 under lookups (chunks 5, 2 and 0, with 1,233, 2,025 and 615 lookups during them). The bench compares their ``CYCLES``, ``irq`` edges and every lookup answer with the cycle model, and all matched. With one insert's ``CYCLES`` changed by one in a scratch copy of the case, the run failed.
 
+Hand-off views and the port driver
+----------------------------------
+
+Release 1.0's hand-off runs printed FF hold 1 ps below sign-off for the same layout. A hand-off run of the 893 MHz base with the port driver kept in the constraints confirmed the cause. Without the driver, the worst hold in ``func`` at FF is +11.8 ps, on ``scan_in[6]`` into ``held_data[103]``. With the BUFx4 driver it is +12.7 ps on a register path (``g_row[0].bitmap[39]`` into ``g_row[7].bitmap[33]``), against sign-off's +12.8 ps on the same path, and the ``scan_in[6]`` path reads +13.3 ps. The driver delays every ``clk`` arrival by 4 to 5 ps, which a register path does not feel, while an input path also gains the driver's own delay and a slower input slew. A small top that instantiates the FF ``func`` Liberty view with sign-off's driver and load gives +13.26 ps on ``scan_in[6]`` (+13.25 ps inside the block), so the views themselves are right, and a chip applies its own driver. The 0.02 ps left between +12.73 and +12.75 ps on the register path was not traced.
+
 Weaknesses and what was not judged:
 
 * The crossings from ``hclk`` into ``clk`` keep +85.4 ps against the plan's +252 ps, and the cause of the slower cone was not traced.
