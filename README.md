@@ -10,7 +10,7 @@ The 893 MHz base layout of run 006 (identical to release 1.0's), 224 x 114 um, w
 
 All four configurations are signed off. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `f1d5d7a` built both grades side by side from the RTL to GDS, each its base revision and then its ECO revision on that base's final layout, gave **SIGNOFF PASS** for each of `rfc_engine`, `rfc_engine_eco`, `rfc_engine_1g` and `rfc_engine_1g_eco`, and passed the project's own checks on each (runs 006 and 007, [runs/006_speed_grade_base.rst](runs/006_speed_grade_base.rst) and [runs/007_speed_grade_eco.rst](runs/007_speed_grade_eco.rst)). The 893 MHz final DEF and netlist of both revisions are byte for byte those of a rebuild of release 1.0 at the same thread count, so their figures are still those of runs 004 and 005. Later commits change records and documents, the make rule of the layout pictures and the ECO source stamp's list of pictures, none of which the layouts or sign-off read.
 
-**Release 1.1** holds the sources and scripts of `f1d5d7a` with the recorded figures of runs 006 and 007, the run records and documents, and is named at its commit below. `signoff run --release` on the build of that run, with the records of commit `0a4a5f1`, gave SIGNOFF PASS for all four configurations: `rfc_engine` (29 checks passed, record 20 of 20), `rfc_engine_eco` (30 passed, record 21 of 21), `rfc_engine_1g` (29 passed, record 20 of 20) and `rfc_engine_1g_eco` (30 passed, record 21 of 21). `make handoff` in the same checkout wrote the views of all four into `build/handoff/base`, `build/handoff/eco`, `build/handoff/1g/base` and `build/handoff/1g/eco`, with the pin order checked on all four LEF files and each manifest verified. CI (`bash .ci/run`) passed 13 of 13 steps on a clean checkout of `0a4a5f1`. Release 1.0 (commit `faf52d9`) stays as released. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
+**Release 1.1 is commit `e21af75`.** It holds the sources and scripts of `f1d5d7a` with the recorded figures of runs 006 and 007, the run records and documents. `signoff run --release` on the build of that run, with the records of commit `0a4a5f1`, gave SIGNOFF PASS for all four configurations: `rfc_engine` (29 checks passed, record 20 of 20), `rfc_engine_eco` (30 passed, record 21 of 21), `rfc_engine_1g` (29 passed, record 20 of 20) and `rfc_engine_1g_eco` (30 passed, record 21 of 21). `make handoff` in the same checkout wrote the views of all four into `build/handoff/base`, `build/handoff/eco`, `build/handoff/1g/base` and `build/handoff/1g/eco`, with the pin order checked on all four LEF files and each manifest verified. CI (`bash .ci/run`) passed 13 of 13 steps on a clean checkout of `0a4a5f1`. Release 1.0 (commit `faf52d9`) stays as released. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
 
 ## Targets and results
 
