@@ -24,7 +24,7 @@ Figures are from sign-off in runs 006 and 007 (the 893 MHz figures equal runs 00
 | fabric clock, port budgets | 2.5 ns; key 450 ps in, result 560 ps out, AHB 1.25 ns, resets 30% of the period | met; port skew 6.7 ps | met | met; port skew 6.8 ps | met |
 | lookup rate, latency | one per cycle; constant, at most 7 cycles | 1.00; 6 cycles, spread 0 | 1.00; 6, spread 0 | 1.00; 6, spread 0 | 1.00; 6, spread 0 |
 | worst-case update at full load | at most 40,000 cycles | 11,381 cycles (workload run) | 11,408 | 11,365 | 11,365 |
-| clock slew | 60 ps at every clock-tree pin | 46.0 ps worst tree pin (SS); skew 14.8 ps | 46.0 ps; skew 14.9 ps | 50.7 ps; skew 18.5 ps | within 60 ps; skew 18.4 ps |
+| clock slew | 60 ps at every clock-tree pin | 46.0 ps worst tree pin (SS); skew 14.8 ps | 46.0 ps; skew 14.9 ps | 50.7 ps; skew 18.5 ps | 50.7 ps; skew 18.4 ps |
 | outline | 2:1, die 25,500 to 25,600 um2 at RTL freeze | 224.1 x 114.21 um (25,594 um2), core 2.000:1 | frozen | same die | frozen |
 | utilization | 47% at the floorplan | 49.3% after the tree and repairs | 49.3% | 50.2% | 50.2% |
 | SLVT share | at most 35% of cells | 6.2% | 6.2% | 1.1% | 1.1% |
