@@ -1,0 +1,89 @@
+# Bokaro-RFC compact outline sign-off limits: the 893 MHz limits, on a die of at most 18,000 um2
+
+kind = "block"
+kit = "asap7"
+cells = 96000                      # ceiling: twice the estimate of about 48,000
+
+[limits]
+ir_drop_pct = 2                    # static drop per rail
+
+[routing]
+top_layer = "M7"                   # signals on M1 to M7
+top_supply_layer = "M9"            # M8 and M9 carry power
+
+[power.macro_mw]
+fakeram7_64x28 = 0.6
+fakeram7_256x32 = 1.0
+fakeram_256x64 = 1.4
+fakeram_256x128 = 2.2
+
+# core clock 893 MHz at SS 0.63 V 100 C, hold also at FF
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.119
+uncertainty_ns = [0.010, 0.035]
+
+# fabric clock 400 MHz, asynchronous to clk
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.075]
+
+# west edge: key in from the adjacent parser
+[[timing.port]]
+name = ["lookup_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+# east edge: result out
+[[timing.port]]
+name = ["result_*"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+
+# north edge: AHB and interrupt to the distant fabric
+[[timing.port]]
+name = ["ahb_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# lookup latency constant and at most 7 cycles
+[[goal]]
+figure = "bench_max_latency_max_cycles"
+max = 7
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
+max = 0
+
+# worst-case update at full load
+[[goal]]
+figure = "bench_max_update_max_cycles"
+max = 40000
+
+# one lookup per cycle
+[[goal]]
+figure = "bench_peak_lookups_per_cycle"
+min = 1.0
+
+# compact outline: a slot of at most 18,000 um2, about 30% smaller than the release's 25,594 um2 die, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 18000
