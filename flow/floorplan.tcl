@@ -22,13 +22,18 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 set site_width 0.054
 set row_height 0.27
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-# the phase-0 tables stack down from the north edge on the macro grid: rows are added until the top one
-# ends within a row of the edge
-set p0_height [expr {[[$db findMaster fakeram7_64x28] getHeight] / double($dbu)}]
-while {fmod($rows * $row_height - $p0_height + 1e-6, $macro_step) >= $row_height - 1e-6} {
-  incr rows
+if {[info exists outline_rows]} {
+  # an outline given in rows
+  set rows $outline_rows
+} else {
+  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+  set rows [expr {int(ceil($core_height / $row_height))}]
+  # the phase-0 tables stack down from the north edge on the macro grid: rows are added until the top one
+  # ends within a row of the edge
+  set p0_height [expr {[[$db findMaster fakeram7_64x28] getHeight] / double($dbu)}]
+  while {fmod($rows * $row_height - $p0_height + 1e-6, $macro_step) >= $row_height - 1e-6} {
+    incr rows
+  }
 }
 set sites [expr {int(ceil($aspect_ratio * $rows * $row_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -44,7 +49,7 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 scan_swap_flops
 
-source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] $macro_script]
 source [file join [file dirname [info script]] pins.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -13,6 +13,7 @@ set west_channel 24.0
 set p2_p3_channel 18.0
 set east_strip 9.0
 set bitmap_gap 24.0
+set macro_script macros.tcl
 
 # pins
 set pin_layer_horizontal M4

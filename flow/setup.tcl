@@ -5,6 +5,11 @@ if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $::env(GRADE_SETTINGS)
 }
 
+# an outline's own choices on top of those
+if {[info exists ::env(OUTLINE_SETTINGS)] && $::env(OUTLINE_SETTINGS) ne ""} {
+  source $::env(OUTLINE_SETTINGS)
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 
