@@ -9,6 +9,15 @@ import sys
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MYR90", "FE": "MXR90"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
+# repair may take the clock inverter CKINVDC as a data repeater, also on a scan path
+REPEATER = r"(BUF|INV|HB|CKINVDC)"
+
+# compact arrangement
+COMPACT_PITCH = 8.64
+# every signal pin of the SRAM views is on the west edge of the macro
+PINS_FACE = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}
+# a macro whose halo ends within this of the core edge (um) closes that stretch of the edge to pins
+PIN_REACH = 0.5
 
 
 def read_settings(path):
@@ -132,10 +141,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--outline")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    outline = read_settings(args.outline) if args.outline else {}
+    settings.update(outline)
     pin_sides = read_pin_order(args.pins)
     sizes = read_lef_sizes(args.lef_dir)
     design = read_def(args.def_file)
@@ -155,6 +167,11 @@ def main():
     ratio = core_width / core_height
     aspect = float(settings["aspect_ratio"])
     report.check(abs(ratio - aspect) <= 0.02 * aspect, f"core outline {core_width:.2f} x {core_height:.2f} um, ratio {ratio:.3f} against {aspect}")
+    if args.outline:
+        row_count = len({r[1] for r in rows})
+        planned = outline.get("outline_rows", "none")
+        report.check(str(row_count) == planned and round((core[3] - core[1]) / row_height) == row_count,
+                     f"core rows {row_count} against the outline's {planned}")
 
     # utilization: cells, taps and macros over the core
     area = 0.0
@@ -169,8 +186,11 @@ def main():
         area += width * height
     report.check(not missing, f"every master has a LEF size ({', '.join(sorted(missing)) or 'none missing'})")
     utilization = 100 * area / (core_width * core_height)
-    target = 100 * float(settings["utilization"])
-    report.check(abs(utilization - target) <= 4.0, f"utilization {utilization:.1f}% against {target:.0f}% (4 points allowed for repair buffers)")
+    if args.outline and "utilization" not in outline:
+        report.check(False, f"utilization {utilization:.1f}%, but the outline plans none")
+    else:
+        target = 100 * float(settings["utilization"])
+        report.check(abs(utilization - target) <= 4.0, f"utilization {utilization:.1f}% against {target:.0f}% (4 points allowed for repair buffers)")
 
     # macros: columns and orientations of the floorplan plan
     macros = {name: c for name, c in design["components"].items() if sizes.get("class:" + c["master"], "").startswith("BLOCK")}
@@ -184,6 +204,10 @@ def main():
                 found[match.group(1)] = dict(component, name=name)
         return found
 
+    arrangement = settings.get("macro_script", "macros.tcl")
+    compact = arrangement == "macros_compact.tcl"
+    if arrangement not in ("macros.tcl", "macros_compact.tcl"):
+        report.check(False, f"no floorplan rules for the macro script {arrangement}")
     p0 = find("fakeram7_64x28", r"p0_table\D*(\d+)")
     p1 = find("fakeram7_256x32", r"p1_table\D*(\d+)")
     p23 = find("fakeram_256x128", r"(p[23])_table")
@@ -191,6 +215,7 @@ def main():
     report.check(sorted(p0) == [str(k) for k in range(6)] and sorted(p1) == ["0", "1", "2"]
                  and sorted(p23) == ["p2", "p3"] and sorted(bitmaps) == ["a", "b"],
                  "macros found by name: p0_table[0..5], p1_table[0..2], p2_table, p3_table, bitmap_a, bitmap_b")
+    boxes = {}
     if len(p0) == 6 and len(p1) == 3 and len(p23) == 2 and len(bitmaps) == 2:
         def box(component):
             width, height = sizes[component["master"]]
@@ -200,36 +225,44 @@ def main():
 
         expect = {**{p0[k]["name"]: "MY" for k in p0}, p1["2"]["name"]: "MY", p1["0"]["name"]: "R0", p1["1"]["name"]: "R0",
                   p23["p2"]["name"]: "MY", p23["p3"]["name"]: "R0", bitmaps["a"]["name"]: "MY", bitmaps["b"]["name"]: "R0"}
+        if compact:
+            script = os.path.join(os.path.dirname(args.settings), arrangement)
+            placed = read_macro_orients(script, {"p0": p0, "p1": p1, "p23": p23, "bitmaps": bitmaps})
+            expect = {name: placed.get(name, "none") for name in expect}
         for name, orient in sorted(expect.items()):
             report.check(macros[name]["orient"] == orient, f"{name} orientation {macros[name]['orient']}, plan {orient} (pins toward the logic that drives them)")
             report.check(macros[name]["status"] in ("FIXED", "FIRM", "COVER"), f"{name} is fixed ({macros[name]['status']})")
         boxes = {name: box(macros[name]) for name in macros}
         for name, (x0, y0, x1, y1) in sorted(boxes.items()):
             report.check(x0 >= core[0] and y0 >= core[1] and x1 <= core[2] and y1 <= core[3], f"{name} lies inside the core")
-        names = sorted(boxes)
-        for i, a in enumerate(names):
-            for b in names[i + 1:]:
-                overlap = boxes[a][0] < boxes[b][2] and boxes[a][2] > boxes[b][0] and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]
-                if overlap:
-                    report.check(False, f"{a} overlaps {b}")
+        if compact:
+            site_width = sizes.get("asap7sc7p5t", (0.054, 0.27))[0] * unit
+            check_compact_columns(report, boxes, macros, p0, p1, p23, bitmaps, core, settings, unit, site_width)
+        else:
+            names = sorted(boxes)
+            for i, a in enumerate(names):
+                for b in names[i + 1:]:
+                    overlap = boxes[a][0] < boxes[b][2] and boxes[a][2] > boxes[b][0] and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]
+                    if overlap:
+                        report.check(False, f"{a} overlaps {b}")
 
-        west = [boxes[p0[k]["name"]] for k in sorted(p0)] + [boxes[p1["2"]["name"]]]
-        report.check(all(b[0] == core[0] for b in west), "west column: phase-0 tables and phase-1 table 2 flush with the west core edge")
-        tops = [boxes[p0[str(k)]["name"]][1] for k in range(6)]
-        report.check(tops == sorted(tops, reverse=True) and boxes[p0["0"]["name"]][3] >= core[3] - row_height,
-                     "west column: phase-0 tables 0 to 5 stacked from the north edge")
-        report.check(boxes[p1["2"]["name"]][1] == core[1], "west column: phase-1 table 2 on the south edge")
-        p1_column = [boxes[p1["0"]["name"]], boxes[p1["1"]["name"]]]
-        report.check(p1_column[0][0] == p1_column[1][0] and p1_column[0][1] > p1_column[1][3],
-                     "phase-1 column: table 0 stacked above table 1")
-        west_edge = max(b[2] for b in west)
-        report.check(p1_column[0][0] > west_edge, "phase-1 column east of the west channel")
-        bitmap_a, bitmap_b = boxes[bitmaps["a"]["name"]], boxes[bitmaps["b"]["name"]]
-        p2, p3 = boxes[p23["p2"]["name"]], boxes[p23["p3"]["name"]]
-        report.check(bitmap_a[1] == core[1] and bitmap_b[1] == core[1], "bitmap macros on the south edge")
-        report.check(p1_column[0][2] < bitmap_a[0] < bitmap_a[2] < bitmap_b[0] < bitmap_b[2] < p2[0],
-                     "middle: bitmap_a west of bitmap_b, between the phase-1 column and phase 2")
-        report.check(p2[2] < p3[0] and p3[2] < core[2], "east columns: phase 2 west of phase 3, with a strip east of phase 3")
+            west = [boxes[p0[k]["name"]] for k in sorted(p0)] + [boxes[p1["2"]["name"]]]
+            report.check(all(b[0] == core[0] for b in west), "west column: phase-0 tables and phase-1 table 2 flush with the west core edge")
+            tops = [boxes[p0[str(k)]["name"]][1] for k in range(6)]
+            report.check(tops == sorted(tops, reverse=True) and boxes[p0["0"]["name"]][3] >= core[3] - row_height,
+                         "west column: phase-0 tables 0 to 5 stacked from the north edge")
+            report.check(boxes[p1["2"]["name"]][1] == core[1], "west column: phase-1 table 2 on the south edge")
+            p1_column = [boxes[p1["0"]["name"]], boxes[p1["1"]["name"]]]
+            report.check(p1_column[0][0] == p1_column[1][0] and p1_column[0][1] > p1_column[1][3],
+                         "phase-1 column: table 0 stacked above table 1")
+            west_edge = max(b[2] for b in west)
+            report.check(p1_column[0][0] > west_edge, "phase-1 column east of the west channel")
+            bitmap_a, bitmap_b = boxes[bitmaps["a"]["name"]], boxes[bitmaps["b"]["name"]]
+            p2, p3 = boxes[p23["p2"]["name"]], boxes[p23["p3"]["name"]]
+            report.check(bitmap_a[1] == core[1] and bitmap_b[1] == core[1], "bitmap macros on the south edge")
+            report.check(p1_column[0][2] < bitmap_a[0] < bitmap_a[2] < bitmap_b[0] < bitmap_b[2] < p2[0],
+                         "middle: bitmap_a west of bitmap_b, between the phase-1 column and phase 2")
+            report.check(p2[2] < p3[0] and p3[2] < core[2], "east columns: phase 2 west of phase 3, with a strip east of phase 3")
 
         # keep-outs: a halo on each macro, and no cell inside one
         halo = round(float(settings["macro_halo"]) * unit)
@@ -265,6 +298,8 @@ def main():
     report.check(not wrong, f"ports on the edges of the pin-order file ({len(wrong)} wrong{': ' + '; '.join(wrong[:5]) if wrong else ''})")
     unlisted = sorted(set(placed_sides) - set(pin_sides))
     report.check(not unlisted, f"every port is in the pin-order file ({', '.join(unlisted[:5]) or 'all listed'})")
+    if compact:
+        check_pins_clear(design, placed_sides, boxes, core, settings, unit, report)
 
     # layers: signals M1 to M7, M8 and M9 carry the supply
     low, high = settings["signal_layers"].split("-")
@@ -279,6 +314,88 @@ def main():
 
     check_chains(design, report)
     return finish(report)
+
+
+def read_macro_orients(path, groups):
+    """Orientation of each macro as the macro script's macro_place lines set it."""
+    orients = {}
+    for line in open(path):
+        match = re.match(r"\s*macro_place \[dict get \$(\w+) (\$?\w+)\] .* (R0|R90|R180|R270|MX|MY|MXR90|MYR90)\s*$", line)
+        if match and match.group(1) in groups:
+            group, key, orient = match.groups()
+            for index, component in groups[group].items():
+                if key.startswith("$") or key == index:
+                    orients[component["name"]] = orient
+    return orients
+
+
+def check_compact_columns(report, boxes, macros, p0, p1, p23, bitmaps, core, settings, unit, site_width):
+    step = round(float(settings["macro_step"]) * unit)
+    off_grid = [name for name, b in sorted(boxes.items()) if (b[1] - core[1]) % step]
+    report.check(not off_grid, f"macros on the {settings['macro_step']} um grid in y from the core origin ({', '.join(off_grid) or 'all'})")
+
+    # macro boxes against each other's halos
+    clashes = []
+    for a in sorted(boxes):
+        for b in sorted(boxes):
+            left, bottom, right, top = macros[b]["halo"] or (0, 0, 0, 0)
+            keepout = (boxes[b][0] - left, boxes[b][1] - bottom, boxes[b][2] + right, boxes[b][3] + top)
+            if a != b and boxes[a][0] < keepout[2] and boxes[a][2] > keepout[0] and boxes[a][1] < keepout[3] and boxes[a][3] > keepout[1]:
+                clashes.append(f"{a} in the halo of {b}")
+    report.check(not clashes, f"no macro overlaps another or its halo ({len(clashes)} found{': ' + '; '.join(clashes[:4]) if clashes else ''})")
+
+    # side by side with no channel between them, two macros stand back to back: pins facing away and halos meeting,
+    # to within a site because the macro widths are not whole sites
+    halo = round(float(settings["macro_halo"]) * unit)
+    pairs, wrong = 0, []
+    for a in sorted(boxes):
+        for b in sorted(boxes):
+            gap = boxes[b][0] - boxes[a][2]
+            if 0 <= gap < 2 * halo + site_width and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]:
+                pairs += 1
+                if gap < 2 * halo or PINS_FACE.get(macros[a]["orient"]) != "west" or PINS_FACE.get(macros[b]["orient"]) != "east":
+                    wrong.append(f"{a} {macros[a]['orient']} and {b} {macros[b]['orient']} {gap / unit:.2f} um apart")
+    report.check(not wrong, f"macros side by side without a channel stand back to back "
+                            f"({pairs} pairs{': ' + '; '.join(wrong) if wrong else ''})")
+
+    stack = [boxes[p0[str(k)]["name"]] for k in range(6)]
+    column = max(b[2] for b in stack)
+    report.check(all(b[0] == core[0] for b in stack) and all(p0[k]["orient"] == "MY" for k in p0),
+                 "west column: phase-0 tables on the west core edge, pins east")
+    others = sorted(name for name, b in boxes.items() if b[0] < column and name not in {p0[k]["name"] for k in p0})
+    report.check(not others, f"west column: phase-0 tables alone ({', '.join(others) or 'no other macro'})")
+    pitches = [(stack[k][1] - stack[k + 1][1]) / unit for k in range(5)]
+    report.check(all(round(p * unit) == round(COMPACT_PITCH * unit) for p in pitches),
+                 f"west column: phase-0 tables 0 to 5 north to south at {COMPACT_PITCH} um ({', '.join(f'{p:.2f}' for p in pitches)})")
+    report.check(0 <= core[3] - stack[0][3] < step,
+                 f"west column: phase-0 table 0 within a grid step of the north edge ({(core[3] - stack[0][3]) / unit:.2f} um)")
+    table0, table1, table2 = (boxes[p1[k]["name"]] for k in ("0", "1", "2"))
+    report.check(table2[0] >= column, "west column: phase-1 table 2 outside it")
+
+    report.check(table1[1] == core[1] and table0[0] == table1[0] and table0[1] > table1[3],
+                 "phase-1 column: table 1 on the south edge, table 0 above it")
+    report.check(table1[0] > column, "phase-1 column east of the west channel")
+    bitmap_a, bitmap_b = boxes[bitmaps["a"]["name"]], boxes[bitmaps["b"]["name"]]
+    report.check(bitmap_b[1] == core[1] and bitmap_a[0] == bitmap_b[0] and bitmap_a[1] > bitmap_b[3],
+                 "bitmap column: bitmap_b on the south edge, bitmap_a above it")
+    p2, p3 = boxes[p23["p2"]["name"]], boxes[p23["p3"]["name"]]
+    report.check(p2[2] < p3[0] and p3[2] < core[2], "east columns: phase 2 west of phase 3, with a strip east of phase 3")
+
+
+def check_pins_clear(design, placed_sides, boxes, core, settings, unit, report):
+    halo = round(float(settings["macro_halo"]) * unit)
+    reach = halo + round(PIN_REACH * unit)
+    blocked = []
+    for name, side in sorted(placed_sides.items()):
+        shape = design["pins"][name][0]
+        along = shape["y"] if side in ("west", "east") else shape["x"]
+        for macro, b in sorted(boxes.items()):
+            gap = {"west": b[0] - core[0], "east": core[2] - b[2], "south": b[1] - core[1], "north": core[3] - b[3]}[side]
+            low, high = (b[1], b[3]) if side in ("west", "east") else (b[0], b[2])
+            if gap < reach and low - halo < along < high + halo:
+                blocked.append(f"{name} beside {macro}")
+    report.check(boxes and not blocked, f"ports clear of the halos of the macros at their edges "
+                                        f"({len(blocked)} in a halo's stretch{': ' + '; '.join(blocked[:5]) if blocked else ''})")
 
 
 def check_chains(design, report):
@@ -314,7 +431,7 @@ def check_chains(design, report):
             cell = masters.get(source[0], "")
             if cell.startswith("ICG"):
                 net = terms.get((source[0], "CLK"))
-            elif re.match(r"(BUF|INV|HB)", cell):
+            elif re.match(REPEATER, cell):
                 net = terms.get((source[0], "A"))
             else:
                 return None
@@ -338,7 +455,7 @@ def check_chains(design, report):
                     ports.append(pin)
                 elif pin == "SI":
                     found.append(inst)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                elif pin == "A" and re.match(REPEATER, masters.get(inst, "")):
                     todo.append(terms.get((inst, "Y")))
         return found, ports
 
