@@ -5,16 +5,21 @@ TOP := rfc_engine
 # speed grade: empty for the 893 MHz revisions, GRADE=1g for the 1 GHz grade with its own constraints, design
 # description, flow settings and build folders
 GRADE ?=
-CONFIG := $(TOP)$(if $(GRADE),_$(GRADE))
+# outline: empty for the release's die, OUTLINE=compact for the compact derivative of the 893 MHz block, with its
+# own floorplan settings and build folders
+OUTLINE ?=
+CONFIG := $(TOP)$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))
 BUILD ?= build/$(CONFIG)
 DESIGN := design$(if $(GRADE),_$(GRADE)).json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS := fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128
-SDC_FUNC := constraints/$(CONFIG)_func.sdc
-SDC_SHIFT := constraints/$(CONFIG)_shift.sdc
+SDC_FUNC := constraints/$(TOP)$(if $(GRADE),_$(GRADE))_func.sdc
+SDC_SHIFT := constraints/$(TOP)$(if $(GRADE),_$(GRADE))_shift.sdc
 SDC_ALL := constraints/rfc_engine_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS)
+OUTLINE_SETTINGS := $(if $(OUTLINE),flow/outline_$(OUTLINE).tcl)
+MACRO_SCRIPT := flow/macros$(if $(OUTLINE),_$(OUTLINE)).tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS) $(OUTLINE_SETTINGS)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
@@ -30,7 +35,7 @@ FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
-STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)"
+STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)" OUTLINE_SETTINGS="$(OUTLINE_SETTINGS)"
 # from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
@@ -63,7 +68,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 # floorplan: outline, macros, pins, taps, power grid, scan flops
 floorplan: $(FLOORPLAN_DB)
 
-$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_common.tcl $(MACRO_SCRIPT) flow/pins.tcl \
 		flow/pin_order.cfg flow/power.tcl flow/scan.tcl tools/tools.mk $(SDC_ALL) FORCE
 	$(call stamp,$(THREADS))
 
@@ -174,10 +179,17 @@ $(BUILD)/detail_place/detail_place.png: $(PLACE_DEF) flow/picture.tcl
 # static drop of the placed design before routing, at TT, for the grid's sizing; sign-off's drop is the figure
 ir-estimate: $(PLACE_DB) flow/ir_estimate.tcl
 	@mkdir -p $(BUILD)/ir_estimate
-	TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)" CORNERS=TT STAGE_INPUT=$(PLACE_DB) \
+	$(STAGE_ENV) CORNERS=TT STAGE_INPUT=$(PLACE_DB) \
 	  STAGE_DIR=$(BUILD)/ir_estimate $(ROUTER) flow/ir_estimate.tcl > $(BUILD)/ir_estimate/ir_estimate.log 2>&1 \
 	  || { tail -20 $(BUILD)/ir_estimate/ir_estimate.log; exit 1; }
 	grep "^ir_estimate:" $(BUILD)/ir_estimate/ir_estimate.log
+
+# free sites beside the allocator for the ECO's new cells, on the final layout
+.PHONY: eco-room
+eco-room: $(FINAL_DB) flow/eco_room.tcl
+	$(STAGE_ENV) STAGE_INPUT=$(FINAL_DB) $(ROUTER) flow/eco_room.tcl > $(BUILD)/final/eco_room.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/eco_room.log; exit 1; }
+	grep "^eco_room:" $(BUILD)/final/eco_room.log
 
 # continuous integration: synthesis through global placement, then the constraint, macro and supply checks
 ci-flow: $(BUILD)/ci/checks.ok
@@ -211,14 +223,38 @@ EARLY_DEF ?= $(PLACE_DEF)
 early: $(EARLY_DEF)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_DEF) --out build/signoff_early -j $(THREADS)
 
-# floorplan and scan targets held against the placed design
-check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl --pins flow/pin_order.cfg
+# floorplan and scan targets held against the placed design, with an outline's own figures and rules where one
+# is set
+OUTLINE_CHECK := $(if $(OUTLINE),--outline $(OUTLINE_SETTINGS))
 
-# the same check on a small bad layout must fail
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl --pins flow/pin_order.cfg \
+	  $(OUTLINE_CHECK)
+
+# the same check must fail on a bad layout: the release's small case, or for an outline three made from its
+# placement (phase-1 table 2 under the phase-0 stack, phase-0 table 3 a row off its pitch, the core grown to 340
+# rows), each on its own rule
+ifeq ($(OUTLINE),)
 check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.cfg
+else
+BAD_FLOORPLAN := $(BUILD)/checks/bad_floorplan
+check-floorplan-fails: $(PLACE_DEF)
+	mkdir -p $(BUILD)/checks
+	awk '$$1 == "-" && $$2 ~ /^p1_table.\[2.\]/ { $$7 = 2160 } { print }' $(PLACE_DEF) > $(BAD_FLOORPLAN)_west.def
+	awk '$$1 == "-" && $$2 ~ /^p0_table.\[3.\]/ { $$8 += 270 } { print }' $(PLACE_DEF) > $(BAD_FLOORPLAN)_pitch.def
+	awk '/^DIEAREA/ { $$8 += 270 } /^ROW/ { last = $$0 } !/^ROW/ && last != "" { line = $$0; $$0 = last; \
+	  $$2 = $$2 "_grown"; $$5 += 270; print; $$0 = line; last = "" } { print }' $(PLACE_DEF) > $(BAD_FLOORPLAN)_rows.def
+	for case in west pitch rows; do \
+	  python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)_$$case.def --settings flow/settings.tcl \
+	    --pins flow/pin_order.cfg $(OUTLINE_CHECK) > $(BAD_FLOORPLAN)_$$case.log; status=$$?; \
+	  grep '^FAIL' $(BAD_FLOORPLAN)_$$case.log; test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^FAIL west column: phase-1 table 2' $(BAD_FLOORPLAN)_west.log
+	grep -q '^FAIL west column: phase-0 tables 0 to 5' $(BAD_FLOORPLAN)_pitch.log
+	grep -q '^FAIL core rows 340' $(BAD_FLOORPLAN)_rows.log
+endif
 
 # sign-off of both revisions: for each, the command in full, both modes and all corners, then the project's own
 # checks of the final layout and the path report; every part runs, and the target fails if any part does
@@ -228,17 +264,17 @@ SIGNOFF_JOBS := 6
 SIGNOFF_FLAGS :=
 SRAM_MODELS := $(wildcard tb/macros/*.sv)
 
-# both grades side by side, each in a make of its own with its log under build/signoff_logs
-SIGNOFF_GRADES := 893 1g
+# the 893 MHz block, the 1 GHz grade and the compact outline side by side, each in a make of its own with its
+# log under build/signoff_logs
+SIGNOFF_GRADES := 893 1g compact
 SIGNOFF_LOGS := build/signoff_logs
+signoff_variables = $(if $(filter 893,$(1)),,$(if $(filter compact,$(1)),OUTLINE=$(1),GRADE=$(1)))
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; pids=""; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=$$(test $$grade = 893 || echo $$grade) \
-	    > $(SIGNOFF_LOGS)/$$grade.log 2>&1 & pids="$$pids $$!"; \
-	done; \
+	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) --no-print-directory signoff-grade $(call signoff_variables,$(grade)) \
+	    > $(SIGNOFF_LOGS)/$(grade).log 2>&1 & pids="$$pids $$!"; ) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "== grade $$grade"; grep -E "^SIGNOFF|^[a-z-]+: (PASS|FAIL)|^make.*Error" $(SIGNOFF_LOGS)/$$grade.log; \
@@ -273,7 +309,7 @@ check-four-state: $(FINAL_NETLIST)
 
 # utilization, outline, SLVT share and cell count of the final layout
 check-targets: $(FINAL_DEF)
-	python3 scripts/check_targets.py --def $(FINAL_DEF)
+	python3 scripts/check_targets.py --def $(FINAL_DEF) $(OUTLINE_CHECK)
 
 # worst paths by group at SS (setup) and FF (hold) in func mode, on sign-off's parasitics, for the run records
 PATHS_OUT := $(BUILD)/checks/paths
@@ -309,7 +345,7 @@ check-four-state-fails: $(FINAL_NETLIST)
 check-targets-fails: $(FINAL_DEF)
 	mkdir -p $(BUILD)/checks
 	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BUILD)/checks/all_slvt.def
-	! python3 scripts/check_targets.py --def $(BUILD)/checks/all_slvt.def
+	! python3 scripts/check_targets.py --def $(BUILD)/checks/all_slvt.def $(OUTLINE_CHECK)
 
 # slew at every clock-tree pin of the final layout, both modes and every corner, on the sign-off run's parasitics
 CLOCK_SLEW_MODES := --mode func=$(SDC_FUNC) --mode shift=$(SDC_SHIFT)
@@ -340,7 +376,7 @@ clean:
 # continuous integration, as .ci/run calls it
 REQUIRED_TOOLS := signoff $(TOOL_COMMANDS) openroad verilator python3 sha256sum
 
-ci: check-tools check-model check-cases ci-signoff ci-grade ci-eco ci-flow equivalence early check-floorplan check-floorplan-fails
+ci: check-tools check-model check-cases ci-signoff ci-grade ci-eco ci-flow equivalence early check-floorplan check-floorplan-fails ci-compact
 
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
@@ -385,6 +421,11 @@ ci-signoff:
 # the 1 GHz grade's design description and bench, on its own trace cases
 ci-grade:
 	signoff run signoff/$(TOP)_1g.toml --only lock,design,bench --out build/ci/signoff_1g -j $(THREADS)
+
+# the compact outline through placement, with the constraint, macro and supply checks and its floorplan check
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-fails OUTLINE=compact
 
 # the ECO patch applies to the base sources without fuzz, and the bench passes on the patched copy
 ci-eco: eco-source

@@ -5,10 +5,11 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 EXTRACTOR = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# the 893 MHz revisions in base and eco, each speed grade's in a folder of its own below
+# the 893 MHz revisions in base and eco, each speed grade's and each outline's in a folder of its own below
 HANDOFF_GRADES := 1g
-GRADE_HANDOFF := $(HANDOFF)$(if $(GRADE),/$(GRADE))
-GRADE_HANDOFF_WORK := $(HANDOFF_WORK)$(if $(GRADE),/$(GRADE))
+HANDOFF_OUTLINES := compact
+GRADE_HANDOFF := $(HANDOFF)$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))
+GRADE_HANDOFF_WORK := $(HANDOFF_WORK)$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))
 
 # the final folders that the views are read from; another folder given here is read as it is and never rebuilt
 HANDOFF_BASE_FINAL ?= $(BUILD)/final
@@ -16,12 +17,13 @@ HANDOFF_ECO_FINAL ?= $(ECO_BUILD)/final
 
 .PHONY: handoff-base handoff-eco handoff-grades handoff-views check-pin-order-fails compare-spef
 
-handoff: handoff-base handoff-eco $(if $(GRADE),,handoff-grades)
+handoff: handoff-base handoff-eco $(if $(GRADE)$(OUTLINE),,handoff-grades)
 
-# every grade by a make of its own; folders given on the command line reach it too, so point one grade at a time
-# at other final folders
+# every grade and outline by a make of its own; folders given on the command line reach it too, so point one at a
+# time at other final folders
 handoff-grades:
 	for grade in $(HANDOFF_GRADES); do $(MAKE) --no-print-directory handoff GRADE=$$grade || exit 1; done
+	for outline in $(HANDOFF_OUTLINES); do $(MAKE) --no-print-directory handoff OUTLINE=$$outline || exit 1; done
 
 # each revision by a second make, given its final folder; neither builds the other's database
 handoff-base:
@@ -136,7 +138,7 @@ check-pin-order-fails: $(GRADE_HANDOFF)/base/$(TOP).lef
 	! python3 scripts/check_pin_order.py --lef $(GRADE_HANDOFF_WORK)/checks/swapped_pins.lef --pins flow/pin_order.cfg
 
 # the base SPEF against sign-off's extraction of the DEF that it was extracted from; not part of the hand-off
-SPEF_SIGNOFF_OUT := build/hand_sig$(if $(GRADE),_$(GRADE))
+SPEF_SIGNOFF_OUT := build/hand_sig$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))
 SPEF_SOURCE := $(GRADE_HANDOFF_WORK)/base/parasitics/def.sha256
 
 compare-spef:
