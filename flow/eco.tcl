@@ -378,6 +378,17 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   if {$hold_worst < 0} {
     repair_timing -hold -hold_margin -0.001 -skip_cell_moves
   }
+
+  # the clock tree is frozen: a tree buffer that the repair shoved aside goes back to its place, and the cells
+  # that took its room settle round it
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_place $name] || [$inst getLocation] eq [dict get $start_place $name]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    $inst setLocation {*}[dict get $start_place $name]
+    puts "eco: $name of the clock tree back at its place"
+  }
   set changed [changed_cells]
   set fill_removed [expr {$fill_removed + [place_changed $changed]}]
   set destroyed [take_up_wires]
