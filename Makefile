@@ -162,7 +162,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 picture: $(BUILD)/detail_place/detail_place.png
 
 # picture of the routed design for the documents, committed
-LAYOUT_PICTURE := doc/layout$(if $(GRADE),_$(GRADE)).png
+LAYOUT_PICTURE := doc/layout$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE)).png
 
 layout-picture: $(LAYOUT_PICTURE)
 
