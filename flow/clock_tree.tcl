@@ -16,8 +16,9 @@ foreach inst [$block getInsts] {
 }
 
 # the constraints set the clock-path slew limit only on a built tree; given it now, the tree builder holds every pin of
-# the tree to it, the row gates' inputs too, and not only the register pins that its own options name
-set_max_transition -clock_path $clock_slew_limit [all_clocks]
+# the tree to it, the row gates' inputs too, and not only the register pins that its own options name. An outline
+# can build to a tighter limit, where routes detour more than the placement's estimate allows for
+set_max_transition -clock_path [expr {[info exists clock_build_slew] ? $clock_build_slew : $clock_slew_limit}] [all_clocks]
 
 # the router's own limits on skew and slew come from its hook
 set tree_options {}

@@ -14,6 +14,11 @@ set bridge_pitch 7.2
 # placement
 set place_density 0.72
 
+# clock tree: built to 50 ps where the constraints allow 60, since a row gate's clock that reaches rows on both
+# sides of the phase-1 column routes over the macros longer than placement estimates (60.7 ps at sign-off when
+# built to 60)
+set clock_build_slew 50
+
 # repair: detailed routing round the denser placement took 7 ps more hold margin than on the release die, and
 # the ECO's repair keeps 40 ps on the allocator, as the 1 GHz grade does
 set hold_margin 20
