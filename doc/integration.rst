@@ -1,7 +1,7 @@
 Bokaro-RFC integration notes
 ============================
 
-Bokaro-RFC is delivered as one hard block, ``rfc_engine``, in two revisions of one footprint: the base revision and the ECO revision, which adds the allocator reserve. Each revision is built at two speed grades, 893 MHz and 1 GHz, from the same RTL and with the same pins. The core is planned at about 222 x 111 um, twice as wide as tall, and the LEF gives the final outline. The ports and their behaviour are given in the Bokaro-RFC interface, and the internal organization in the Bokaro-RFC specification.
+Bokaro-RFC is delivered as one hard block, ``rfc_engine``, in two revisions of one footprint: the base revision and the ECO revision, which adds the allocator reserve. Each revision is built at two speed grades, 893 MHz and 1 GHz, from the same RTL and with the same pins, and the 893 MHz block also on a compact outline of 17,960 um2 (Compact outline below). The core is planned at about 222 x 111 um, twice as wide as tall, and the LEF gives the final outline. The ports and their behaviour are given in the Bokaro-RFC interface, and the internal organization in the Bokaro-RFC specification.
 
 Both revisions of both grades are built by make from the same checkout, and the README gives the sign-off state and the run that each figure comes from. The hand-off views below are the reference for every figure of the layout.
 
@@ -242,3 +242,49 @@ The crossing bound is one core period in every grade, in ``shift`` as well as in
 A slot whose core clock runs at 893 MHz takes the 893 MHz folders, and a slot at 1 GHz takes the 1 GHz folders. Within a grade, the base or the ECO revision is taken as under Hand-off views. Views must not be mixed across grades. The Liberty view holds only the arcs at the ports, so a chip that timed the 893 MHz view at 1 GHz would see every port met, while the paths inside the block were closed only at 1.119 ns. The 1 GHz layouts are checked against the 1 GHz constraints only, so an 893 MHz slot takes the 893 MHz views as well.
 
 The layouts of the two grades differ cell by cell. The SPEF, netlist and GDS, the clock insertion delay that the Liberty view reports and the register chosen for the mean clock arrival in the SDC all belong to one grade, and the chip balances its clock at the parser and the action stage to the grade that it places. The 1 GHz layouts stitch their scan chains by location again, so the order, length and inversion of each chain must be read from the grade's own routed netlist, not from the Scan section.
+
+Compact outline
+---------------
+
+The compact outline is the 893 MHz block in both revisions on a smaller die, for a slot of at most 18,000 um2 with the same 2:1 shape and the same edges toward the parser, the action stage and the fabric. It is built from the frozen RTL and the same ECO patch, with the 893 MHz constraints, and the ECO revision is built on the compact base layout. The registers, ports, timing budgets and behaviour are those of the 893 MHz block, so software and the chip's constraints cannot tell the outlines apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release die
+     - Compact outline
+   * - die
+     - 224.1 x 114.21 um, 25,594 um2
+     - 187.38 x 95.85 um, 17,960 um2
+   * - core
+     - 219.78 x 109.89 um
+     - 183.06 x 91.53 um, 339 rows
+   * - port names, edges, order and budgets
+     - as listed under Pins and Constraints
+     - the same
+   * - key pins on the west edge
+     - centred on the edge
+     - 28.8 to 41.1 um from the south-west corner, below the phase-0 tables
+   * - result pins on the east edge
+     - centred
+     - 45.7 to 50.1 um
+   * - AHB, ``irq``, ``hclk`` and ``hresetn`` on the north edge
+     - centred
+     - 85.3 to 102.2 um
+   * - ``scan_in``, ``clk``, ``rst_n``, ``scan_en``, ``scan_out`` on the south edge
+     - 0.3, 0.5 and 0.7 of the edge
+     - 57.9 to 120.8 um
+   * - supply pins
+     - 11 ``VDD`` and 11 ``VSS`` straps on M9
+     - 10 and 10 on M9, 19.36 um apart
+   * - ``clk`` insertion delay at the registers, router's figure at SS
+     - about 233 ps
+     - about 282 ps
+   * - folders
+     - ``build/handoff/base``, ``build/handoff/eco``
+     - ``build/handoff/compact/base``, ``build/handoff/compact/eco``
+
+The pins keep their edges and their order along each edge, and only their positions along the edge change, so the exact places are those of the compact LEF. The chip balances its clock at the parser and the action stage to the insertion delay that the compact Liberty view reports, which is about 50 ps longer than the release die's, because the compact tree is built to a 50 ps slew to keep the 60 ps limit over the macro columns. Static drop and power are the release's figures on the smaller die: the block draws the same power at TT, and its drop stays within its 2% share at sign-off.
+
+A slot with room for the release die may take either outline. The compact views must not be mixed with the release die's, since the layouts differ cell by cell: the SPEF, netlist, GDS, Liberty and the SDC's reference registers all belong to one outline, and the scan chains are stitched by location again, so their order must be read from the compact routed netlist.

@@ -623,13 +623,15 @@ Logic flows west to east. Every macro has all its pins on its west edge in R0 on
    * - phase-1 column
      - ``p1_table[0]`` above ``p1_table[1]``, 6 um apart (90 um), centred, R0 (pins west)
    * - middle
-     - ``class_match`` as one compact block, ``update_seq`` south of it between ``bitmap_a`` (MY) and ``bitmap_b`` (R0), which sit on the south edge 24 um apart with their pins facing each other, ``ahb_slave`` and ``cmd_sync`` at the north edge, room for the ECO beside the allocator
+     - ``class_match`` as one compact block, ``update_seq`` south of it between ``bitmap_a`` (MY) and ``bitmap_b`` (R0), which sit on the south edge 24 um apart with their pins facing each other, ``ahb_slave`` and ``cmd_sync`` beside ``update_seq`` east of the array, room for the ECO beside the allocator
    * - east columns
      - ``p2_table`` (MY) and ``p3_table`` (R0), centred, facing one 18 um channel with the phase-2 select and phase-3 arbiter
    * - east strip, 9 um
      - result registers
 
 The lookup path crosses the middle once, from the west channel to the phase-2 address, and the p1(2) register sits on that route.
+
+The fabric side is placed at its loads in the core, not at its pins. The held command fields feed the walk's control logic in the ``clk`` cycle that starts a command, and the crossings that they start are bounded by one core period, while the AHB ports have 1.25 ns outside in a 2.5 ns ``hclk`` period. So the router puts ``ahb_slave`` and ``cmd_sync`` next to the update sequencer and runs the AHB wires from the north pins. In the layouts of runs 004 and 006 their registers lie 65 to 77 um south of the AHB pins, and the held fields 9 to 13 um from the walk's fetch counter, as run 008 traces. Moving them to the north edge would lengthen every crossing path by about that distance.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -698,7 +700,7 @@ Power grid
    * - M9
      - the mesh straps are the block's ``VDD`` and ``VSS`` pins
 
-The macros draw 13.8 mW (6 x 0.6 mW for the 64x28, 3 x 1.0 mW for the 256x32, 2 x 1.4 mW for the 256x64 and 2 x 2.2 mW for the 256x128). The standard-cell power comes from the activity of the workload run, and no figure exists yet. Static IR drop stays within 2% of the supply on each rail, ``VDD`` and ``VSS``. The block is one flat level, so the whole 2% is its own.
+The specification's macro figures are 13.8 mW in all (6 x 0.6 mW for the 64x28, 3 x 1.0 mW for the 256x32, 2 x 1.4 mW for the 256x64 and 2 x 2.2 mW for the 256x128), and the limits hold them. The standard-cell power comes from the activity of the workload run. Sign-off counts each macro at the power of its Liberty view and adds the specification's figure for its size on top. The SRAM views give every size the same clock energy (1.345 pJ on each edge) and leakage (128.9 uW), about 2.55 mW a macro at 893 MHz and 33.2 mW for the 13, so the macro group reads 47.0 mW of run 004's 54.8 mW at TT. The static drop is solved at that total. Both figures therefore count the macros at about 3.4 times the specification's figures, and both are estimates. Static IR drop stays within 2% of the supply on each rail, ``VDD`` and ``VSS``. The block is one flat level, so the whole 2% is its own.
 
 Cell estimate and threshold voltages
 ------------------------------------
@@ -856,6 +858,139 @@ Room for the ECO at the allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO's reserve compares start from registers, but the select between them hangs on the allocation signal, which the loop drives. On the grade's placement the patch, placed with every other cell locked, takes the allocation term's setup slack from about +110 ps to about -95 ps, since the new select loads the loop's any-match node. The grade's base leaves the placement room beside the allocator that the 893 MHz floorplan reserves, and the ECO stage repairs its own paths with a 40 ps margin, which sizes the drivers of that node along with the new cells. With the release's 10 ps margin the repaired allocator path left the row gate enables, which share the node, at +14.7 ps. The run record gives the figures of each step.
+
+Compact outline
+---------------
+
+The compact outline is the 893 MHz block on a die of at most 18,000 um2, the slot that the DPU's next floorplan gives each slice, with the same 2:1 shape and the same edges toward the parser, the action stage and the fabric. It is built in both revisions: the base function, and the ECO revision made by the same patch and ECO stage on the compact base's final database. The RTL, the ECO patch, the design description, the trace cases and the 893 MHz mode files are the release's, unchanged. ``make`` selects the outline with ``OUTLINE=compact``, which sources ``flow/outline_compact.tcl`` after the release settings and names the build folders and the sign-off configurations ``rfc_engine_compact`` and ``rfc_engine_compact_eco``. The released configurations build from the same settings as before.
+
+Outline
+~~~~~~~
+
+The outline is stated in rows of 0.27 um. 339 rows give a core of 183.06 x 91.53 um (3,390 sites) and, with the release's 2.16 um margins, a die of 187.38 x 95.85 um, 17,960 um2. 340 rows would give 18,063 um2. The release's rule that the phase-0 stack ends within a row of the north edge allows only row counts of 7 modulo 8, which would mean 335 rows (17,553 um2), so it is replaced. The stack hangs from the highest 2.16 um grid line that keeps it inside the core (84.24 um), its top lies 1.29 um below the core's edge, inside its own halo, and no row is lost.
+
+.. list-table:: Area of the compact outline (floorplan and final layout of run 008)
+   :header-rows: 1
+
+   * - Item
+     - Area
+     - Share
+   * - core, 339 rows
+     - 16,756 um2
+     -
+   * - standard cells with the scan twins of the flip-flops, at the floorplan
+     - 5,451 um2
+     -
+   * - macros
+     - 5,794 um2
+     -
+   * - halos, 2 um, clipped to the core and counted once
+     - 2,164 um2
+     -
+   * - room outside the macros and halos
+     - 8,798 um2
+     -
+   * - utilization (cells, taps and macros over the core), floorplan
+     -
+     - 67.1%
+   * - utilization, placed
+     -
+     - 68.8%
+   * - utilization, final (planned at most 73%)
+     -
+     - 72.3%
+   * - cells' share of the room, floorplan and final
+     -
+     - 62.0% and 71.8%
+   * - the middle's own density, final
+     - 4,777 um2 of cells in 6,358 um2
+     - 75.1%
+
+The release's cells fill about 34% of the same room. The middle is the region between the halos of the bitmap column and ``p2_table``, less ``p1_table[2]`` and its halo. It holds the class-match array, the update sequencer and the fabric side, and it is the densest part of the block. The plan's figures before placement were 67.6% and 70%. Placement, the tree, the hold buffers of a 20 ps margin and the repair added 5.2 points, against 2.3 on the release die, so the end figure is set at 73% and the project's target check holds the final layout to it.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The release's columns and channels take 107.4 um of the width, which leaves the array and the sequencer about 5,000 um2 for 5,650 um2 of cells. So the arrangement is redesigned from the data flow. The columns are packed against each other where no pins face, two back-to-back macros share one 4 um gap (their halos), the channels are sized from their own cells and crossing tracks, and every macro stands on the 2.16 um grid from the south edge of the core with its pins toward the logic that drives its address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east (x from the core's west edge)
+     - Content
+     - Reason
+   * - west column, 0 um
+     - ``p0_table[0..5]`` (MY, pins east) from 84.24 um down at 8.64 um pitch
+     - the key pins need 12.5 um of the west edge clear of halos, and the stack alone leaves 39 um below it. The release's worst drop is at ``p0_table[0]``, so the pitch stays.
+   * - west channel, 10 um between macros
+     - input registers, phase-0 selects, phase-1 arbiters, hold buffers on the phase-0 and phase-1 inputs, and the room under the phase-0 stack
+     - the lookup logic here is about 120 um2 and its hold buffers about as much. Each macro's pins need M4 access and M5 and M7 tracks down the channel, about 180 vertical tracks in 10 um.
+   * - phase-1 column, 24.62 um
+     - ``p1_table[1]`` on the south edge and ``p1_table[0]`` at 47.52 um (R0, pins west)
+     - their addresses come from the phase-0 selects in the west channel
+   * - bitmap column, 36.99 um
+     - ``bitmap_b`` on the south edge and ``bitmap_a`` at 47.52 um (MY, pins east), back to back with the phase-1 column
+     - the bitmaps load the array's rows and form its candidates, so they face the array across no channel, and the middle stays one rectangle
+   * - middle, 57.87 to 116.74 um between halos
+     - ``class_match``, ``update_seq``, ``ahb_slave`` and ``cmd_sync``
+     - placed by the router from the netlist, array to the west next to the bitmaps, the sequencer and the fabric side to the east next to the tables they write
+   * - ``p1_table[2]``, 120.74 um
+     - on the south edge (R0, pins west), back to back with ``p2_table``
+     - its address crosses the middle once, like the phase-2 address, and its word reaches the phase-3 address across ``p2_table`` alone
+   * - east columns, 133.11 and 161.84 um
+     - ``p2_table`` (MY) and ``p3_table`` (R0) on the south edge, facing one 12 um channel with the phase-2 select and phase-3 arbiter
+     - the channel holds the selects, the sequencer's write registers for both tables and the hold buffers of 280 inputs
+   * - east strip, 4.5 um
+     - result registers
+     - 2.5 um of rows beside the halo, and the result pins clear of it
+
+A first arrangement put ``p1_table[2]`` back to back with ``p1_table[1]`` and the bitmap column back to back with ``p2_table``. The array then spilled west of the phase-1 column, its nets crowded the west pin faces of ``p1_table[1]``, and the allocator's free-row logic kept 54 ps of setup slack at global routing, against 96 ps with the arrangement above. Run 008 gives both.
+
+Part of the array still takes the room under the phase-0 stack, since the middle alone does not hold it at the placement density. Its rows there reach the middle over the phase-1 and bitmap columns on M6.
+
+.. list-table:: M6 crossings of the compact outline (global routing of run 008)
+   :header-rows: 1
+
+   * - Macro
+     - Nets across on M6
+     - Tracks used
+   * - ``p1_table[0]``, ``p1_table[1]``
+     - 132, 262
+     - 23%, 45%
+   * - ``bitmap_a``, ``bitmap_b``
+     - 130, 252
+     - 22%, 43%
+   * - ``p1_table[2]``
+     - 190
+     - 33%
+   * - ``p2_table``, ``p3_table``
+     - 276, 29
+     - 24%, 3%
+
+Pins
+~~~~
+
+The pins keep their ports, edges and order, 0.192 um apart in free stretches of the shorter edges clear of the halos. The key pins slide south of the phase-0 stack, to 28.8 to 41.1 um of the west edge. The result pins stand at the middle of the east edge (45.7 to 50.1 um), the AHB pins at 85.3 to 102.2 um of the north edge, over the middle, and the scan pins and ``clk``, ``rst_n`` and ``scan_en`` on the south edge at 57.9 to 120.8 um, clear of the macro columns.
+
+Fabric side
+~~~~~~~~~~~
+
+``ahb_slave`` and ``cmd_sync`` sit beside the update sequencer, not at the north edge. The held command fields feed the walk's control logic in the same ``clk`` cycle and are bounded by one core period, while the AHB ports have 1.25 ns outside in a 2.5 ns ``hclk`` period, so the router places the fabric side at its core loads and runs the AHB wires from the north pins. In the release's layouts the fabric side's registers are 65 to 77 um south of the AHB pins, next to the sequencer, and the held fields are 9 to 13 um from the walk's fetch counter. The compact layout gives the same arrangement (run 008).
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The period, uncertainty and port budgets are the release's, so every path group keeps its 893 MHz budget, and the compact layout is judged against run 004's worst paths by group. Rows of the array that sit under the phase-0 stack share their row gate with rows in the middle, and the gate's clock then reaches them over the phase-1 and bitmap columns, where no buffer can stand. Built to the constraints' 60 ps, such a net reached 60.7 ps at a leaf buffer's input at sign-off. The compact tree is therefore built to 50 ps and keeps the 60 ps limit at every pin with about 10 ps to spare, at the cost of about 50 ps more ``clk`` latency. Hold is repaired to 20 ps, since detailed routing round the denser placement took about 7 ps more from it than on the release die.
+
+Room for the ECO
+~~~~~~~~~~~~~~~~
+
+The ECO adds about 60 cells at the allocator, about 15 um2 or 1,000 sites. ``make eco-room`` counts the free sites, fill included, within 8 um of the allocation term and the free-row count on the final layout. The compact base of run 008 leaves 6,257 sites there (91 um2, 36% of the rows), against 7,164 (45%) on the release die.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+Power is the release's, now on 30% less area. The compact grid takes the 1 GHz grade's M7 and M8 straps at a 7.2 um pitch setting (6.96 and 6.88 um fitted), with M5, M6 and the M9 pins as in the release. ``make ir-estimate`` on the compact placement reads 8.41 mV on ``VSS`` and 7.48 mV on ``VDD`` at ``p0_table[0]``, which the ratio of run 004 (0.71) turns into about 11.8 mV (1.7%) at sign-off, within the 2% limit (14.0 mV).
 
 Verification
 ------------
