@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault that a review of the specification showed with a worked case, with its severity, the fix now in the Bokaro-RFC specification and the bench run or layout run that is to cover it.
 
-Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built.
+Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built. Rows 27 to 31 come from a review of the compact outline plan, worked from the requirements, the specification and the scripts and records of release 1.1 before the compact floorplan was placed.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +144,28 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - minor
      - The grade's reset budget is given in time in the integration notes.
      - sign-off port budgets of the grade
+   * - 27
+     - Compact outline review. The tallest 2:1 core within 18,000 um2 has 339 rows (91.53 um). With ``p1_table[2]`` on the south edge, ``p0_table[5]`` starts on the next 2.16 um grid line (43.2 um), and five 8.64 um pitches put ``p0_table[0]`` at 86.4 to 92.4 um, 0.87 um over the core. The release's macro script floors it instead and overlaps ``p1_table[2]`` by 0.96 um.
+     - serious
+     - ``p1_table[2]`` leaves the west column and stands back to back with ``p2_table``. The phase-0 stack keeps its 8.64 um pitch and hangs from the highest grid line inside the core.
+     - floorplan check of the compact placement (every macro inside the core, on the grid, no overlap, the west column holding the phase-0 tables alone), with its failing layouts
+   * - 28
+     - Compact outline review. The 65 key pins need 12.48 um of west edge clear of halos. With the stack from 42.4 um and ``p1_table[2]`` below it, the free stretch is under 4 um and the pin script stops; a 6.48 um stack pitch leaves 5.8 um (30 pins).
+     - serious
+     - The west column holds the phase-0 stack alone, which leaves 39 um of the west edge below it for the key pins.
+     - pin placement of the compact floorplan; the floorplan check's pins-clear-of-halos line; the LEF pin-order check of the compact views
+   * - 29
+     - Compact outline review. 183.3 x 91.6 um is 339.3 rows. The release's rule that the phase-0 stack ends within a row of the north edge allows only row counts of 7 modulo 8, so the script rounds 340 rows up to 343, a die of 18,372 um2, over the 18,000 um2 limit.
+     - minor
+     - The outline is given in rows (339, a die of 17,960 um2), and the rule is replaced by the stack hanging from the highest grid line inside the core.
+     - sign-off goal on die area; the floorplan check's row count, with a failing 340-row layout
+   * - 30
+     - Compact outline review. The halos cover about 2,070 um2, not 1,500, so the cells fill 63% of the room at the floorplan and 67% at the end, and the middle, with the array and the sequencer, 69% or more.
+     - minor
+     - The specification gives the area table from the compact layout (2,164 um2 of halos, 62.0% and 71.8% of the room, 75.1% in the middle) and judges congestion, placement density and the ECO's room from it.
+     - global-route congestion over the array and the macro columns; ``make eco-room``; the ECO's disturbance counts
+   * - 31
+     - Compact outline review. The floorplan check reads only the release settings: it holds utilization to 47% within 4 points and encodes ``p1_table[2]`` in the west column and both bitmap macros on the south edge, so a correct compact placement fails it.
+     - minor
+     - The floorplan and target checks read the outline file and, for the compact arrangement, its own rules and utilization plan.
+     - floorplan check on the compact placement in CI, and its failing runs on three bad compact layouts
