@@ -259,7 +259,7 @@ endif
 # sign-off of both revisions: for each, the command in full, both modes and all corners, then the project's own
 # checks of the final layout and the path report; every part runs, and the target fails if any part does
 SIGNOFF_OUT := build/signoff/$(CONFIG)
-SIGNOFF_JOBS := 6
+SIGNOFF_JOBS := 5
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS :=
 SRAM_MODELS := $(wildcard tb/macros/*.sv)
