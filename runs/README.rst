@@ -86,3 +86,23 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 6,223 um2
      - SIGNOFF PASS, 77 cells added or resized and 6 moved, figures recorded in ``signoff.csv``
+   * - `008 <008_compact_base.rst>`_
+     - ``0e5104a``
+     - GDS, whole sign-off of all six configurations; this record covers the compact base and the four released configurations
+     - +112.3 ps (compact)
+     - 0
+     - +15.4 ps
+     - 0 (10 edges over the derated capacity, all with free tracks)
+     - 0
+     - 6,228 um2
+     - SIGNOFF PASS for the compact base on a 17,960 um2 die and for the four released configurations, whose layouts equal release 1.1's byte for byte; figures recorded in ``signoff.csv``
+   * - `009 <009_compact_eco.rst>`_
+     - ``0e5104a``
+     - ECO on run 008's compact layout, GDS, whole sign-off of the compact ECO revision
+     - +105.5 ps
+     - 0
+     - +15.3 ps
+     - 0
+     - 0
+     - 6,233 um2
+     - SIGNOFF PASS, 74 cells added or resized and 6 moved, figures recorded in ``signoff.csv``

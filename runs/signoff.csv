@@ -54,6 +54,43 @@ rfc_engine_1g_eco,setup_slack_ns,0.063928
 rfc_engine_1g_eco,synth_cells,31175
 rfc_engine_1g_eco,timed_endpoints,34784
 rfc_engine_1g_eco,wire_length_um,321601
+rfc_engine_compact,bench_latency_max_cycles,6
+rfc_engine_compact,bench_latency_min_cycles,6
+rfc_engine_compact,bench_peak_lookups_per_cycle,1
+rfc_engine_compact,bench_update_max_cycles,11381
+rfc_engine_compact,cell_area_um2,6227.72
+rfc_engine_compact,core_area_um2,16755.5
+rfc_engine_compact,die_area_um2,17960.4
+rfc_engine_compact,excepted_endpoints,4404
+rfc_engine_compact,exceptions,6
+rfc_engine_compact,hold_slack_ns,0.015396
+rfc_engine_compact,latency_spread_cycles,0
+rfc_engine_compact,max_delays_ns,1.119
+rfc_engine_compact,period_ns,1.119
+rfc_engine_compact,power_mw,54.5179
+rfc_engine_compact,setup_slack_ns,0.112313
+rfc_engine_compact,synth_cells,31180
+rfc_engine_compact,timed_endpoints,34760
+rfc_engine_compact,wire_length_um,321563
+rfc_engine_compact_eco,bench_latency_max_cycles,6
+rfc_engine_compact_eco,bench_latency_min_cycles,6
+rfc_engine_compact_eco,bench_peak_lookups_per_cycle,1
+rfc_engine_compact_eco,bench_update_max_cycles,11408
+rfc_engine_compact_eco,cell_area_um2,6233.05
+rfc_engine_compact_eco,core_area_um2,16755.5
+rfc_engine_compact_eco,die_area_um2,17960.4
+rfc_engine_compact_eco,eco_cells_changed,74
+rfc_engine_compact_eco,excepted_endpoints,4408
+rfc_engine_compact_eco,exceptions,6
+rfc_engine_compact_eco,hold_slack_ns,0.01527
+rfc_engine_compact_eco,latency_spread_cycles,0
+rfc_engine_compact_eco,max_delays_ns,1.119
+rfc_engine_compact_eco,period_ns,1.119
+rfc_engine_compact_eco,power_mw,54.5266
+rfc_engine_compact_eco,setup_slack_ns,0.105455
+rfc_engine_compact_eco,synth_cells,31170
+rfc_engine_compact_eco,timed_endpoints,34784
+rfc_engine_compact_eco,wire_length_um,323125
 rfc_engine_eco,bench_latency_max_cycles,6
 rfc_engine_eco,bench_latency_min_cycles,6
 rfc_engine_eco,bench_peak_lookups_per_cycle,1
