@@ -931,7 +931,7 @@ The release's columns and channels take 107.4 um of the width, which leaves the 
    * - bitmap column, 36.99 um
      - ``bitmap_b`` on the south edge and ``bitmap_a`` at 47.52 um (MY, pins east), back to back with the phase-1 column
      - the bitmaps load the array's rows and form its candidates, so they face the array across no channel, and the middle stays one rectangle
-   * - middle, 57.87 to 116.74 um between halos
+   * - middle, 55.71 to 131.11 um between halos (to 118.74 um beside ``p1_table[2]``)
      - ``class_match``, ``update_seq``, ``ahb_slave`` and ``cmd_sync``
      - placed by the router from the netlist, array to the west next to the bitmaps, the sequencer and the fabric side to the east next to the tables they write
    * - ``p1_table[2]``, 120.74 um
