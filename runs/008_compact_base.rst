@@ -331,8 +331,11 @@ In every layout the router puts ``ahb_slave`` and ``cmd_sync`` beside the update
 
 The held command fields feed the walk's control in the ``clk`` cycle that starts a command, and the crossings they start are bounded by one core period, while the AHB ports have 1.25 ns outside in a 2.5 ns ``hclk`` period. The specification's floorplan table now places the fabric side beside the update sequencer with this reason, and the compact section says the same.
 
+``make handoff`` in the same checkout wrote the compact views into ``build/handoff/compact/base`` and ``build/handoff/compact/eco`` (LEF 187.38 x 95.85 um with the pin order checked, Liberty of both modes at SS, TT and FF, netlist, SPEF, SDC, GDS and a verified manifest). Its FF Liberty run of the base prints a worst hold of +11.1 ps, against sign-off's +15.4 ps. The views leave out the port driver, as on the release die (run 006), and the path behind the 4.3 ps here was not traced.
+
 Weaknesses and what was not judged:
 
+* The hand-off views' FF hold reads 4.3 ps below sign-off on the compact base, more than the 1 ps on the release die, and the path was not traced.
 * Part of the class-match array takes the room under the phase-0 stack, since the middle does not hold it at the placement density, and its row clocks cross two macro columns. The tree is built to 50 ps for it, which costs about 50 ps of ``clk`` latency against the release die.
 * The 1 GHz crossings stay at +85.4 ps against their +252 ps budget. The cause is traced, and no fix was run on the released grade.
 * The drop estimate before routing now rests on two ratios to sign-off (0.71 on the release die, 0.76 here).
