@@ -10,7 +10,7 @@ The compact base layout of run 008, 187 x 96 um, with routing, supply, fill and 
 
 All six configurations are signed off. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `0e5104a` built the three builds side by side from the RTL to GDS, each its base revision and then its ECO revision on that base's final layout, gave **SIGNOFF PASS** for each of `rfc_engine`, `rfc_engine_eco`, `rfc_engine_1g`, `rfc_engine_1g_eco`, `rfc_engine_compact` and `rfc_engine_compact_eco`, and passed the project's own checks on each (runs 008 and 009, [runs/008_compact_base.rst](runs/008_compact_base.rst) and [runs/009_compact_eco.rst](runs/009_compact_eco.rst)). The final DEF and netlist of the four released configurations are byte for byte those of a build of release 1.1's sources at the same thread count, so their figures are still those of runs 004 to 007.
 
-**Release 1.2** is the commit that adds this paragraph. It holds the sources and scripts of `0e5104a` with the recorded figures of runs 008 and 009, the run records and documents. `signoff run --release` on the build of that run, with the records of commit `dc8b11c`, gave SIGNOFF PASS for all six configurations: `rfc_engine` (29 checks passed, record 20 of 20), `rfc_engine_eco` (30 passed, record 21 of 21), `rfc_engine_1g` (29 passed, record 20 of 20), `rfc_engine_1g_eco` (30 passed, record 21 of 21), `rfc_engine_compact` (29 passed, record 20 of 20) and `rfc_engine_compact_eco` (30 passed, record 21 of 21). `make handoff` in the same checkout wrote the views of all six into `build/handoff/base`, `build/handoff/eco`, `build/handoff/1g/base`, `build/handoff/1g/eco`, `build/handoff/compact/base` and `build/handoff/compact/eco`, with the pin order checked on all six LEF files and each manifest verified. CI (`bash .ci/run`) passed 14 of 14 steps on a clean checkout of `dc8b11c`. Releases 1.0 (`faf52d9`) and 1.1 (`e21af75`) stay as released. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
+**Release 1.2 is commit `b346b97`.** It holds the sources and scripts of `0e5104a` with the recorded figures of runs 008 and 009, the run records and documents. `signoff run --release` on the build of that run, with the records of commit `dc8b11c`, gave SIGNOFF PASS for all six configurations: `rfc_engine` (29 checks passed, record 20 of 20), `rfc_engine_eco` (30 passed, record 21 of 21), `rfc_engine_1g` (29 passed, record 20 of 20), `rfc_engine_1g_eco` (30 passed, record 21 of 21), `rfc_engine_compact` (29 passed, record 20 of 20) and `rfc_engine_compact_eco` (30 passed, record 21 of 21). `make handoff` in the same checkout wrote the views of all six into `build/handoff/base`, `build/handoff/eco`, `build/handoff/1g/base`, `build/handoff/1g/eco`, `build/handoff/compact/base` and `build/handoff/compact/eco`, with the pin order checked on all six LEF files and each manifest verified. CI (`bash .ci/run`) passed 14 of 14 steps on a clean checkout of `dc8b11c`. Releases 1.0 (`faf52d9`) and 1.1 (`e21af75`) stay as released. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
 
 ## Targets and results
 
