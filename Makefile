@@ -35,11 +35,15 @@ FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
-STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)" OUTLINE_SETTINGS="$(OUTLINE_SETTINGS)"
+SPARE_DB := $(BUILD)/spares/spares.odb
+SPARE_TABLE := $(BUILD)/spares/islands.tsv
+
+STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)" OUTLINE_SETTINGS="$(OUTLINE_SETTINGS)" \
+  SPARE_TABLE=$(SPARE_TABLE)
 # from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
-.PHONY: ci-grade ir-estimate signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
+.PHONY: spares ci-grade ir-estimate signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
 	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-model check-cases cases ci-signoff ci-eco model handoff
 .DELETE_ON_ERROR:
@@ -86,16 +90,28 @@ $(GLOBAL_DB): $(BUILD)/global_place/inputs.sha
 	  $(ROUTER) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || { tail -30 $(@D)/global_place.log; exit 1; }
 	grep -E "^scan:" $(@D)/global_place.log
 
+# spare islands on a grid over the rows, placed from the registers' places, then the chains stitched again
+spares: $(SPARE_DB)
+
+$(BUILD)/spares/inputs.sha: $(GLOBAL_DB) $(FLOW_COMMON) flow/spares.tcl flow/spare_places.py flow/scan.tcl flow/report.tcl \
+		tools/tools.mk $(SDC_ALL) FORCE
+	$(call stamp,$(THREADS))
+
+$(SPARE_DB): $(BUILD)/spares/inputs.sha
+	$(STAGE_ENV) STAGE_INPUT=$(GLOBAL_DB) STAGE_DIR=$(@D) \
+	  $(ROUTER) flow/spares.tcl > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }
+	grep -E "^spares:|^scan:" $(@D)/spares.log
+
 # repair and detailed placement at the slow corner
 place: $(PLACE_DB)
 
-$(BUILD)/detail_place/inputs.sha: $(GLOBAL_DB) $(FLOW_COMMON) flow/detail_place.tcl tools/tools.mk $(SDC_ALL) FORCE
+$(BUILD)/detail_place/inputs.sha: $(SPARE_DB) $(FLOW_COMMON) flow/detail_place.tcl flow/report.tcl tools/tools.mk $(SDC_ALL) FORCE
 	$(call stamp,$(THREADS))
 
 $(PLACE_DB): $(BUILD)/detail_place/inputs.sha
-	$(STAGE_ENV) STAGE_INPUT=$(GLOBAL_DB) STAGE_DIR=$(@D) \
+	$(STAGE_ENV) STAGE_INPUT=$(SPARE_DB) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/detail_place.tcl > $(@D)/detail_place.log 2>&1 || { tail -30 $(@D)/detail_place.log; exit 1; }
-	grep -E "^worst slack|^tns|^Design area|^cells:" $(@D)/detail_place.log
+	grep -E "^worst slack|^tns|^Design area|^cells:|^spares:" $(@D)/detail_place.log
 
 $(PLACE_DEF): $(PLACE_DB)
 $(GLOBAL_DEF): $(GLOBAL_DB)
@@ -110,7 +126,7 @@ $(BUILD)/clock_tree/inputs.sha: $(PLACE_DB) $(FLOW_COMMON) flow/clock_tree.tcl f
 $(TREE_DB): $(BUILD)/clock_tree/inputs.sha
 	$(LATE_STAGE_ENV) STAGE_INPUT=$(PLACE_DB) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/clock_tree.tcl > $(@D)/clock_tree.log 2>&1 || { tail -30 $(@D)/clock_tree.log; exit 1; }
-	grep -E "^timing:|^clock:|^scan_en:" $(@D)/clock_tree.log
+	grep -E "^timing:|^clock:|^scan_en:|^spares:" $(@D)/clock_tree.log
 
 # global routing on M2 to M7 with no overflow, repair on the routes, congestion over the macros
 global-route: $(GROUTE_DB)
@@ -121,7 +137,7 @@ $(BUILD)/global_route/inputs.sha: $(TREE_DB) $(FLOW_COMMON) flow/global_route.tc
 $(GROUTE_DB): $(BUILD)/global_route/inputs.sha
 	$(LATE_STAGE_ENV) STAGE_INPUT=$(TREE_DB) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || { tail -30 $(@D)/global_route.log; exit 1; }
-	grep -E "^timing:|^congestion:|GRT-9038|GRT-9011|^Total " $(@D)/global_route.log
+	grep -E "^timing:|^congestion:|GRT-9038|GRT-9011|^Total |^spares:" $(@D)/global_route.log
 
 # detailed routing, clean by the router's own check
 route: $(ROUTE_DB)
@@ -132,18 +148,18 @@ $(BUILD)/detail_route/inputs.sha: $(GROUTE_DB) $(FLOW_COMMON) flow/detail_route.
 $(ROUTE_DB): $(BUILD)/detail_route/inputs.sha
 	$(LATE_STAGE_ENV) STAGE_INPUT=$(GROUTE_DB) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 || { tail -30 $(@D)/detail_route.log; exit 1; }
-	grep -E "^timing:|^clock:|^route:" $(@D)/detail_route.log
+	grep -E "^timing:|^clock:|^route:|^spares:" $(@D)/detail_route.log
 
 # fill, final database, DEF and netlist
 final: $(FINAL_DEF)
 
-$(BUILD)/final/inputs.sha: $(ROUTE_DB) $(FLOW_COMMON) flow/finish.tcl tools/tools.mk FORCE
+$(BUILD)/final/inputs.sha: $(ROUTE_DB) $(FLOW_COMMON) flow/finish.tcl flow/report.tcl tools/tools.mk FORCE
 	$(call stamp,$(THREADS))
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha
 	$(STAGE_ENV) STAGE_INPUT=$(ROUTE_DB) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
-	grep -E "^finish:|^Design area" $(@D)/finish.log
+	grep -E "^finish:|^Design area|^spares:" $(@D)/finish.log
 
 # the final stage writes these beside its database; their dates follow it so that the GDS and sign-off see a rerun
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)

@@ -106,6 +106,7 @@ check_placement -verbose
 file mkdir $::env(STAGE_DIR)
 write_db $::env(STAGE_DIR)/clock_tree.odb
 write_def $::env(STAGE_DIR)/clock_tree.def
+spare_report clock_tree
 
 estimate_parasitics -placement
 stage_report clock_tree

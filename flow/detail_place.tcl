@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
 
 estimate_parasitics -placement
 buffer_ports
@@ -13,6 +14,7 @@ file mkdir $::env(STAGE_DIR)
 write_db $::env(STAGE_DIR)/detail_place.odb
 write_def $::env(STAGE_DIR)/detail_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(STAGE_DIR)/detail_place.v
+spare_report detail_place
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(STAGE_DIR)/setup_paths.rpt

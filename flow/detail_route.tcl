@@ -23,6 +23,7 @@ puts "route: $violations violations, $antennas antenna violations, $wiring wirin
 # the database and DEF are written before extraction, which drops the router's patches
 write_db $::env(STAGE_DIR)/detail_route.odb
 write_def $::env(STAGE_DIR)/detail_route.def
+spare_report detail_route
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_report detail_route

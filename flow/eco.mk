@@ -69,7 +69,7 @@ $(ECO_BUILD)/final/inputs.sha: $(ECO_SYNTH_NETLIST) $(ECO_BASE_DB) $(FLOW_COMMON
 $(ECO_FINAL_DB): $(ECO_BUILD)/final/inputs.sha
 	$(LATE_STAGE_ENV) STAGE_INPUT=$(ECO_BASE_DB) STAGE_DIR=$(@D) ECO_NETLIST=$(ECO_SYNTH_NETLIST) \
 	  $(ROUTER) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	grep -E "^eco_patch:|^eco:|^timing:|^route:" $(@D)/eco.log
+	grep -E "^eco_patch:|^eco:|^timing:|^route:|^spares:" $(@D)/eco.log
 
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DB)
 	test -s $@

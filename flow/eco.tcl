@@ -149,6 +149,7 @@ while {[llength $cut_nets]} {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
   }
   if {$loads || $driver eq "" || [regexp $sequential [[$driver getMaster] getName]]} continue
+  if {[string match spare_* [$driver getName]]} continue
   set inputs {}
   set outputs {}
   set live 0
@@ -233,6 +234,7 @@ proc chain_flops {index} {
 }
 set fabric_chain [chain_flops 7]
 if {![llength $fabric_chain]} { error "eco: chain 7 was not traced" }
+set fabric_flops [lmap inst $fabric_chain { if {[string match spare_* [$inst getName]]} continue; set inst }]
 
 proc nearest {where insts} {
   set best ""
@@ -250,7 +252,7 @@ proc nearest {where insts} {
 # new flops take the clock leaf and scan enable of the nearest fabric flop, and are
 # stitched into chain 7 just ahead of it, so that the chain's last flop stays
 foreach inst $registers {
-  set neighbour [nearest [dict get $place [$inst getName]] $fabric_chain]
+  set neighbour [nearest [dict get $place [$inst getName]] $fabric_flops]
   foreach pin {CLK SE} {
     set net [[$neighbour findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net
@@ -441,6 +443,7 @@ foreach net [$block getNets] {
 write_db $::env(STAGE_DIR)/$::env(TOP).odb
 write_def $::env(STAGE_DIR)/$::env(TOP).def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::env(STAGE_DIR)/$::env(TOP).v
+spare_report eco
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_report eco

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
 
 # every gap of the rows gets plain fill; decap cells could break spacing to the routed wires
 filler_placement $fill_cells
@@ -15,4 +16,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} { incr fill }
 }
 puts "finish: $fill fill cells"
+spare_report finish
 report_design_area

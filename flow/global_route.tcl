@@ -27,6 +27,7 @@ check_placement -verbose
 
 write_db $::env(STAGE_DIR)/global_route.odb
 write_def $::env(STAGE_DIR)/global_route.def
+spare_report global_route
 
 estimate_parasitics -global_routing
 stage_report global_route_repaired

@@ -45,3 +45,35 @@ proc stage_report {stage} {
     }
   }
 }
+
+# every island keeps its cells, masters, places and fixed status from the spares stage on
+proc spare_report {stage} {
+  set block [ord::get_db_block]
+  set table [open $::env(SPARE_TABLE)]
+  set islands {}
+  set faults {}
+  while {[gets $table line] >= 0} {
+    lassign $line index role name master x y orient clock
+    dict incr islands $index
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name removed"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} { lappend faults "$name is [[$inst getMaster] getName], not $master" }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} { lappend faults "$name moved" }
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "$name is [$inst getPlacementStatus]" }
+  }
+  close $table
+  set broken [llength [lmap {index count} $islands { if {$count == 15} continue; set index }]]
+  set extra 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { incr extra }
+  }
+  set extra [expr {$extra - [tcl::mathop::+ {*}[dict values $islands]]}]
+  if {[llength $faults] || $broken || $extra} {
+    puts "spares: $stage [join [lrange $faults 0 9] {, }]"
+    error "spares: $stage [llength $faults] island cells changed, $broken islands not of 15 cells, $extra cells named spare_ beyond the islands"
+  }
+  puts "spares: $stage [dict size $islands] islands of 15 cells each, masters, places and fixed status kept"
+}

@@ -66,3 +66,19 @@ set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# spare cells: one island of unloaded R cells in the sizes that the flow allows, in two rows, lower row first
+set spare_kit {
+  ff SDFHx1 xor XOR2x1 ao22 AO22x1 aoi21 AOI21x1 tie TIELOx1
+  inv0 INVx1 inv1 INVx1 buf BUFx2 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1 and AND2x2 or OR2x2 oai21 OAI21x1
+}
+set spare_lower_row {ff xor ao22 aoi21 tie}
+# registers of the fabric side, the command handshake, the update sequencer and the allocator need an island nearer
+set spare_near_units {u_ahb_slave. u_cmd_sync. u_update_seq. u_class_match.first_free u_class_match.second_free
+  u_class_match.alloc_term u_class_match.free_count}
+set spare_near 15.0
+set spare_far 30.0
+set spare_fabric_islands 4
+# island places: every 1.08 um along a row pair, every second row
+set spare_step_x 1.08
+set spare_step_rows 2

@@ -291,11 +291,16 @@ def simulate(netlist, functions, sequential, seed):
     return values
 
 
+def is_spare(cell):
+    """spare islands have inputs tied low that no synthesis of the RTL holds, so the patch never reads them"""
+    return cell.startswith("spare_")
+
+
 def endpoints(netlist, functions, sequential):
     """(key, net) of every register, macro and clock gate input but the clock, and of every output port"""
     found = {}
     for cell, master in netlist.cells.items():
-        if master in functions and master not in sequential:
+        if master in functions and master not in sequential or is_spare(cell):
             continue
         for pin, net in netlist.pins[cell].items():
             if pin in CLOCK_PINS or is_output_pin(master, pin) or pin in ("SI", "SE") and master.startswith("SDF"):
@@ -335,7 +340,7 @@ def main():
     # database nets by value; clock nets and nets on ports are taken last
     by_value = {}
     for net, value in base_values.items():
-        if net.startswith("<"):
+        if net.startswith("<") or is_spare(base.driver.get(net, ("", ""))[0]):
             continue
         by_value.setdefault(value, []).append(net)
 
@@ -349,7 +354,8 @@ def main():
 
     base_cells_by_key = {}
     for cell in base.cells:
-        base_cells_by_key.setdefault(register_key(cell), cell)
+        if not is_spare(cell):
+            base_cells_by_key.setdefault(register_key(cell), cell)
 
     base_ends = endpoints(base, functions, sequential)
     new_ends = endpoints(new, functions, sequential)
