@@ -457,3 +457,6 @@ include flow/handoff.mk
 
 # the ECO revision
 include flow/eco.mk
+
+# the metal-only revision
+include flow/eco_metal.mk

@@ -42,11 +42,17 @@ foreach corner $corners {
   }
 }
 
-if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
-  read_verilog $::env(STAGE_INPUT)
-  link_design $::env(TOP)
-} else {
-  read_db $::env(STAGE_INPUT)
+switch [file extension $::env(STAGE_INPUT)] {
+  .v {
+    read_verilog $::env(STAGE_INPUT)
+    link_design $::env(TOP)
+  }
+  .def {
+    read_def $::env(STAGE_INPUT)
+  }
+  default {
+    read_db $::env(STAGE_INPUT)
+  }
 }
 
 # scan_en is held by case analysis at sign-off; layout leaves it free and timed,
