@@ -94,13 +94,14 @@ $(GLOBAL_DB): $(BUILD)/global_place/inputs.sha
 spares: $(SPARE_DB)
 
 $(BUILD)/spares/inputs.sha: $(GLOBAL_DB) $(FLOW_COMMON) flow/spares.tcl flow/spare_places.py flow/scan.tcl flow/report.tcl \
+		scripts/check_spares.py scripts/def_reader.py \
 		tools/tools.mk $(SDC_ALL) FORCE
 	$(call stamp,$(THREADS))
 
 $(SPARE_DB): $(BUILD)/spares/inputs.sha
 	$(STAGE_ENV) STAGE_INPUT=$(GLOBAL_DB) STAGE_DIR=$(@D) \
 	  $(ROUTER) flow/spares.tcl > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }
-	grep -E "^spares:|^scan:" $(@D)/spares.log
+	grep -E "^spares:|^scan:|^(PASS|FAIL) " $(@D)/spares.log
 
 # repair and detailed placement at the slow corner
 place: $(PLACE_DB)
@@ -297,11 +298,13 @@ signoff:
 	done; \
 	exit $$status
 
-# one grade: its base revision, then the ECO revision on the base's final layout
+# one grade: its base revision, then the ECO revision on the base's final layout, and for the 893 MHz block the
+# metal-only revision on it too
 signoff-grade:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(if $(GRADE)$(OUTLINE),,$(MAKE) --no-print-directory signoff-metal || status=1;) \
 	exit $$status
 
 signoff-base: $(FINAL_GDS) $(FINAL_NETLIST)
@@ -311,6 +314,7 @@ signoff-base: $(FINAL_GDS) $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory check-clock-slew || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory report-paths || status=1; \
 	exit $$status
 
@@ -443,6 +447,11 @@ ci-grade:
 ci-compact:
 	$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-fails OUTLINE=compact
 
+# the spare-cell cover of a placed layout, and the check failing on bad layouts made from it
+.PHONY: ci-spares
+ci-spares: $(PLACE_DEF)
+	$(MAKE) --no-print-directory check-spares check-spares-fails FINAL_DEF=$(PLACE_DEF) -o $(PLACE_DEF)
+
 # the ECO patch applies to the base sources without fuzz, and the bench passes on the patched copy
 ci-eco: eco-source
 	signoff run signoff/$(CONFIG)_eco.toml --only lock,design,bench --out build/ci/signoff$(if $(GRADE),_$(GRADE))_eco -j $(THREADS)
@@ -460,3 +469,6 @@ include flow/eco.mk
 
 # the metal-only revision
 include flow/eco_metal.mk
+
+# spare-cell checks and maps
+include flow/spares.mk

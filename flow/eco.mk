@@ -15,7 +15,7 @@ ECO_FINAL_GDS := $(ECO_BUILD)/final/$(TOP).gds
 ECO_SIGNOFF_OUT := build/signoff/$(CONFIG)_eco
 
 # the project's own checks of a final layout and the path report, run on the ECO revision's files by a second make
-ECO_CHECKS := check-scan check-four-state check-targets \
+ECO_CHECKS := check-scan check-four-state check-targets check-spares \
   $(foreach target,check-clock-slew report-paths,$(if $(shell grep -s '^$(target):' Makefile),$(target)))
 
 .PHONY: eco-source eco-synth eco eco-gds signoff-eco

@@ -80,9 +80,10 @@ signoff-metal: $(METAL_FINAL_GDS) $(METAL_FINAL_NETLIST)
 	status=0; \
 	signoff run signoff/$(CONFIG)_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --out $(METAL_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(ECO_CHECKS) check-spares; do \
+	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(METAL_BUILD) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) FINAL_DB=$(METAL_FINAL_DB) \
 	    FINAL_DEF=$(METAL_FINAL_DEF) FINAL_NETLIST=$(METAL_FINAL_NETLIST) SRAM_MODELS="$(wildcard $(METAL_SOURCE)/tb/macros/*.sv)" \
+	    SPARE_CHECK_OPTIONS=--used-ok \
 	    -o $(METAL_FINAL_DB) -o $(METAL_FINAL_DEF) -o $(METAL_FINAL_NETLIST) || status=1; \
 	done; \
 	exit $$status

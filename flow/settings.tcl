@@ -78,6 +78,10 @@ set spare_near_units {u_ahb_slave. u_cmd_sync. u_update_seq. u_class_match.first
   u_class_match.alloc_term u_class_match.free_count}
 set spare_near 15.0
 set spare_far 30.0
+# registers move by a few um in legalization and repair after the islands are placed, so places are chosen for
+# reaches this much shorter
+set spare_margin 3.0
+set spare_settle_margin 2.0
 set spare_fabric_islands 4
 # island places: every 1.08 um along a row pair, every second row
 set spare_step_x 1.08

@@ -25,6 +25,7 @@ parser.add_argument("--step-rows", type=int, required=True)
 parser.add_argument("--near", type=float, required=True)
 parser.add_argument("--far", type=float, required=True)
 parser.add_argument("--fabric-islands", type=int, required=True)
+parser.add_argument("--existing", help="islands already placed, as this script writes them, which count toward the cover")
 args = parser.parse_args()
 dbu = args.dbu
 
@@ -64,6 +65,13 @@ for index in sorted(rows):
         if fits(rows[index], x, x + args.width) and fits(rows[index + 1], x, x + args.width):
             candidates.append((x, row_y[index]))
         x += step_x
+existing = {}
+if args.existing:
+    with open(args.existing) as handle:
+        for line in handle:
+            index, x, y, clock = line.split()
+            existing[len(candidates)] = (int(index), clock)
+            candidates.append((int(x), int(y)))
 if not candidates:
     sys.exit("spares: no free place for an island")
 
@@ -112,10 +120,15 @@ for c, (x, y) in enumerate(candidates):
 
 def take(c):
     chosen.append(c)
+    taken.add(c)
     x, y = candidates[c]
     for other in by_pair[y]:
         if abs(candidates[other][0] - x) < args.width + args.site:
             taken.add(other)
+
+
+for c in existing:
+    take(c)
 
 
 def cover(targets, reach_of, label):
@@ -148,6 +161,8 @@ after_far = len(chosen)
 
 
 def clock_of(c):
+    if c in existing:
+        return existing[c][1]
     return registers[nearest[c][1]][3] if nearest[c] else "clk"
 
 
@@ -172,10 +187,12 @@ while len(fabric) < args.fabric_islands and spare:
 if len(fabric) < args.fabric_islands:
     sys.exit(f"spares: only {len(fabric)} hclk islands fit beside the fabric side")
 
+first = max((index for index, _ in existing.values()), default=-1) + 1
+added = [c for c in chosen if c not in existing]
 with open(args.out, "w") as handle:
-    for index, c in enumerate(chosen):
+    for index, c in enumerate(added, start=first):
         x, y = candidates[c]
         handle.write(f"{index} {x} {y} {clock_of(c)}\n")
-print(f"spares: {len(candidates)} free places, {after_near} islands for the {args.near:g} um rule, "
-      f"{after_far - after_near} more for {args.far:g} um, {len(chosen) - after_far} more beside the fabric side; "
-      f"{len(fabric)} hclk islands there")
+print(f"spares: {len(candidates) - len(existing)} free places, {len(existing)} islands placed before, "
+      f"{after_near - len(existing)} added for the {args.near:g} um rule, {after_far - after_near} for {args.far:g} um, "
+      f"{len(chosen) - after_far} beside the fabric side; {len(fabric)} hclk islands there")

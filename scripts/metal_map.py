@@ -32,15 +32,12 @@ BASE = {
     "index_2_3_zero": lambda R, P: ~R("u_ahb_slave.phase_index[2]") & ~R("u_ahb_slave.phase_index[3]"),
     "status_index": lambda R, P: R("u_ahb_slave.phase_index[0]") & ~R("u_ahb_slave.phase_index[1]")
     & ~R("u_ahb_slave.phase_index[2]") & ~R("u_ahb_slave.phase_index[3]"),
-    "not_status_index": lambda R, P: ~(R("u_ahb_slave.phase_index[0]") & ~R("u_ahb_slave.phase_index[1]")
-                                       & ~R("u_ahb_slave.phase_index[2]") & ~R("u_ahb_slave.phase_index[3]")),
     "ctrl_write": lambda R, P: R("u_ahb_slave.write_phase") & ~R("u_ahb_slave.phase_index[0]")
     & ~R("u_ahb_slave.phase_index[1]") & ~R("u_ahb_slave.phase_index[2]") & ~R("u_ahb_slave.phase_index[3]"),
     "not_irq_en": lambda R, P: ~R("u_ahb_slave.irq_en"),
     "answer": lambda R, P: R("u_cmd_sync.req") & (R("u_cmd_sync.u_ack_sync.q") | ~R("u_cmd_sync.u_ready_sync.q")),
-    "ack_seen": lambda R, P: R("u_cmd_sync.u_ack_sync.q"),
-    "not_outcome_0": lambda R, P: ~R("u_cmd_sync.held_outcome[0]"),
-    "not_outcome_1": lambda R, P: ~R("u_cmd_sync.held_outcome[1]"),
+    "answer_outcome_0": lambda R, P: ~R("u_cmd_sync.u_ack_sync.q") | R("u_cmd_sync.held_outcome[0]"),
+    "answer_outcome_1": lambda R, P: ~R("u_cmd_sync.u_ack_sync.q") | R("u_cmd_sync.held_outcome[1]"),
     "hwdata_1": lambda R, P: P("ahb_hwdata[1]"),
     "hwdata_6": lambda R, P: P("ahb_hwdata[6]"),
     "hresetn": lambda R, P: P("hresetn"),
@@ -65,11 +62,10 @@ GATES = [
     ("ctrl_read", "AND2", {"A": "ctrl_read_low", "B": "index_2_3_zero"}, "CTRL read"),
     ("read_data_1", "AO22", {"A1": "ctrl_read", "A2": "irq_fail", "B1": "old_ahb_hrdata[1]", "B2": "old_ahb_hrdata[1]"},
      "HRDATA[1] with IRQ_FAIL"),
-    ("not_status_read", "OR2", {"A": "not_read_phase", "B": "not_status_index"}, "no STATUS read"),
-    ("failed_read", "NOR2", {"A": "not_status_read", "B": "not_failed"}, "STATUS read with FAILED set"),
+    ("read_failed", "NOR2", {"A": "not_read_phase", "B": "not_failed"}, "a read with FAILED set"),
+    ("failed_read", "AND2", {"A": "status_index", "B": "read_failed"}, "STATUS read with FAILED set"),
     ("read_data_6", "OR2", {"A": "old_ahb_hrdata[6]", "B": "failed_read"}, "HRDATA[6] with FAILED"),
-    ("done_outcome", "AND2", {"A": "not_outcome_0", "B": "not_outcome_1"}, "held outcome DONE"),
-    ("failing_outcome", "NAND2", {"A": "ack_seen", "B": "done_outcome"}, "outcome not DONE (an abort has no ack)"),
+    ("failing_outcome", "OR2", {"A": "answer_outcome_0", "B": "answer_outcome_1"}, "answer's outcome not DONE"),
     ("status_bit_6", "NAND2", {"A": "status_index", "B": "hwdata_6"}, "no STATUS write data bit 6"),
     ("failed_clear", "NOR2", {"A": "not_write_phase", "B": "status_bit_6"}, "FAILED cleared by a write of 1"),
     ("failed_kept", "NOR2", {"A": "not_failed", "B": "failed_clear"}, "FAILED held"),
@@ -166,7 +162,10 @@ def main():
 
     signals = {}
     sources = {}
+    read = {signal for _, _, pins, _ in GATES for signal in pins.values()}
     for name, function in BASE.items():
+        if name not in read:
+            continue
         value = function(base_register, base_port) & MASK
         if bin(value).count("1") < eco_patch.MIN_ONES or bin(value).count("1") > eco_patch.WIDTH - eco_patch.MIN_ONES:
             raise SystemExit(f"metal_map: {name} hardly toggles under the patterns, so it cannot be paired")
