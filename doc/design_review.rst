@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault that a review of the specification showed with a worked case, with its severity, the fix now in the Bokaro-RFC specification and the bench run or layout run that is to cover it.
 
-Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built. Rows 27 to 31 come from a review of the compact outline plan, worked from the requirements, the specification and the scripts and records of release 1.1 before the compact floorplan was placed.
+Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built. Rows 27 to 31 come from a review of the compact outline plan, worked from the requirements, the specification and the scripts and records of release 1.1 before the compact floorplan was placed. Rows 32 to 39 come from a review of the spare-cell and metal-only change plan, worked from the requirements, the specification and the scripts and records of release 1.2 before the islands were placed.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +169,43 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - minor
      - The floorplan and target checks read the outline file and, for the compact arrangement, its own rules and utilization plan.
      - floorplan check on the compact placement in CI, and its failing runs on three bad compact layouts
+   * - 32
+     - Spare cells review. The functional ECO's patch script takes every register input but CLK, SI and SE as an endpoint. An island flip-flop's D is tied low and has no counterpart in the patched synthesis, so the script stops with "D is in the database only" and no ECO revision can be rebuilt on a base with islands.
+     - serious
+     - Island cells are named ``spare_``. The patch script leaves them out of its endpoints and net matching, and the ECO stage out of its dead-cell sweep and its choice of chain-7 neighbours.
+     - ``make eco`` on the placed trial of run 010 and on every new base; SIGNOFF PASS of the three ECO revisions
+   * - 33
+     - Spare cells review. Islands made dont-touch from placement on stop the tree builder at a spare flip-flop that it must connect to a leaf, and refuse the chain stitch and the ECO stages' rewiring.
+     - serious
+     - Island flip-flops are fixed but not dont-touch. Gates, ties and tie nets are dont-touch once the supplies are connected, the metal stage clears it on the cells it uses, and every stage after the islands reports each island whole.
+     - the clock tree with the island flip-flops as sinks; scan shift through every chain; the island report of every stage
+   * - 34
+     - Spare cells review. With ``irq`` as DONE and IRQ_EN and a failing outcome bit, a loader that polls ``BUSY`` and writes the next ``CMD`` about 8 ``hclk`` cycles after a failing answer clears the outcome bits by the accept, so ``irq`` falls after about 20 ns and the handler reads no failure.
+     - serious
+     - A sticky ``STATUS.FAILED`` (bit 6, write 1 to clear, set by a failing answer, which wins over a clear in the same cycle, kept by an accept) and ``irq`` = IRQ_EN and (IRQ_FAIL ? FAILED : DONE), with ``CTRL.IRQ_FAIL`` in bit 1.
+     - metal bench run ``irq_fail`` (back-to-back commands after a failing answer); the interface's contention rows
+   * - 35
+     - Spare cells review. The NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5 and XOR2xp5 of the first kit are on the flow's and synthesis's dont-use list, so the kit was not drawn from the cells that the logic uses and a gate-for-gate match cannot exist.
+     - minor
+     - The kit uses the allowed x1 sizes, and the metal stage maps the change by function, checked against the patched synthesis under random patterns.
+     - the metal stage's report; equivalence of the metal revision at sign-off
+   * - 36
+     - Spare cells review. One tie cell holding every input of the island low would tie SE and SI too, so the flip-flop captures D in shift and its chain is one short.
+     - minor
+     - Only D and the gate inputs are tied. SE is on ``scan_en`` and SI on the chain.
+     - scan shift through every chain of every configuration
+   * - 37
+     - Spare cells review. 51 um2 of islands on the 16,755 um2 compact core is 0.3 points of utilization, not 0.6, since the release die's figure was taken on the core.
+     - minor
+     - Island area is given on the core for each build (0.22, 0.20 and 0.31 points on the final layouts).
+     - the target check against the compact plan of 73% (72.4% in run 010)
+   * - 38
+     - Spare cells review. Incremental detailed routing also moves neighbouring wires and clock trunks whatever their wire type or dont-touch says, and run 005 rerouted 237 nets for 66 cells. The frozen tree check sees cells, places and sinks, not trunk wires.
+     - minor
+     - The changed nets are routed in a session of their own from the DEF with every other net held as special wiring, and spliced back. No clock net's wiring may change, and at most 40 nets may be routed again.
+     - sign-off's frozen figures and goals of the metal revision; the stage's comparison of every clock net's wiring with the base
+   * - 39
+     - Spare cells review. An ``[[allow]]`` entry for spare cells is not needed by the structure check, and an entry whose name matches nothing fails.
+     - minor
+     - No entry is added unless the placed trial shows a finding. None did.
+     - sign-off structure check on the placed trial and on every new base

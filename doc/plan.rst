@@ -992,6 +992,97 @@ Power grid and drop
 
 Power is the release's, now on 30% less area. The compact grid takes the 1 GHz grade's M7 and M8 straps at a 7.2 um pitch setting (6.96 and 6.88 um fitted), with M5, M6 and the M9 pins as in the release. ``make ir-estimate`` on the compact placement reads 8.41 mV on ``VSS`` and 7.48 mV on ``VDD`` at ``p0_table[0]``, which the ratio of run 004 (0.71) turns into about 11.8 mV (1.7%) at sign-off, within the 2% limit (14.0 mV).
 
+Spare cells
+-----------
+
+Every base layout carries islands of unloaded cells, so that a logic change found after the masks are made is wired onto cells already in the base layers and changes only metal and via masks. The islands are the same in both revisions of a build, and the metal-only revision of the 893 MHz block is wired onto them (see Metal-only revision).
+
+.. list-table:: Island kit, R threshold
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Role in a change
+   * - ``SDFHx1``
+     - 1
+     - a new register, on its clock's tree and scan chain
+   * - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - polarity, a delay or a stronger driver
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - decodes and enables
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - terms into an existing net
+   * - ``AO22x1``, ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a select or a set and clear term
+   * - ``XOR2x1``
+     - 1
+     - a compare or a toggle
+   * - ``TIELOx1``
+     - 1
+     - holds the island's inputs low
+
+An island is 15 cells, 1.633 um2, in two rows of 3.08 um (the flip-flop, the XOR, the AO22, the AOI21 and the tie below, the rest above). The cells are the smallest that the flow allows. Synthesis and the flow bar the ``xp`` and ``x1p`` sizes, so a change cannot be copied gate for gate from a synthesis of the changed RTL, and it is mapped onto the kit by function. The R threshold is the one that the flow uses for most cells, which keeps leakage low.
+
+The tie cell drives the flip-flop's D input and every gate input of its own island. The flip-flop's SE is on ``scan_en`` and its SI on the chain of its clock, stitched by location with the other flip-flops, so that the chains keep their length in shift and the flip-flop is tested like any other. The gate outputs are left open. The flip-flop takes the clock of the register nearest its island, which is ``hclk`` beside the fabric side and ``clk`` elsewhere, as an ordinary sink of the tree, so that a change uses it without touching the tree.
+
+Islands are placed by the spares stage, after global placement and before the clock tree. It reads every register's place and clock from the database and the free stretches of the rows (taps, macros and their 2 um halos are left clear), and takes places on a grid of 1.08 um along pairs of rows starting on even rows. The coverage rule sets the density:
+
+* every register of ``ahb_slave``, ``cmd_sync``, the update sequencer and the allocator (first and second free, the allocation term and the free count) has a whole island within 15 um,
+* every other register has one within 30 um,
+* at least four islands with ``hclk`` flip-flops lie within 15 um of a register of ``ahb_slave``.
+
+The distance runs from a register's centre to the nearest point of an island's outline. Places are chosen greedily, the place that reaches the most registers not yet reached first, for the control registers and then for the rest. The islands therefore gather where late changes fall (the register map and interrupt of the fabric side, the command handshake, the update sequencer's control and the allocator) and are sparse over the match array and the lookup pipe. Registers move by several um when the placer settles round new islands and later in legalization and repair, so the first round of places is chosen for reaches 3 um shorter, the placer then runs again, and a second round adds islands for any register that is no longer within 2 um less than its reach. The project's check (``make check-spares``) holds every final layout to the rule at the full reaches.
+
+Island cells are fixed from the stage on. The gates, the tie cells and the tie nets are dont-touch once the supplies are connected, so that no repair, buffer removal or sweep removes, moves or resizes them and the tie's fanout is not buffered. The flip-flops are not dont-touch, because the tree builder connects their clock pins and the chains are stitched through them. Every later stage reports that each island keeps its 15 cells, masters and places, and stops if one does not. The functional ECO's patch script and stage leave ``spare_`` cells out of their endpoints, their net matching, their sweep of dead cells and their choice of chain-7 neighbours.
+
+.. list-table:: Islands by build (final layouts of run 010)
+   :header-rows: 1
+
+   * - Build
+     - Core
+     - Islands (``hclk``)
+     - Island cells
+     - Share of the core
+     - Utilization, final
+   * - 893 MHz, release die
+     - 24,152 um2
+     - 33 (4)
+     - 495, 53.9 um2
+     - 0.22 points
+     - 49.7%
+   * - 1 GHz, release die
+     - 24,152 um2
+     - 29 (4)
+     - 435, 47.4 um2
+     - 0.20 points
+     - 50.2%
+   * - compact outline
+     - 16,756 um2
+     - 32 (4)
+     - 480, 52.3 um2
+     - 0.31 points
+     - 72.4% (plan 73%)
+
+Each island flip-flop adds a register to its chain. Chains 0 to 6 and chain 7 lengths are given in the integration notes for each build.
+
+Metal-only revision
+-------------------
+
+The metal-only revision is the 893 MHz base revision with one late change, wired onto spare cells of the base layout so that only metal and via masks change. The change raises ``irq`` for failed commands only (``STATUS.FAILED`` in bit 6, ``CTRL.IRQ_FAIL`` in bit 1, and the select in front of the ``irq`` buffer). Its RTL, model, bench, cases and interface text come from the patch in ``eco_metal/``, which ``make`` applies to a copy as it does the ECO revision's. The change lies wholly in the ``hclk`` domain and adds two flip-flops.
+
+``make eco-metal`` starts from the base revision's final database (``build/rfc_engine/final``) and writes ``build/rfc_engine_metal``:
+
+1. The change is written as gates of the kit. Each input is a function of the base design's registers and ports, found among the database's nets by its values under 4,096 random patterns, as the functional ECO pairs nets, or the output of another gate of the change, or one of the two new registers. The five changed endpoints (the D inputs of ``FAILED`` and ``IRQ_FAIL``, ``irq``, ``HRDATA[1]`` and ``HRDATA[6]``) are compared with the patched RTL's own synthesis under the same patterns before anything is changed.
+2. The islands nearest the fabric registers are taken, two with ``hclk`` flip-flops and as many more as the gates need of each kind, so that few tie nets change. Each gate takes the free cell of its kind nearest the nets that it joins. The stage's report says which spare does what and how far it lies from its nets. The used cells leave their tie and lose dont-touch, and the three port buffers take the new functions.
+3. The changed nets lose their wires. A second session reads the edited DEF, turns every other net into special wiring with its shapes as they are, and routes the changed nets alone, so that the router can neither move a neighbour nor touch a clock trunk.
+4. The changed nets' wiring is put back into the edited DEF, which is then compared with the base revision's: components, pins and special nets must be the same text, no clock net's wiring may differ, and every net whose entry differs is counted.
+
+No cell is added, removed, moved or resized, and no fill changes. The sign-off configuration holds ports, pins, pin order, outline, the clock tree, the base layers and M8 and M9 to the base revision's final layout, sets a goal of at most 40 nets routed again, and judges equivalence against the patched RTL's synthesis. The change needs more gates than the dozen first estimated, because the kit has no three-input gates and the register flip-flops give only an inverted output, and every gate's output and every net that it reads count toward the 40. Run 011 gives the cells used, the nets and the masks that change.
+
 Verification
 ------------
 

@@ -101,6 +101,15 @@ while {$changed} {
   }
 }
 
+# spare islands are marked apart from the units, each by a white square at its place
+set islands {}
+foreach name $cells {
+  if {[regexp {^spare_(\d+)_} $name -> index]} {
+    unset -nocomplain unit($name)
+    dict lappend islands $index [[$block findInst $name] getBBox]
+  }
+}
+
 set counts {}
 foreach name $cells {
   if {[info exists unit($name)]} {
@@ -137,6 +146,14 @@ foreach inst $macros {
   add_label -position [list $x $y] -anchor center -color white -size [expr {round(8 * $scale)}] $label
 }
 
+# islands
+dict for {index boxes} $islands {
+  set x [ord::dbu_to_microns [expr {([[lindex $boxes 0] xMin] + [[lindex $boxes end] xMax]) / 2}]]
+  set y [ord::dbu_to_microns [[lindex $boxes 0] yMax]]
+  add_label -position [list $x $y] -anchor center -color white -size [expr {round(7 * $scale)}] "\u25a1"
+}
+puts "picture: [dict size $islands] spare islands marked"
+
 # legend below the die
 set die [$block getDieArea]
 set left [ord::dbu_to_microns [$die xMin]]
@@ -151,6 +168,7 @@ set legend {
   #ffff00 "fabric side"
   #640000 "lookup tables p0 to p3"
   #000064 "bitmap_a and bitmap_b"
+  #ffffff "spare island"
 }
 set column_width [expr {($right - $left) / 3}]
 set column 0
@@ -169,7 +187,8 @@ foreach {color text} $legend {
 # save_image only warns when it writes nothing, so a stale picture is removed first
 file delete $::env(PICTURE)
 gui::fit
-save_image -area [list [expr {$left - 3}] [expr {$bottom - 19}] [expr {$right + 3}] [expr {$top + 3}]] \
+set legend_rows [expr {(([llength $legend] / 2) + 2) / 3}]
+save_image -area [list [expr {$left - 3}] [expr {$bottom - 13 - 6 * $legend_rows}] [expr {$right + 3}] [expr {$top + 3}]] \
   -width $width $::env(PICTURE)
 if {![file exists $::env(PICTURE)]} {
   error "no picture written to $::env(PICTURE)"
