@@ -27,6 +27,7 @@ $(METAL_SOURCE)/design.json: $(METAL_BUILD)/source.sha
 	! grep -iE "fuzz|reject|hunk .*FAILED" $(METAL_BUILD)/patch.log
 	test -z "$$(find $(METAL_SOURCE) -name '*.rej' -o -name '*.orig')"
 	python3 scripts/eco_design.py --copy $(METAL_SOURCE) --folders "$(ECO_FOLDERS)"
+	python3 $(METAL_SOURCE)/model/gen_cases.py --check
 
 # synthesis of the patched RTL with the base revision's script and settings: the reference for equivalence
 metal-synth: $(METAL_SYNTH_NETLIST)
@@ -90,6 +91,7 @@ signoff-metal: $(METAL_FINAL_GDS) $(METAL_FINAL_NETLIST)
 
 # the metal patch applies to the base sources without fuzz, and the bench passes on the patched copy
 ci-metal: metal-source
+	cd $(METAL_SOURCE) && python3 -m unittest discover -s tests -p 'test_*.py'
 	signoff run signoff/$(CONFIG)_metal.toml --only lock,design,bench --out build/ci/signoff_metal -j $(THREADS)
 
 endif
