@@ -14,10 +14,11 @@ GRADE_HANDOFF_WORK := $(HANDOFF_WORK)$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(
 # the final folders that the views are read from; another folder given here is read as it is and never rebuilt
 HANDOFF_BASE_FINAL ?= $(BUILD)/final
 HANDOFF_ECO_FINAL ?= $(ECO_BUILD)/final
+HANDOFF_METAL_FINAL ?= $(METAL_BUILD)/final
 
-.PHONY: handoff-base handoff-eco handoff-grades handoff-views check-pin-order-fails compare-spef
+.PHONY: handoff-base handoff-eco handoff-metal handoff-grades handoff-views check-pin-order-fails compare-spef
 
-handoff: handoff-base handoff-eco $(if $(GRADE)$(OUTLINE),,handoff-grades)
+handoff: handoff-base handoff-eco $(if $(GRADE)$(OUTLINE),,handoff-metal handoff-grades)
 
 # every grade and outline by a make of its own; folders given on the command line reach it too, so point one at a
 # time at other final folders
@@ -31,6 +32,10 @@ handoff-base:
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff-views REVISION=eco REVISION_FINAL=$(HANDOFF_ECO_FINAL)
+
+# the metal-only revision of the 893 MHz block, with the mask layers that differ from the base revision's GDS
+handoff-metal:
+	$(MAKE) --no-print-directory handoff-views REVISION=metal REVISION_FINAL=$(HANDOFF_METAL_FINAL)
 
 # the final DEF and netlist have no recipe of their own, so within one run make keeps their old dates after the
 # final stage reruns: the GDS and the copies follow the database
@@ -47,7 +52,8 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 HANDOFF_TIMING_SDC := $(foreach mode,$(HANDOFF_MODES),$(VIEW_WORK)/sdc/$(TOP)_$(mode).sdc)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
-HANDOFF_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDC)
+HANDOFF_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDC) \
+  $(VIEWS)/spare_map.tsv $(if $(filter metal,$(REVISION)),$(VIEWS)/changed_layers.txt)
 
 handoff-views: $(VIEWS)/manifest.txt
 
@@ -59,6 +65,18 @@ $(VIEWS)/$(TOP).gds: $(REVISION_FINAL)/$(TOP).gds
 $(VIEWS)/$(TOP).v: $(REVISION_FINAL)/$(TOP).v $(REVISION_DB)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# every island cell with its place, clock and use
+$(VIEWS)/spare_map.tsv: $(REVISION_DEF) scripts/spare_map.py scripts/def_reader.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $(REVISION_DEF) --out $@
+
+# mask layers of the metal-only revision against the base revision, layer by layer
+$(VIEWS)/changed_layers.txt: $(REVISION_FINAL)/$(TOP).gds $(HANDOFF_BASE_FINAL)/$(TOP).gds scripts/compare_gds_layers.py
+	@mkdir -p $(@D)
+	python3 scripts/compare_gds_layers.py --before $(HANDOFF_BASE_FINAL)/$(TOP).gds --after $(REVISION_FINAL)/$(TOP).gds \
+	  --top $(TOP) --threads $(THREADS) --out $@
+	cat $@
 
 # abstract LEF
 $(VIEW_WORK)/abstract/inputs.sha: $(REVISION_DB) $(FLOW_COMMON) flow/handoff.tcl tools/tools.mk $(SDC_ALL) FORCE

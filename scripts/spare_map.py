@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", default=CELL_LEF)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rst", help="also write one row an island (place of its lower left cell, clock, used cells) "
+                                      "as a reStructuredText table, for the integration notes")
     arguments = parser.parse_args()
 
     try:
@@ -70,6 +72,18 @@ def main():
         out.write("\t".join(COLUMNS) + "\n")
         for row in rows:
             out.write("\t".join(row) + "\n")
+    if arguments.rst:
+        with open(arguments.rst, "w") as out:
+            out.write(".. list-table::\n   :header-rows: 1\n\n   * - Island\n     - x, y (um)\n     - Clock\n"
+                      "     - Used cells\n")
+            for index in sorted(islands):
+                cells_of = [row for row in rows if row[0] == str(index)]
+                placed = [row for row in cells_of if row[4] != "-"]
+                x = min(float(row[4]) for row in placed)
+                y = min(float(row[5]) for row in placed)
+                taken_here = [row[2] for row in cells_of if row[-1] == "yes"]
+                out.write(f"   * - {index}\n     - {x:.2f}, {y:.2f}\n     - ``{cells_of[0][7]}``\n"
+                          f"     - {', '.join(taken_here) if taken_here else 'none'}\n")
     taken = sum(1 for row in rows if row[-1] == "yes")
     print(f"spare_map: {len(islands)} islands, {len(rows)} cells, {taken} used, written to {arguments.out}")
     return 0
