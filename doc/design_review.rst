@@ -183,7 +183,7 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - Spare cells review. With ``irq`` as DONE and IRQ_EN and a failing outcome bit, a loader that polls ``BUSY`` and writes the next ``CMD`` about 8 ``hclk`` cycles after a failing answer clears the outcome bits by the accept, so ``irq`` falls after about 20 ns and the handler reads no failure.
      - serious
      - A sticky ``STATUS.FAILED`` (bit 6, write 1 to clear, set by a failing answer, which wins over a clear in the same cycle, kept by an accept) and ``irq`` = IRQ_EN and (IRQ_FAIL ? FAILED : DONE), with ``CTRL.IRQ_FAIL`` in bit 1.
-     - metal bench run ``irq_fail`` (back-to-back commands after a failing answer); the interface's contention rows
+     - the metal revision's bench tests ``metal_back_to_back`` (the next ``CMD`` written as soon as ``BUSY`` falls after a failing answer, ``irq`` checked high in every cycle until ``FAILED`` is cleared) and ``metal_collision`` (a clear swept over the answer's cycle); the interface's contention rows
    * - 35
      - Spare cells review. The NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5 and XOR2xp5 of the first kit are on the flow's and synthesis's dont-use list, so the kit was not drawn from the cells that the logic uses and a gate-for-gate match cannot exist.
      - minor

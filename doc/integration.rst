@@ -1,7 +1,7 @@
 Bokaro-RFC integration notes
 ============================
 
-Bokaro-RFC is delivered as one hard block, ``rfc_engine``, in two revisions of one footprint: the base revision and the ECO revision, which adds the allocator reserve. Each revision is built at two speed grades, 893 MHz and 1 GHz, from the same RTL and with the same pins, and the 893 MHz block also on a compact outline of 17,960 um2 (Compact outline below). The core is planned at about 222 x 111 um, twice as wide as tall, and the LEF gives the final outline. The ports and their behaviour are given in the Bokaro-RFC interface, and the internal organization in the Bokaro-RFC specification.
+Bokaro-RFC is delivered as one hard block, ``rfc_engine``, in two revisions of one footprint: the base revision and the ECO revision, which adds the allocator reserve. Each revision is built at two speed grades, 893 MHz and 1 GHz, from the same RTL and with the same pins, and the 893 MHz block also on a compact outline of 17,960 um2 (Compact outline below). The 893 MHz base revision also has a metal-only revision, which adds an interrupt on failed commands on spare cells of the base layers (Metal-only revision below). Every base layout carries spare-cell islands (Spare cells below). The core is planned at about 222 x 111 um, twice as wide as tall, and the LEF gives the final outline. The ports and their behaviour are given in the Bokaro-RFC interface, and the internal organization in the Bokaro-RFC specification.
 
 Both revisions of both grades are built by make from the same checkout, and the README gives the sign-off state and the run that each figure comes from. The hand-off views below are the reference for every figure of the layout.
 
@@ -137,6 +137,14 @@ Hand-off views
    * - SDC
      - ``rfc_engine_func.sdc``, ``rfc_engine_shift.sdc``
      - the constraints of each mode in one file, generated for this layout
+   * - spare map
+     - ``spare_map.tsv``
+     - every island cell: island, name, role, master, lower-left place in um, orientation, clock, and whether a change uses it
+   * - changed layers
+     - ``changed_layers.txt``, metal-only revision only
+     - every GDS layer compared with the base revision's, with the area of their difference
+
+The metal-only revision's views are in ``build/handoff/metal``, built by ``make handoff`` with the others or alone by ``make handoff-metal``.
 
 The two revisions differ only in the allocator reserve, which is inside the block.
 
@@ -180,7 +188,448 @@ The SRAM macros have a typical Liberty view only, derated by 10% at sign-off. Ti
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 and both clocks at 100 MHz. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, and every clock gate is open while ``scan_en`` is high. The chains are ordered by location after the first global placement. In the base revision's layout chains 0 to 5 hold 1,119 flip-flops each, chain 6 holds 1,116 and chain 7 holds 412. Chains 0 to 5 invert from ``scan_in`` to ``scan_out``, because the ASAP7 scan flip-flop has only an inverted output, and chains 6 and 7 do not. In the ECO revision the six new flip-flops join chain 7, which then holds 418 and does not invert. The order of each chain is in the routed netlist. In the RTL the ``scan_out`` ports are tied low, so only the routed netlist serves for test.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 and both clocks at 100 MHz. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, and every clock gate is open while ``scan_en`` is high. The chains are ordered by location after global placement, and again once the spare islands are placed, whose flip-flops join the chains of their clocks. A chain with an odd number of flip-flops inverts from ``scan_in`` to ``scan_out``, because the ASAP7 scan flip-flop has only an inverted output. The order of each chain is in the routed netlist. In the RTL the ``scan_out`` ports are tied low, so only the routed netlist serves for test.
+
+.. list-table:: Chain lengths, flip-flops (island flip-flops included)
+   :header-rows: 1
+
+   * - Build and revision
+     - Chains 0 to 5, each
+     - Chain 6
+     - Chain 7
+   * - 893 MHz base and metal-only
+     - 1,123
+     - 1,121
+     - 416
+   * - 893 MHz ECO
+     - 1,123
+     - 1,121
+     - 422
+   * - 1 GHz base
+     - 1,123
+     - 1,117
+     - 416
+   * - 1 GHz ECO
+     - 1,123
+     - 1,117
+     - 422
+   * - compact base
+     - 1,123
+     - 1,120
+     - 416
+   * - compact ECO
+     - 1,123
+     - 1,120
+     - 422
+
+In every ECO revision the six new flip-flops join chain 7. The metal-only revision adds no flip-flop, since its two registers are island flip-flops already in their chains.
+
+Spare cells
+-----------
+
+Every base layout carries islands of 15 unloaded cells for changes after tape-out, which are then wired in metal and via layers alone. An island holds one ``SDFHx1`` flip-flop, two ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AND2x2``, one ``OR2x2``, one ``AO22x1``, one ``AOI21x1``, one ``OAI21x1``, one ``XOR2x1`` and a ``TIELOx1`` that holds every gate input and the flip-flop's D low, all of the R threshold. The cells are named ``spare_N_ROLE``: ``ff``, ``inv0``, ``inv1``, ``buf``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and``, ``or``, ``ao22``, ``aoi21``, ``oai21``, ``xor`` and ``tie``. The flip-flop is clocked from the clock of its island's nearest registers, sits in that clock's scan chain, and has ``scan_en`` on SE. The islands lie in two rows, the flip-flop, XOR, AO22, AOI21 and tie in the lower one, and every register of the fabric side, the command handshake, the update sequencer and the allocator has a whole island within 15 um, every other register within 30 um.
+
+The islands are the same in both revisions of a build. Each revision's ``spare_map.tsv`` gives every island cell with its place, clock and use, and the tables below give one row an island, the place of its lower-left cell and its clock. They are written by ``scripts/spare_map.py --rst`` from the final layouts of run 010 and of the metal-only revision (run 011), where the used cells are those of the late change.
+
+.. list-table:: Islands of the 893 MHz base and ECO revisions
+   :header-rows: 1
+
+   * - Island
+     - x, y (um)
+     - Clock
+     - Used cells
+   * - 0
+     - 144.83, 52.38
+     - ``clk``
+     - none
+   * - 1
+     - 144.83, 82.62
+     - ``clk``
+     - none
+   * - 2
+     - 144.83, 27.54
+     - ``clk``
+     - none
+   * - 3
+     - 122.15, 58.32
+     - ``clk``
+     - none
+   * - 4
+     - 184.79, 85.32
+     - ``clk``
+     - none
+   * - 5
+     - 185.87, 62.64
+     - ``clk``
+     - none
+   * - 6
+     - 127.55, 79.38
+     - ``clk``
+     - none
+   * - 7
+     - 72.47, 46.44
+     - ``clk``
+     - none
+   * - 8
+     - 145.91, 64.80
+     - ``hclk``
+     - none
+   * - 9
+     - 105.95, 37.26
+     - ``clk``
+     - none
+   * - 10
+     - 146.99, 11.34
+     - ``clk``
+     - none
+   * - 11
+     - 144.83, 42.66
+     - ``clk``
+     - none
+   * - 12
+     - 144.83, 93.42
+     - ``clk``
+     - none
+   * - 13
+     - 183.71, 87.48
+     - ``clk``
+     - none
+   * - 14
+     - 111.35, 13.50
+     - ``clk``
+     - none
+   * - 15
+     - 104.87, 66.42
+     - ``clk``
+     - none
+   * - 16
+     - 96.23, 40.50
+     - ``clk``
+     - none
+   * - 17
+     - 128.63, 55.08
+     - ``clk``
+     - none
+   * - 18
+     - 32.51, 72.90
+     - ``clk``
+     - none
+   * - 19
+     - 31.43, 45.90
+     - ``clk``
+     - none
+   * - 20
+     - 177.23, 9.18
+     - ``clk``
+     - none
+   * - 21
+     - 32.51, 88.02
+     - ``clk``
+     - none
+   * - 22
+     - 84.35, 96.66
+     - ``clk``
+     - none
+   * - 23
+     - 49.79, 2.16
+     - ``clk``
+     - none
+   * - 24
+     - 114.59, 84.78
+     - ``clk``
+     - none
+   * - 25
+     - 51.95, 84.24
+     - ``clk``
+     - none
+   * - 26
+     - 152.39, 63.18
+     - ``hclk``
+     - none
+   * - 27
+     - 149.15, 34.02
+     - ``hclk``
+     - none
+   * - 28
+     - 152.39, 54.54
+     - ``hclk``
+     - none
+   * - 29
+     - 180.47, 86.94
+     - ``clk``
+     - none
+   * - 30
+     - 127.55, 90.18
+     - ``clk``
+     - none
+   * - 31
+     - 101.63, 39.42
+     - ``clk``
+     - none
+   * - 32
+     - 34.67, 89.64
+     - ``clk``
+     - none
+
+.. list-table:: Islands of the 1 GHz revisions
+   :header-rows: 1
+
+   * - Island
+     - x, y (um)
+     - Clock
+     - Used cells
+   * - 0
+     - 142.67, 48.06
+     - ``hclk``
+     - none
+   * - 1
+     - 127.55, 65.88
+     - ``clk``
+     - none
+   * - 2
+     - 146.99, 25.38
+     - ``hclk``
+     - none
+   * - 3
+     - 103.79, 46.44
+     - ``clk``
+     - none
+   * - 4
+     - 185.87, 77.76
+     - ``clk``
+     - none
+   * - 5
+     - 104.87, 16.74
+     - ``clk``
+     - none
+   * - 6
+     - 152.39, 70.20
+     - ``clk``
+     - none
+   * - 7
+     - 113.51, 84.24
+     - ``clk``
+     - none
+   * - 8
+     - 183.71, 86.94
+     - ``clk``
+     - none
+   * - 9
+     - 107.03, 32.94
+     - ``clk``
+     - none
+   * - 10
+     - 116.75, 48.06
+     - ``clk``
+     - none
+   * - 11
+     - 185.87, 55.08
+     - ``clk``
+     - none
+   * - 12
+     - 155.63, 86.94
+     - ``clk``
+     - none
+   * - 13
+     - 179.39, 7.02
+     - ``clk``
+     - none
+   * - 14
+     - 98.39, 2.16
+     - ``clk``
+     - none
+   * - 15
+     - 141.59, 32.94
+     - ``hclk``
+     - none
+   * - 16
+     - 61.67, 50.22
+     - ``clk``
+     - none
+   * - 17
+     - 109.19, 59.94
+     - ``clk``
+     - none
+   * - 18
+     - 155.63, 3.78
+     - ``clk``
+     - none
+   * - 19
+     - 30.35, 48.60
+     - ``clk``
+     - none
+   * - 20
+     - 114.59, 97.20
+     - ``clk``
+     - none
+   * - 21
+     - 151.31, 45.90
+     - ``hclk``
+     - none
+   * - 22
+     - 62.75, 97.20
+     - ``clk``
+     - none
+   * - 23
+     - 55.19, 2.16
+     - ``clk``
+     - none
+   * - 24
+     - 84.35, 84.24
+     - ``clk``
+     - none
+   * - 25
+     - 180.47, 93.96
+     - ``clk``
+     - none
+   * - 26
+     - 32.51, 50.76
+     - ``clk``
+     - none
+   * - 27
+     - 101.63, 2.16
+     - ``clk``
+     - none
+   * - 28
+     - 163.19, 4.86
+     - ``clk``
+     - none
+
+.. list-table:: Islands of the compact revisions
+   :header-rows: 1
+
+   * - Island
+     - x, y (um)
+     - Clock
+     - Used cells
+   * - 0
+     - 118.91, 56.70
+     - ``hclk``
+     - none
+   * - 1
+     - 102.71, 36.18
+     - ``clk``
+     - none
+   * - 2
+     - 108.11, 15.12
+     - ``clk``
+     - none
+   * - 3
+     - 155.63, 81.54
+     - ``clk``
+     - none
+   * - 4
+     - 155.63, 55.62
+     - ``clk``
+     - none
+   * - 5
+     - 155.63, 16.20
+     - ``hclk``
+     - none
+   * - 6
+     - 68.15, 31.32
+     - ``clk``
+     - none
+   * - 7
+     - 128.63, 79.92
+     - ``clk``
+     - none
+   * - 8
+     - 102.71, 51.84
+     - ``clk``
+     - none
+   * - 9
+     - 89.75, 31.32
+     - ``clk``
+     - none
+   * - 10
+     - 114.59, 31.86
+     - ``clk``
+     - none
+   * - 11
+     - 69.23, 56.70
+     - ``clk``
+     - none
+   * - 12
+     - 135.11, 88.56
+     - ``clk``
+     - none
+   * - 13
+     - 154.55, 31.32
+     - ``clk``
+     - none
+   * - 14
+     - 162.11, 88.56
+     - ``clk``
+     - none
+   * - 15
+     - 125.39, 58.32
+     - ``hclk``
+     - none
+   * - 16
+     - 108.11, 2.16
+     - ``clk``
+     - none
+   * - 17
+     - 46.55, 46.44
+     - ``clk``
+     - none
+   * - 18
+     - 154.55, 62.10
+     - ``clk``
+     - none
+   * - 19
+     - 77.87, 57.78
+     - ``clk``
+     - none
+   * - 20
+     - 101.63, 68.58
+     - ``clk``
+     - none
+   * - 21
+     - 154.55, 2.16
+     - ``hclk``
+     - none
+   * - 22
+     - 19.55, 46.44
+     - ``clk``
+     - none
+   * - 23
+     - 19.55, 62.10
+     - ``clk``
+     - none
+   * - 24
+     - 19.55, 77.76
+     - ``clk``
+     - none
+   * - 25
+     - 2.27, 2.16
+     - ``clk``
+     - none
+   * - 26
+     - 72.47, 69.66
+     - ``clk``
+     - none
+   * - 27
+     - 58.43, 2.16
+     - ``clk``
+     - none
+   * - 28
+     - 85.43, 32.40
+     - ``clk``
+     - none
+   * - 29
+     - 116.75, 31.32
+     - ``clk``
+     - none
+   * - 30
+     - 96.23, 72.90
+     - ``clk``
+     - none
+   * - 31
+     - 19.55, 78.30
+     - ``clk``
+     - none
 
 Power
 -----
@@ -191,6 +640,45 @@ ECO revision
 ------------
 
 The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The ECO added 61 cells to the routed base layout, six of them flip-flops, removed 26, resized 5 and moved 3, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built by a script on the base revision's final layout, so the two share every cell and wire outside the change.
+
+Metal-only revision
+-------------------
+
+The metal-only revision is the 893 MHz base revision with an interrupt for failed commands, wired onto spare cells of the base layout. Every cell, tap and fill of the base revision stands in its place, and the layers below M1's wiring, M1 itself, V7, M8 and M9 are those of the base revision, so a chip that has taped out with the base revision takes this one with new masks for M2 to M7 and V1 to V6 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Metal-only revision
+   * - ``CTRL`` bit 1
+     - reserved, read as zero
+     - ``IRQ_FAIL``, read and write, 0 after ``hresetn``
+   * - ``STATUS`` bit 6
+     - reserved, read as zero
+     - ``FAILED``: set by an answer with ``OVERFLOW``, ``ABORTED`` or ``REJECTED``, cleared by writing 1, kept when the next command is accepted, 0 after ``hresetn``
+   * - ``irq``
+     - ``IRQ_EN`` and ``DONE``
+     - ``IRQ_EN`` and ``DONE`` with ``IRQ_FAIL`` at 0, ``IRQ_EN`` and ``FAILED`` with ``IRQ_FAIL`` at 1
+   * - ports, pins, pin order, outline, clock tree, supply layers
+     - as under Pins
+     - identical to the base revision
+   * - cells
+     - every cell of the base layout, 20 spare cells unused
+     - the same cells, 20 spare cells wired to the change (two flip-flops and 18 gates of islands 11, 27 and 28)
+   * - masks that differ from the base revision
+     -
+     - M2 to M7 and V1 to V6; M1's added shapes lie within its existing ones, so its geometry is unchanged
+   * - folder
+     - ``build/handoff/base``
+     - ``build/handoff/metal``
+
+For software the revision is a superset of the base revision. Software that writes ``CTRL`` by read-modify-write and never sets ``IRQ_FAIL`` sees the base behaviour. A loader that sets ``IRQ_FAIL`` gets ``irq`` for failed commands only, and ``irq`` stays high until ``FAILED`` is cleared, even when the next command is written as soon as ``BUSY`` falls and its accept clears the outcome bits. ``STATUS`` is cleared by writing 0x40 (``FAILED``), 0x2 (``DONE``) or 0x42 (both). The registers and their contention rules are in the metal-only revision's interface.
+
+For the chip the revision has the base revision's pins and budgets. ``irq``, ``HRDATA[1]`` and ``HRDATA[6]`` now pass through spare gates in front of their port buffers, and the revision has its own netlist, Liberty, SPEF and GDS, which must be used together. ``changed_layers.txt`` gives the layer-by-layer comparison of the two GDS files.
+
+The metal-only revision carries the late change alone, and the ECO revision's allocator reserve is not in it. The other configurations keep their function: the 893 MHz ECO revision and both revisions of the 1 GHz and compact builds, like the 893 MHz base revision, have neither ``FAILED`` nor ``IRQ_FAIL`` and read both bits as zero.
 
 Speed grades
 ------------
@@ -285,6 +773,6 @@ The compact outline is the 893 MHz block in both revisions on a smaller die, for
      - ``build/handoff/base``, ``build/handoff/eco``
      - ``build/handoff/compact/base``, ``build/handoff/compact/eco``
 
-The pins keep their edges and their order along each edge, and only their positions along the edge change, so the exact places are those of the compact LEF. The chip balances its clock at the parser and the action stage to the insertion delay that the compact Liberty view reports, which is about 50 ps longer than the release die's, because the compact tree is built to a 50 ps slew to keep the 60 ps limit over the macro columns. Static drop and power are the release's figures on the smaller die: the block draws the same power at TT, and its drop stays within its 2% share at sign-off.
+The pins keep their edges and their order along each edge, and only their positions along the edge change, so the exact places are those of the compact LEF. The key and tag pins lie below the phase-0 tables, up to about 75 um from the first cells that they drive, so some of their nets are long (``lookup_tag[5]``, ``[6]``, ``[7]``, ``[9]`` and ``[10]`` carry 15.6 to 19.7 fF, against at most 4.9 fF on the release die). The Liberty view gives such a pin's whole net as one pin capacitance, so a chip that drives it with a BUFx4 computes the driver's delay into that lump (about 11.9 ps against 6.3 ps into the real net) and a hold slack about 4.8 ps better than the flat analysis at FF. At ``lookup_tag[6]`` of the compact base (run 010) the view gives 27.9 ps with a BUFx4 driver where the block's netlist and SPEF give 23.1 ps, and the worst hold slack that the view run prints without a driver, 12.45 ps, is this same input path, while sign-off's worst at FF (14.4 ps) is an internal path to a bitmap macro. The chip should keep 5 ps of extra hold margin on the compact outline's key and tag inputs, or time them with the block's netlist and SPEF. The chip balances its clock at the parser and the action stage to the insertion delay that the compact Liberty view reports, which is about 50 ps longer than the release die's, because the compact tree is built to a 50 ps slew to keep the 60 ps limit over the macro columns. Static drop and power are the release's figures on the smaller die: the block draws the same power at TT, and its drop stays within its 2% share at sign-off.
 
 A slot with room for the release die may take either outline. The compact views must not be mixed with the release die's, since the layouts differ cell by cell: the SPEF, netlist, GDS, Liberty and the SDC's reference registers all belong to one outline, and the scan chains are stitched by location again, so their order must be read from the compact routed netlist.
