@@ -106,3 +106,23 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 6,233 um2
      - SIGNOFF PASS, 74 cells added or resized and 6 moved, figures recorded in ``signoff.csv``
+   * - `010 <010_spare_islands.rst>`_
+     - ``1318a23``
+     - spare islands in every base layout, GDS, whole sign-off of all seven configurations; this record covers the three bases and three ECO revisions
+     - +77.9 ps (893 MHz), +75.4 ps (1 GHz), +96.9 ps (compact)
+     - 0
+     - +8.9 ps (893 MHz ECO) to +17.0 ps
+     - 0
+     - 0
+     - 6,080 um2 (893 MHz base)
+     - SIGNOFF PASS for all six, spare cover met on every final layout (33, 29 and 32 islands); figures recorded in ``signoff.csv``
+   * - `011 <011_metal_revision.rst>`_
+     - ``1318a23``
+     - metal-only change on run 010's 893 MHz base, GDS, whole sign-off of the metal-only revision
+     - +77.6 ps
+     - 0
+     - +12.5 ps
+     - 0
+     - 0
+     - 6,080 um2 (the base's cells)
+     - SIGNOFF PASS, no cell changed, 40 nets routed again, M2 to M7 and V1 to V6 changed; figures recorded in ``signoff.csv``
