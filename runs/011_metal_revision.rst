@@ -124,7 +124,7 @@ The first version of the mapping used seven islands and changed 43 nets, and sig
 Nets and wiring
 ---------------
 
-The 40 nets routed again are the 18 new gate outputs and 22 nets of the base: the 17 that the change reads (among them the three port buffers' old inputs), the QN nets of the two island flip-flops, which also carry their scan chain, and the tie nets of the three islands, which lose the used cells' inputs. A second router session read the edited DEF, held 37,541 nets as special wiring with their shapes as they were, and routed the 40 nets alone (no violation after its fourth pass, 1,391 um of wire on M2 to M7). Their entries were put back into the edited DEF, and the result was compared with the base revision's final DEF: components, pins and special nets are the same text, and every one of the 865 clock nets has the same entry, so no clock wire moved. The router's check of the spliced layout found no violation.
+The 40 nets routed again are the 18 new gate outputs and 22 nets of the base: the 17 that the change reads (among them the three port buffers' old inputs), the QN nets of the two island flip-flops, which also carry their scan chain, and the tie nets of the three islands, which lose the used cells' inputs. By name they are ``_08203_``, ``_08207_``, ``_08954_``, ``_08959_``, ``_09316_``, ``_09318_``, ``_19812_``, ``_26896_``, ``_26899_``, ``_31717_``, ``_31724_``, ``net3836``, ``net3841``, ``net3933``, ``net3950``, ``net4097``, ``net852`` (the base nets read), ``spare_27_ff_scan``, ``spare_28_ff_scan``, ``spare_11_low``, ``spare_27_low``, ``spare_28_low`` and the 18 nets named ``metal_`` after the function that each carries. A second router session read the edited DEF, held 37,541 nets as special wiring with their shapes as they were, and routed the 40 nets alone (no violation after its fourth pass, 1,391 um of wire on M2 to M7). Their entries were put back into the edited DEF, and the result was compared with the base revision's final DEF: components, pins and special nets are the same text, and every one of the 865 clock nets has the same entry, so no clock wire moved. The router's check of the spliced layout found no violation.
 
 .. list-table:: Disturbance, sign-off's frozen figures against run 010's 893 MHz base
    :header-rows: 1
