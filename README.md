@@ -10,7 +10,7 @@ The compact base layout of run 010, 187 x 96 um, with routing, supply, fill and 
 
 All seven configurations are signed off. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `1318a23` built the three builds side by side from the RTL to GDS, each its base revision with its spare islands and then its ECO revision on that base's final layout, and for the 893 MHz block the metal-only revision on the same base. It gave **SIGNOFF PASS** for each of `rfc_engine`, `rfc_engine_eco`, `rfc_engine_metal`, `rfc_engine_1g`, `rfc_engine_1g_eco`, `rfc_engine_compact` and `rfc_engine_compact_eco`, and passed the project's own checks on each (runs 010 and 011, [runs/010_spare_islands.rst](runs/010_spare_islands.rst) and [runs/011_metal_revision.rst](runs/011_metal_revision.rst)).
 
-**Release 1.3** holds the sources and scripts of `1318a23` with the recorded figures of runs 010 and 011, the run records and documents. `signoff run --release` on the build of that run, with the records of commit `4f4c88e`, gave SIGNOFF PASS for all seven configurations: `rfc_engine` (29 checks passed, record 20 of 20), `rfc_engine_eco` (30 passed, record 21 of 21), `rfc_engine_metal` (30 passed, record 21 of 21), `rfc_engine_1g` (29 passed, record 20 of 20), `rfc_engine_1g_eco` (30 passed, record 21 of 21), `rfc_engine_compact` (29 passed, record 20 of 20) and `rfc_engine_compact_eco` (30 passed, record 21 of 21). `make handoff` in the same checkout wrote the views of all seven into `build/handoff/base`, `build/handoff/eco`, `build/handoff/metal`, `build/handoff/1g/base`, `build/handoff/1g/eco`, `build/handoff/compact/base` and `build/handoff/compact/eco`, with the pin order checked on all seven LEF files and each manifest verified. CI (`bash .ci/run`) passed 16 of 16 steps in 20 minutes, with the release runs sharing the machine, on a clean checkout of `e0bec2e`. Releases 1.0 (`faf52d9`), 1.1 (`e21af75`) and 1.2 (`b346b97`) stay as released. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
+**Release 1.3 is commit `93cfdff`.** It holds the sources and scripts of `1318a23` with the recorded figures of runs 010 and 011, the run records and documents. `signoff run --release` on the build of that run, with the records of commit `4f4c88e`, gave SIGNOFF PASS for all seven configurations: `rfc_engine` (29 checks passed, record 20 of 20), `rfc_engine_eco` (30 passed, record 21 of 21), `rfc_engine_metal` (30 passed, record 21 of 21), `rfc_engine_1g` (29 passed, record 20 of 20), `rfc_engine_1g_eco` (30 passed, record 21 of 21), `rfc_engine_compact` (29 passed, record 20 of 20) and `rfc_engine_compact_eco` (30 passed, record 21 of 21). `make handoff` in the same checkout wrote the views of all seven into `build/handoff/base`, `build/handoff/eco`, `build/handoff/metal`, `build/handoff/1g/base`, `build/handoff/1g/eco`, `build/handoff/compact/base` and `build/handoff/compact/eco`, with the pin order checked on all seven LEF files and each manifest verified. CI (`bash .ci/run`) passed 16 of 16 steps in 20 minutes, with the release runs sharing the machine, on a clean checkout of `e0bec2e`. Releases 1.0 (`faf52d9`), 1.1 (`e21af75`) and 1.2 (`b346b97`) stay as released. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
 
 ## Targets and results
 
