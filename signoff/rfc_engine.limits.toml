@@ -11,6 +11,11 @@ ir_drop_pct = 2                    # static drop per rail
 top_layer = "M7"                   # signals on M1 to M7
 top_supply_layer = "M9"            # M8 and M9 carry power
 
+# power from the bench's sustained lookup and update workload
+[power]
+mode = "func"
+workload = "test=workload"
+
 [power.macro_mw]
 fakeram7_64x28 = 0.6
 fakeram7_256x32 = 1.0
@@ -88,3 +93,13 @@ min = 1.0
 figure = "die_area_um2"
 min = 25500
 max = 25600
+
+# power at the workload run in func at TT, about 15% below release 1.3 (893 MHz, release die)
+[[goal]]
+figure = "power_mw"
+max = 47.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 6.8

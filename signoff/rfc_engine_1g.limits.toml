@@ -17,6 +17,11 @@ top_supply_layer = "M9"            # M8 and M9 carry power
 [timing]
 max_delay_ns = 1.000
 
+# power from the bench's sustained lookup and update workload
+[power]
+mode = "func"
+workload = "test=workload"
+
 # macro power at 1 GHz: the figures at 893 MHz (0.6, 1.0, 1.4, 2.2 mW) scaled by the clock ratio
 [power.macro_mw]
 fakeram7_64x28 = 0.67
@@ -95,3 +100,13 @@ min = 1.0
 figure = "die_area_um2"
 min = 25500
 max = 25600
+
+# power at the workload run in func at TT, about 15% below release 1.3 (1 GHz, release die)
+[[goal]]
+figure = "power_mw"
+max = 52.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 7.4

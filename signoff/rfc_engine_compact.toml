@@ -115,7 +115,3 @@ names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", 
          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a zero-wait slave treats sequential and non-sequential transfers alike, and no register field lies above bit 15"
 
-# power from the bench's sustained lookup and update workload
-[power]
-mode = "func"
-workload = "test=workload"
