@@ -45,7 +45,7 @@ LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
 .PHONY: spares ci-grade ir-estimate signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
 	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
-	ci check-tools check-model check-cases cases ci-signoff ci-eco model handoff
+	ci check-tools check-patch-change check-patch-change-fails check-model check-cases cases ci-signoff ci-eco model handoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -455,6 +455,26 @@ ci-spares: $(PLACE_DEF)
 # the ECO patch applies to the base sources without fuzz, and the bench passes on the patched copy
 ci-eco: eco-source
 	signoff run signoff/$(CONFIG)_eco.toml --only lock,design,bench --out build/ci/signoff$(if $(GRADE),_$(GRADE))_eco -j $(THREADS)
+
+# the revision patches make the same change as at release 1.3, where they were last cut against other sources
+PATCH_REFERENCE := 93cfdff
+PATCHES := eco/$(TOP)_eco.patch eco_metal/$(TOP)_metal.patch
+
+check-patch-change:
+	@mkdir -p build/ci
+	@status=0; for patch in $(PATCHES); do \
+	  python3 scripts/patch_change.py --old-ref $(PATCH_REFERENCE) --patch $$patch > build/ci/patch_change.log || status=1; \
+	  grep -v '^PASS' build/ci/patch_change.log; \
+	done; exit $$status
+
+# one added line of the ECO patch changed must fail the comparison
+check-patch-change-fails:
+	@mkdir -p build/ci
+	@sed '0,/^+  /s/^+  /+   /' eco/$(TOP)_eco.patch > build/ci/changed_eco.patch
+	@if python3 scripts/patch_change.py --old-ref $(PATCH_REFERENCE) --patch eco/$(TOP)_eco.patch \
+	    --new-patch build/ci/changed_eco.patch > build/ci/patch_change_fails.log; then \
+	  echo "FAIL: a changed patch passed the comparison"; exit 1; \
+	else grep FAIL build/ci/patch_change_fails.log | head -2; echo "patch change check fails on a changed patch: PASS"; fi
 
 # protocol models, outside CI
 model:
