@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault that a review of the specification showed with a worked case, with its severity, the fix now in the Bokaro-RFC specification and the bench run or layout run that is to cover it.
 
-Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built. Rows 27 to 31 come from a review of the compact outline plan, worked from the requirements, the specification and the scripts and records of release 1.1 before the compact floorplan was placed. Rows 32 to 39 come from a review of the spare-cell and metal-only change plan, worked from the requirements, the specification and the scripts and records of release 1.2 before the islands were placed.
+Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built. Rows 27 to 31 come from a review of the compact outline plan, worked from the requirements, the specification and the scripts and records of release 1.1 before the compact floorplan was placed. Rows 32 to 39 come from a review of the spare-cell and metal-only change plan, worked from the requirements, the specification and the scripts and records of release 1.2 before the islands were placed. Rows 40 to 44 come from a review of the power recovery plan, worked from the requirements, the specification and the instance power and records of release 1.3 before the RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +209,28 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - minor
      - No entry is added unless the placed trial shows a finding. None did.
      - sign-off structure check on the placed trial and on every new base
+   * - 40
+     - Power review. A group gated only by its load enable gets no clock edge during a reset. The bench's ``resets`` run writes ``RANGE1`` = 0x5566, applies ``hresetn`` alone and reads ``RANGE1`` back as 0x5566 instead of its reset value, and the register trace case, which reads every reset value first, fails from a random start.
+     - serious
+     - A group with a synchronous reset is enabled by its load or its reset, as the row gates are by their clear.
+     - the bench's ``resets`` run and the register trace case on the RTL and on the final netlists
+   * - 41
+     - Power review. ``s2_valid`` loads on the same edge as the stage-2 data, so a stage enabled by its own valid bit keeps stale data after an idle cycle. The input registers could only be enabled by ``lookup_valid`` from the west pin (1 GHz input ports +80.2 ps against a floor of +75.4 ps, less than a gate delay), the free-row registers are loop endpoints, and the queue entries' enables come from the used-flag cone, the 893 MHz base's worst path.
+     - serious
+     - A stage is enabled by the valid bit of the stage before it. The input registers, the free-row registers and any group whose enable is within 40 ps of its build's floor stay ungated, and the queue entries are gated only once the used-flag cone is fixed with room for the gate.
+     - worst setup by group at SS against release 1.3's figures; the bench's lookup runs with idle cycles
+   * - 42
+     - Power review. The plan took a bitmap macro as clocked only during a walk's loads and stores, but the walk reads both bitmap macros on every candidate of phases 1 to 3 and the workload holds 63 walks under 67% lookups. The bitmap gates save about 0.8 mW, not 4.5 mW, so the total of 45.0 mW at 893 MHz needed the standard cells well under their own target.
+     - serious
+     - Bitmap activity restated, the memory gates' saving put at about 8 mW (9 mW at 1 GHz), and the totals set to 47.0, 52.0 and 46.5 mW with the standard cells at 6.8, 7.4 and 6.4 mW.
+     - sign-off goals ``power_mw`` and ``standard_cell_power_mw``; each macro's clocked and enabled cycles counted in the workload run (Power in the specification)
+   * - 43
+     - Power review. Gating the command register of ``ahb_slave`` and the held fields of ``cmd_sync`` changes lines that the ECO and metal-only patches carry as context, so both stop on a rejected hunk at fuzz 0 and the three ECO revisions and the metal-only revision do not build.
+     - serious
+     - Both patches are cut again against the new RTL with the same edits, and a comparison of the files that each patch produces shows each patch's change unchanged.
+     - ``make check-patch-change`` and the patch checks in CI; ``make eco`` and ``make eco-metal`` in ``make signoff``
+   * - 44
+     - Power review. With a gated clock the macro's output holds after a cycle without chip enable, so the simulation model's unknown output never appears and no run can catch a read of a stale word, while the plan said that the bench, equivalence and the four-state run hold that.
+     - minor
+     - Claim dropped. The specification lists each macro output's consumers and the cycle in which they read it.
+     - specification (Power, Memory clock gates); bench
