@@ -1083,6 +1083,322 @@ The metal-only revision is the 893 MHz base revision with one late change, wired
 
 No cell is added, removed, moved or resized, and no fill changes. The sign-off configuration holds ports, pins, pin order, outline, the clock tree, the base layers and M8 and M9 to the base revision's final layout, sets a goal of at most 40 nets routed again, and judges equivalence against the patched RTL's synthesis. The change needs more gates than the dozen first estimated, because the kit has no three-input gates and the register flip-flops give only an inverted output, and every gate's output and every net that it reads count toward the 40. Run 011 gives the cells used, the nets and the masks that change.
 
+Power
+-----
+
+Power is judged at TT in ``func`` with the activity of the bench's ``workload`` run (273,527 lookups and 64 commands in 455.7 us, lookups in 67% of the core cycles). The specification's limits hold each build to two figures at that run: the total, and the standard cells alone (clock tree, registers and logic).
+
+.. list-table:: Power targets (mW)
+   :header-rows: 1
+
+   * - Build
+     - Total, run 010
+     - Total, at most
+     - Standard cells, run 010
+     - Standard cells, at most
+   * - 893 MHz, release die (base, ECO, metal-only)
+     - 55.1
+     - 47.0
+     - 8.05
+     - 6.8
+   * - 1 GHz, release die (base, ECO)
+     - 61.1
+     - 52.0
+     - 8.69
+     - 7.4
+   * - 893 MHz, compact outline (base, ECO)
+     - 54.5
+     - 46.5
+     - 7.44
+     - 6.4
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The tables below are sign-off's instance power of run 010's 893 MHz base, grouped by ``scripts/power_report.py``. The macro group holds the macros' Liberty power (33.2 mW) and the specification's figures (13.8 mW, fixed). Standard-cell leakage is under 0.1 mW, so a threshold swap gains nothing, and the recovery is in clock activity.
+
+.. list-table:: Run 010, 893 MHz base, by sign-off group
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - macros
+     - 47.02
+   * - clock (tree buffers and row gates)
+     - 3.09
+   * - sequential (8,275 flip-flops)
+     - 4.28
+   * - combinational
+     - 0.68
+   * - standard cells
+     - 8.06
+   * - total
+     - 55.08
+
+.. list-table:: Run 010, 893 MHz base, standard cells by unit (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Power
+   * - clock tree, 799 buffers
+     - 
+     - 3.03
+   * - update sequencer
+     - 2,030
+     - 2.20
+   * - class-match array and allocator (with 64 row gates)
+     - 5,405
+     - 1.42
+   * - lookup pipeline
+     - 194
+     - 0.28
+   * - ``cmd_sync``
+     - 324
+     - 0.28
+   * - ``ahb_slave``
+     - 289
+     - 0.14
+   * - logic outside registers
+     - 
+     - 0.68
+
+A flip-flop clocked in every core cycle draws about 1.08 uW at TT whatever its data does, almost all of it in the clock pin, and one on ``hclk`` about 0.46 uW. The 4,096 row flip-flops of the match array already sit behind row gates, which open in 0.2% of the cycles. Nearly all of the remaining 3,900 core flip-flops are clocked in every cycle, and most of them change in under 1% of the cycles.
+
+Memories in the workload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM view charges 1.345 pJ on each clock edge, whatever the chip enable, and 128.9 uW of leakage. In run 010 every macro was clocked in every core cycle. Its chip enable was high in the share of cycles below, which is the share in which a gated macro is still clocked.
+
+.. list-table:: Run 010, 893 MHz base, macro clock and chip enable in the workload run
+   :header-rows: 1
+
+   * - Macros
+     - Clocked
+     - Chip enable high
+     - Liberty power each (mW)
+     - Saving with a gate, each (mW)
+   * - ``p0_table[0..5]``
+     - 100%
+     - 68.3%
+     - 2.55
+     - 0.77
+   * - ``p1_table[0..2]``
+     - 100%
+     - 67.7%
+     - 2.55
+     - 0.78
+   * - ``p2_table``, ``p3_table``
+     - 100%
+     - 67.8%
+     - 2.60
+     - 0.78
+   * - ``bitmap_a``, ``bitmap_b``
+     - 100%
+     - 76.5%
+     - 2.54
+     - 0.57
+
+A lookup macro is enabled by the lookups (67% of the cycles) and by the walk's reads and writes of the table being rebuilt. A bitmap macro is read on every candidate of phases 1 to 3 and so is enabled in 76.5% of the cycles. Gating the 13 clocks saves about 9.6 mW at 893 MHz (8.5 mW on the lookup macros and 1.1 mW on the bitmaps) and about 10.7 mW at 1 GHz. That saving rests on SRAM views that charge every clock edge the same energy. A memory compiler's views charge a deselected cycle less, so on real memories the saving would be smaller, and the standard-cell target is therefore held on its own.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper has a ``clock_gate`` (``u_cg``) in front of the macro's clock pin. Its enable is the wrapper's chip enable, the signal that also drives the macro's ``ce_in``, and its test enable is ``scan_en``. The chip enables come from registers, so the enable reaches the gate one gate delay ahead of where it reached the macro, which had over 200 ps to spare (SRAM inputs, run 010).
+
+A macro that is not clocked keeps its output. The simulation model of a cycle without chip enable drives an unknown output, but behind the gate that cycle never reaches the model, so neither the bench nor the four-state run can catch a read of a stale word. The RTL therefore reads every macro output only in the cycle after its read, and the table below lists every consumer.
+
+.. list-table:: Macro outputs, their consumers and the cycle of each read (the read is the cycle with chip enable high)
+   :header-rows: 1
+
+   * - Output
+     - Consumer
+     - Reads in
+     - Taken only when
+   * - ``p0_table[k]``
+     - phase-1 lookup address and ``s3_slot``
+     - the cycle after the read (n+2)
+     - ``s2_valid``
+   * - ``p1_table[j]``
+     - phase-2 lookup address, ``s4_p2_slot``, ``s4_p3_row``, ``s4_p3_slot``
+     - the cycle after the read (n+3)
+     - ``s3_valid``
+   * - ``p2_table``
+     - phase-3 lookup address
+     - the cycle after the read (n+4)
+     - ``s4_valid``
+   * - ``p3_table``
+     - ``result_hit``, ``result_rule``
+     - the cycle after the read (n+5)
+     - ``s5_valid``
+   * - every lookup macro
+     - the update queue's read data, into ``cmd_data`` (a read command) and the walk's ``fetch_word``
+     - the cycle after the grant
+     - the macro's bit of ``read_macro`` (the grant, registered) and ``read_valid``
+   * - ``bitmap_a``, ``bitmap_b``
+     - ``cmd_data`` (a bitmap read command), ``bitmap_wdata`` (a release), the walk's ``vec_x``, ``vec_y``, ``vec_y_all``, ``after_x``, ``after_y``, ``new_x``, ``new_y``, ``p3_and``, ``remap_class``, ``remap_changed``, the switch step's branch, and ``cand_bitmap`` of the class-match array
+     - the cycle after the read, which is two cycles after the walk's or the sequencer's request
+     - the state and step that follow the request (``tag_valid[2]`` for a candidate)
+
+Four registers load a macro output in every cycle: ``cand_bitmap``, ``p3_and``, ``bitmap_wdata`` and ``result_hit``. A held word that one of them takes outside its read's cycle is dropped by its qualifier (``cand_valid``, ``tag_valid[5]``, the write enable and ``s5_valid``), so it reaches no port and no later state. This list comes from reading the RTL. It is not a proof, and no simulation can show a stale read behind the gate.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Registers that keep their value in most cycles are grouped behind a ``clock_gate`` by their load enable and lose their hold multiplexers. Each gate is named ``u_cg_`` with its group, sits beside its registers and has its test enable on ``scan_en``, so in ``shift`` every gate is open and the chains are unchanged. A group with a synchronous reset is enabled by its load or its reset, so that a reset reaches it, as the row gates are opened by their clear. A group has at least eight registers. A smaller one keeps its multiplexer, since the gate would cost about as much as it saves.
+
+The gate's clock pin is one gate delay earlier than its registers' clock pins, and the gate's enable must settle before that pin rises, so an enable needs about 40 ps more than the same signal had at a multiplexer. Three kinds of register stay ungated for that reason. The input registers ``s1_key`` and ``s1_tag`` could only be enabled by ``lookup_valid`` straight from the west pin. The free-row registers are endpoints of the class-match loop. Any group whose enable comes from a path within 40 ps of its build's floor (run 010's worst ``func`` setup at SS: +77.9 ps at 893 MHz, +75.4 ps at 1 GHz, +96.9 ps compact) stays ungated in every build, since the RTL is shared. A lookup stage's data group is enabled by the valid bit of the stage before it, the condition that loads the stage's own valid register. ``CTRL`` stays ungated.
+
+The update queue's entries take their enable from the push and pop terms, whose cone (from ``u_update_seq.u_walk.table_index`` through the walk's request logic to ``u_update_seq.u_queue.used``, 21 cells with two buffers of 19 and 28 loads) was run 010's worst path at +77.9 ps. That cone is restructured in the RTL first, and the entries are gated only with room for the gate.
+
+The groups below were chosen from run 010's instance power and its worst setup at each group's registers. The saving estimate is the group's power times the share of cycles without its enable, less about 1 uW for the gate, taking an update or fabric group's enable high in 5% of the cycles (several times its measured output changes) and a lookup stage's in 67%. The run records give the measured shares.
+
+.. list-table:: Register groups chosen from run 010 (893 MHz figures)
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Clock
+     - Enable
+     - Reset term
+     - Estimated saving (mW)
+   * - ``u_cg_remap_class``
+     - ``u_walk.remap_class``
+     - 160
+     - ``clk``
+     - remap entry load
+     - none
+     - 0.16
+   * - ``u_cg_remap_changed``
+     - ``u_walk.remap_changed``
+     - 32
+     - ``clk``
+     - remap entry load
+     - none
+     - 0.03
+   * - ``u_cg_word_buf``
+     - ``u_walk.word_buf``
+     - 128
+     - ``clk``
+     - word buffer load
+     - none
+     - 0.13
+   * - one gate a vector
+     - ``u_walk.new_x``, ``new_y``, ``after_x``, ``after_y``, ``vec_y_all``
+     - 320
+     - ``clk``
+     - each vector's load
+     - none
+     - 0.32
+   * - ``u_cg_p3_and``
+     - ``u_walk.p3_and``
+     - 64
+     - ``clk``
+     - phase-3 candidate step
+     - none
+     - 0.07
+   * - ``u_cg_cmd_data``
+     - ``u_update_seq.cmd_data``
+     - 128
+     - ``clk``
+     - command taken
+     - none
+     - 0.13
+   * - ``u_cg_bitmap_wdata``
+     - ``u_update_seq.bitmap_wdata``
+     - 128
+     - ``clk``
+     - bitmap write data load
+     - none
+     - 0.13
+   * - ``u_cg_present``
+     - ``u_update_seq.present``
+     - 64
+     - ``clk``
+     - presence load
+     - none
+     - 0.06
+   * - ``u_cg_held_data``
+     - ``u_cmd_sync.held_data``
+     - 128
+     - ``clk``
+     - read data held for the fabric
+     - none
+     - 0.13
+   * - one gate a field
+     - ``u_cmd_sync.held_cycles``, ``count``
+     - 64
+     - ``clk``
+     - each field's load
+     - none
+     - 0.07
+   * - ``u_cg_cmd``
+     - ``u_cmd_sync.cmd_high``, ``cmd_low``
+     - 96
+     - ``hclk``
+     - command capture
+     - none
+     - 0.04
+   * - ``u_cg_table_data``
+     - ``u_ahb_slave.table_data``
+     - 128
+     - ``hclk``
+     - ``TABLE_DATA`` write or a table read's return
+     - ``hresetn``
+     - 0.06
+   * - ``u_cg_range``
+     - ``u_ahb_slave.range_low``, ``range_high``
+     - 96
+     - ``hclk``
+     - ``RANGE`` write
+     - ``hresetn``
+     - 0.04
+   * - ``u_cg_cycles``
+     - ``u_ahb_slave.cycles``
+     - 32
+     - ``hclk``
+     - ``CYCLES`` load
+     - ``hresetn``
+     - 0.01
+   * - one gate a stage
+     - lookup data registers of stages 2 to 5 and the result, groups of 8 bits or more
+     - about 120
+     - ``clk``
+     - valid bit of the stage before
+     - none
+     - 0.04
+
+The groups above save about 1.4 mW at 893 MHz. Three more are gated only where the condition holds, for about 1.7 mW more.
+
+.. list-table:: Register groups gated on a condition
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Estimated saving (mW)
+     - Gated if
+   * - ``u_walk.fetch_word``, ``vec_x``, ``vec_y``
+     - 208
+     - 0.20
+     - the enable, not the data, sets their worst setup (+90 to +97 ps at 893 MHz and 1 GHz in run 010)
+   * - ``u_queue.entry_data``, ``entry_addr``, ``entry_macros``, ``entry_write``
+     - 592
+     - 0.60
+     - the used-flag cone leaves room for the gate
+   * - ``u_class_match.g_count[*].count``, 64 counts of 13 bits
+     - 832
+     - 0.85
+     - each count's enable comes from registers and not from the loop's match and allocate terms
+
+With the memory gates the totals come to about 44 mW at 893 MHz, 49 mW at 1 GHz and 43 mW compact, and the register gates take the standard cells to about 6.4, 6.9 and 5.8 mW before any change in the clock tree, against targets of 6.8, 7.4 and 6.4 mW.
+
+Clock tree with gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances through every gate, as it does through the row gates, with the 60 ps slew limit at every tree pin. Each gate's enable is timed for setup and hold against the gate's own clock pin in both modes, with no exception. A spare island's flip-flop joins a free-running leaf of its clock, never one behind a functional gate, since a late change computes its hold term in island gates, and the spares stage checks it. The functional ECO's ``CTRL.RESERVE`` flip-flops join the leaf that ``CTRL`` gives in the patched RTL, which is a free-running ``hclk`` leaf because ``CTRL`` stays ungated.
+
+
 Verification
 ------------
 
