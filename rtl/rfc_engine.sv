@@ -165,6 +165,7 @@ module rfc_engine
   for (genvar k = 0; k < P0_TABLES; k++) begin : p0_table
     sram_64x28 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(p0_ce[k]),
       .we(p0_we[k]),
       .addr(p0_addr[k]),
@@ -176,6 +177,7 @@ module rfc_engine
   for (genvar j = 0; j < P1_TABLES; j++) begin : p1_table
     sram_256x32 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(p1_ce[j]),
       .we(p1_we[j]),
       .addr(p1_addr[j]),
@@ -186,6 +188,7 @@ module rfc_engine
 
   sram_256x128 p2_table (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(p2_ce),
     .we(p2_we),
     .addr(p2_addr),
@@ -195,6 +198,7 @@ module rfc_engine
 
   sram_256x128 p3_table (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(p3_ce),
     .we(p3_we),
     .addr(p3_addr),
@@ -205,6 +209,7 @@ module rfc_engine
   // bitmap macros
   sram_256x64 bitmap_a (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(bitmap_a_ce),
     .we(bitmap_a_we),
     .addr(bitmap_a_addr),
@@ -214,6 +219,7 @@ module rfc_engine
 
   sram_256x64 bitmap_b (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(bitmap_b_ce),
     .we(bitmap_b_we),
     .addr(bitmap_b_addr),

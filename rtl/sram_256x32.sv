@@ -1,5 +1,6 @@
 module sram_256x32 (
   input  logic clk,
+  input  logic scan_en,
   input  logic ce,
   input  logic we,
   input  logic [7:0] addr,
@@ -7,12 +8,22 @@ module sram_256x32 (
   output logic [31:0] rdata
 );
 
+  logic macro_clk;
+
+  // rdata holds through a gated cycle, so it is valid only in the cycle after a read
+  clock_gate u_cg (
+    .clk(clk),
+    .enable(ce),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out(rdata),
     .addr_in(addr),
     .we_in(we),
     .wd_in(wdata),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(ce)
   );
 
