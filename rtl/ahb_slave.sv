@@ -3,6 +3,7 @@ module ahb_slave
 (
   input  logic hclk,
   input  logic hresetn,
+  input  logic scan_en,
 
   input  logic ahb_hsel,
   input  logic ahb_hwrite,
@@ -71,6 +72,11 @@ module ahb_slave
   logic [3:0][31:0] table_data;
   logic [31:0] cycles;
 
+  logic command_clk;
+  logic table_address_clk;
+  logic table_data_clk;
+  logic cycles_clk;
+
   // address phase
   assign taken = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign index = ahb_haddr[5:2];
@@ -115,55 +121,117 @@ module ahb_slave
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       irq_en <= 1'b0;
-      cmd_op <= 2'd0;
-      cmd_rule <= 6'd0;
-      for (int k = 0; k < 6; k++) begin
-        range_low[k] <= 8'h00;
-        range_high[k] <= 8'hff;
-      end
-      table_macro <= 4'd0;
-      table_word <= 8'd0;
     end else if (write_phase) begin
       if (phase_index == REG_CTRL) begin
         irq_en <= ahb_hwdata[0];
       end
-      if (phase_index == REG_CMD) begin
-        cmd_op <= ahb_hwdata[1:0];
-        cmd_rule <= ahb_hwdata[13:8];
-      end
-      for (int k = 0; k < 6; k++) begin
-        if (phase_index == REG_RANGE0 + 4'(k)) begin
-          range_low[k] <= ahb_hwdata[7:0];
-          range_high[k] <= ahb_hwdata[15:8];
-        end
-      end
-      if (phase_index == REG_TABLE_ADDR) begin
-        table_macro <= ahb_hwdata[3:0];
-        table_word <= ahb_hwdata[15:8];
-      end
     end
   end
 
-  // status and results; an answer wins over a DONE clear in the same cycle
+  // gated registers take their reset through the gate, so a reset opens it
+  clock_gate u_cg_command (
+    .clk(hclk),
+    .enable(~hresetn | cmd_accept),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (!hresetn) begin
+      cmd_op <= 2'd0;
+      cmd_rule <= 6'd0;
+    end else begin
+      cmd_op <= ahb_hwdata[1:0];
+      cmd_rule <= ahb_hwdata[13:8];
+    end
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_range
+    logic range_clk;
+    logic [7:0] low;
+    logic [7:0] high;
+
+    clock_gate u_cg_range (
+      .clk(hclk),
+      .enable(~hresetn | (write_phase & (phase_index == REG_RANGE0 + 4'(k)))),
+      .test_enable(scan_en),
+      .gated_clk(range_clk)
+    );
+
+    always_ff @(posedge range_clk) begin
+      if (!hresetn) begin
+        low <= 8'h00;
+        high <= 8'hff;
+      end else begin
+        low <= ahb_hwdata[7:0];
+        high <= ahb_hwdata[15:8];
+      end
+    end
+
+    assign range_low[k] = low;
+    assign range_high[k] = high;
+  end
+
+  clock_gate u_cg_table_address (
+    .clk(hclk),
+    .enable(~hresetn | (write_phase & (phase_index == REG_TABLE_ADDR))),
+    .test_enable(scan_en),
+    .gated_clk(table_address_clk)
+  );
+
+  always_ff @(posedge table_address_clk) begin
+    if (!hresetn) begin
+      table_macro <= 4'd0;
+      table_word <= 8'd0;
+    end else begin
+      table_macro <= ahb_hwdata[3:0];
+      table_word <= ahb_hwdata[15:8];
+    end
+  end
+
+  // results of an answer
+  clock_gate u_cg_table_data (
+    .clk(hclk),
+    .enable(~hresetn | (answer & (cmd_op == OP_READ) & (answer_outcome == OUTCOME_DONE))),
+    .test_enable(scan_en),
+    .gated_clk(table_data_clk)
+  );
+
+  clock_gate u_cg_cycles (
+    .clk(hclk),
+    .enable(~hresetn | (answer & answer_core)),
+    .test_enable(scan_en),
+    .gated_clk(cycles_clk)
+  );
+
+  always_ff @(posedge table_data_clk) begin
+    if (!hresetn) begin
+      table_data <= '0;
+    end else begin
+      table_data <= answer_data;
+    end
+  end
+
+  always_ff @(posedge cycles_clk) begin
+    if (!hresetn) begin
+      cycles <= 32'd0;
+    end else begin
+      cycles <= answer_cycles;
+    end
+  end
+
+  // status; an answer wins over a DONE clear in the same cycle
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       done <= 1'b0;
       overflow <= 1'b0;
       aborted <= 1'b0;
       rejected <= 1'b0;
-      table_data <= '0;
-      cycles <= 32'd0;
     end else if (answer) begin
       done <= 1'b1;
       overflow <= answer_outcome == OUTCOME_OVERFLOW;
       aborted <= answer_outcome == OUTCOME_ABORTED;
       rejected <= answer_outcome == OUTCOME_REJECTED;
-      if (answer_core) begin
-        cycles <= answer_cycles;
-      end
-      if ((cmd_op == OP_READ) & (answer_outcome == OUTCOME_DONE)) begin
-        table_data <= answer_data;
-      end
     end else if (cmd_accept) begin
       overflow <= 1'b0;
       aborted <= 1'b0;

@@ -3,6 +3,7 @@ module cmd_sync
 (
   input  logic hclk,
   input  logic hresetn,
+  input  logic scan_en,
   input  logic cmd_accept,
   input  logic [1:0] accept_op,
   input  logic [5:0] accept_rule,
@@ -45,11 +46,18 @@ module cmd_sync
   logic idle;
   logic abort_now;
   logic [3:0][7:0] count;
+  logic [7:0] count_low;
+  logic [3:1][7:0] count_high;
   logic low_full;
   logic [3:1] byte_carry;
   logic [1:0] held_outcome;
   logic [31:0] held_cycles;
   logic [127:0] held_data;
+
+  logic command_clk;
+  logic count_high_clk;
+  logic held_cycles_clk;
+  logic held_data_clk;
 
   // fabric side: request and held command fields
   always_ff @(posedge hclk) begin
@@ -62,16 +70,21 @@ module cmd_sync
     end
   end
 
+  clock_gate u_cg_command (
+    .clk(hclk),
+    .enable(cmd_accept),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
   // no reset, so a fabric reset cannot change the fields under a running command
-  always_ff @(posedge hclk) begin
-    if (cmd_accept) begin
-      cmd_op <= accept_op;
-      cmd_rule <= accept_rule;
-      cmd_low <= accept_low;
-      cmd_high <= accept_high;
-      cmd_macro <= accept_macro;
-      cmd_word <= accept_word;
-    end
+  always_ff @(posedge command_clk) begin
+    cmd_op <= accept_op;
+    cmd_rule <= accept_rule;
+    cmd_low <= accept_low;
+    cmd_high <= accept_high;
+    cmd_macro <= accept_macro;
+    cmd_word <= accept_word;
   end
 
   sync_2ff u_ack_sync (
@@ -131,35 +144,66 @@ module cmd_sync
 
   // command length, counted from the start cycle to the end cycle inclusive.
   // the low byte's carry is registered one cycle ahead, so no carry chain is longer than a byte.
+  // the low byte counts in almost every cycle of a command, so only the upper bytes are gated
+  assign count = {count_high, count_low};
   assign byte_carry[1] = low_full;
   assign byte_carry[2] = low_full & (count[1] == 8'hff);
   assign byte_carry[3] = byte_carry[2] & (count[2] == 8'hff);
 
+  clock_gate u_cg_count_high (
+    .clk(clk),
+    .enable(cmd_start | (running & low_full)),
+    .test_enable(scan_en),
+    .gated_clk(count_high_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (cmd_start) begin
-      count <= 32'd2;
+      count_low <= 8'd2;
       low_full <= 1'b0;
     end else if (running) begin
-      count[0] <= count[0] + 8'd1;
-      low_full <= count[0] == 8'hfe;
-      for (int b = 1; b < 4; b++) begin
-        if (byte_carry[b]) begin
-          count[b] <= count[b] + 8'd1;
-        end
+      count_low <= count_low + 8'd1;
+      low_full <= count_low == 8'hfe;
+    end
+  end
+
+  always_ff @(posedge count_high_clk) begin
+    for (int b = 1; b < 4; b++) begin
+      if (cmd_start) begin
+        count_high[b] <= 8'd0;
+      end else begin
+        count_high[b] <= count_high[b] + 8'(byte_carry[b]);
       end
     end
   end
 
   // held results, stable from the rise of ack until the next command ends
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_held_cycles (
+    .clk(clk),
+    .enable(cmd_end | abort_now),
+    .test_enable(scan_en),
+    .gated_clk(held_cycles_clk)
+  );
+
+  clock_gate u_cg_held_data (
+    .clk(clk),
+    .enable(cmd_end),
+    .test_enable(scan_en),
+    .gated_clk(held_data_clk)
+  );
+
+  always_ff @(posedge held_cycles_clk) begin
     if (cmd_end) begin
       held_outcome <= cmd_outcome;
       held_cycles <= running ? count : 32'd1;
-      held_data <= cmd_data;
-    end else if (abort_now) begin
+    end else begin
       held_outcome <= OUTCOME_ABORTED;
       held_cycles <= 32'd0;
     end
+  end
+
+  always_ff @(posedge held_data_clk) begin
+    held_data <= cmd_data;
   end
 
   // four-phase order

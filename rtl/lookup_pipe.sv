@@ -3,6 +3,7 @@ module lookup_pipe
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic lookup_valid,
   input  logic [47:0] lookup_key,
@@ -51,16 +52,19 @@ module lookup_pipe
   logic [15:0] s1_tag;
   logic s1_miss;
 
+  logic s2_clk;
   logic s2_valid;
   logic [P0_TABLES-1:0][1:0] s2_slot;
   logic [15:0] s2_tag;
   logic s2_miss;
 
+  logic s3_clk;
   logic s3_valid;
   logic [P1_TABLES-1:0][1:0] s3_slot;
   logic [15:0] s3_tag;
   logic s3_miss;
 
+  logic s4_clk;
   logic s4_valid;
   logic [3:0] s4_p2_slot;
   logic [1:0] s4_p3_row;
@@ -68,10 +72,13 @@ module lookup_pipe
   logic [15:0] s4_tag;
   logic s4_miss;
 
+  logic s5_clk;
   logic s5_valid;
   logic [3:0] s5_p3_slot;
   logic [15:0] s5_tag;
   logic s5_miss;
+
+  logic result_clk;
 
   logic [P0_TABLES-1:0][7:0] chunk;
   logic [P0_TABLES-1:0][4:0] p0_class;
@@ -107,7 +114,43 @@ module lookup_pipe
     end
   end
 
-  // input registers
+  // data stage gates, each enabled by the valid bit that the stage's own valid loads from
+  clock_gate u_cg_s2 (
+    .clk(clk),
+    .enable(s1_valid),
+    .test_enable(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  clock_gate u_cg_s3 (
+    .clk(clk),
+    .enable(s2_valid),
+    .test_enable(scan_en),
+    .gated_clk(s3_clk)
+  );
+
+  clock_gate u_cg_s4 (
+    .clk(clk),
+    .enable(s3_valid),
+    .test_enable(scan_en),
+    .gated_clk(s4_clk)
+  );
+
+  clock_gate u_cg_s5 (
+    .clk(clk),
+    .enable(s4_valid),
+    .test_enable(scan_en),
+    .gated_clk(s5_clk)
+  );
+
+  clock_gate u_cg_result (
+    .clk(clk),
+    .enable(s5_valid),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  // input registers stay on the free clock, because lookup_valid comes too late from the pin to gate them
   always_ff @(posedge clk) begin
     s1_key <= lookup_key;
     s1_tag <= lookup_tag;
@@ -121,7 +164,7 @@ module lookup_pipe
     assign p0_class[k] = p0_rdata[k][5*s2_slot[k] +: 5];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s2_clk) begin
     for (int k = 0; k < P0_TABLES; k++) begin
       s2_slot[k] <= chunk[k][1:0];
     end
@@ -135,7 +178,7 @@ module lookup_pipe
     assign p1_class[j] = p1_rdata[j][8*s3_slot[j] +: 6];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s3_clk) begin
     for (int j = 0; j < P1_TABLES; j++) begin
       s3_slot[j] <= p0_class[2*j+1][1:0];
     end
@@ -147,7 +190,7 @@ module lookup_pipe
   assign p2_lookup_addr = {p1_class[0], p1_class[1][5:4]};
 
   // s4_p3_row is the register placed halfway to the phase-3 address
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s4_clk) begin
     s4_p2_slot <= p1_class[1][3:0];
     s4_p3_row <= p1_class[2][5:4];
     s4_p3_slot <= p1_class[2][3:0];
@@ -160,7 +203,7 @@ module lookup_pipe
   // phase 3: pair phase 2 with phase-1 table 2
   assign p3_lookup_addr = {p2_class, s4_p3_row};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s5_clk) begin
     s5_p3_slot <= s4_p3_slot;
     s5_tag <= s4_tag;
     s5_miss <= s4_miss;
@@ -169,8 +212,8 @@ module lookup_pipe
   assign p3_entry = p3_rdata[8*s5_p3_slot +: 7];
   assign p3_hit = p3_entry[6];
 
-  // result registers at the east edge
-  always_ff @(posedge clk) begin
+  // result registers at the east edge; rule and tag hold while result_valid is low
+  always_ff @(posedge result_clk) begin
     result_rule <= (p3_hit & ~s5_miss) ? p3_entry[5:0] : 6'd0;
     result_tag <= s5_tag;
   end

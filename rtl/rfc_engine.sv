@@ -125,6 +125,7 @@ module rfc_engine
   lookup_pipe u_lookup (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .lookup_valid(lookup_valid),
     .lookup_key(lookup_key),
     .lookup_tag(lookup_tag),
@@ -230,6 +231,7 @@ module rfc_engine
   update_seq u_update_seq (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cmd_start(cmd_start),
     .cmd_op(cmd_op),
     .cmd_rule(cmd_rule),
@@ -307,6 +309,7 @@ module rfc_engine
   cmd_sync u_cmd_sync (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .cmd_accept(cmd_accept),
     .accept_op(accept_op),
     .accept_rule(accept_rule),
@@ -339,6 +342,7 @@ module rfc_engine
   ahb_slave u_ahb_slave (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_hwrite(ahb_hwrite),
     .ahb_hready(ahb_hready),
