@@ -227,8 +227,21 @@ module class_match #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the answer rows load with a compare, as hit_valid does
+  logic hit_clk;
+
+  clock_gate u_cg_hit (
+    .clk(clk),
+    .enable(match_mode),
+    .test_enable(scan_en),
+    .gated_clk(hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
     hit <= row_match | ({CLASS_ROWS{alloc}} & first_free);
+  end
+
+  always_ff @(posedge clk) begin
     hit_overflow <= overflow;
   end
 
@@ -241,13 +254,22 @@ module class_match #(
     end
   end
 
+  // each count is enabled from the answer registers and its clear, never from the loop
   for (genvar i = 0; i < CLASS_ROWS; i++) begin : g_count
+    logic count_clk;
     logic [COUNT_BITS-1:0] count;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_count (
+      .clk(clk),
+      .enable(clear | (hit[i] & hit_counts)),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (clear) begin
         count <= '0;
-      end else if (hit[i] & hit_counts) begin
+      end else begin
         count <= hit_count + 1'b1;
       end
     end

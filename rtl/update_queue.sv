@@ -5,6 +5,7 @@ module update_queue
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic push,
   input  logic [LOOKUP_MACROS-1:0] push_macros,
@@ -30,60 +31,116 @@ module update_queue
   logic [DEPTH-1:0][7:0] entry_addr;
   logic [DEPTH-1:0][127:0] entry_data;
 
-  localparam int unsigned SLOT_BITS = DEPTH > 4 ? 3 : DEPTH > 2 ? 2 : 1;
-
   logic [LOOKUP_MACROS-1:0] head_left;
   logic pop;
   logic [2:0] used_after_pop;
-  logic [SLOT_BITS-1:0] push_slot;
+  logic [2:0] used_after_push;
 
   assign head_left = entry_macros[0] & ~upd_gnt;
   assign pop = used != '0 && head_left == '0;
   assign used_after_pop = used - 3'(pop);
-  assign push_slot = SLOT_BITS'(used_after_pop);
+  assign used_after_push = used + 3'(!pop);
 
-  logic [DEPTH-1:0][LOOKUP_MACROS-1:0] next_macros;
-  logic [DEPTH-1:0] next_write;
-  logic [DEPTH-1:0][7:0] next_addr;
-  logic [DEPTH-1:0][127:0] next_data;
-
-  always_comb begin
-    next_macros = entry_macros;
-    next_write = entry_write;
-    next_addr = entry_addr;
-    next_data = entry_data;
-    next_macros[0] = head_left;
-    if (pop) begin
-      for (int i = 0; i < DEPTH - 1; i++) begin
-        next_macros[i] = entry_macros[i+1];
-        next_write[i] = entry_write[i+1];
-        next_addr[i] = entry_addr[i+1];
-        next_data[i] = entry_data[i+1];
-      end
-      next_macros[DEPTH-1] = '0;
-    end
-    if (push) begin
-      next_macros[push_slot] = push_macros;
-      next_write[push_slot] = push_write;
-      next_addr[push_slot] = push_addr;
-      next_data[push_slot] = push_data;
+  // used count, with push selecting last between two counts made ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else if (push) begin
+      used <= used_after_push;
+    end else begin
+      used <= used_after_pop;
     end
   end
+
+  // slot selects from registers alone, so push only enables the slot gates and never steers the data.
+  // a slot that pops without a push becomes free and takes the push fields, which carry no macro then
+  logic [DEPTH-1:0] push_slot;
+  logic [DEPTH-1:0] shift_slot;
+  logic [DEPTH-1:0] slot_load;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    assign push_slot[i] = pop ? used == 3'(i + 1) : used == 3'(i);
+    assign shift_slot[i] = pop && used != 3'(i + 1);
+    assign slot_load[i] = pop || (push && push_slot[i]) || !rst_n;
+  end
+
+  // head requests, cleared macro by macro as the grants come; where the head is the push slot it is
+  // empty or popping, so head_left is zero there
+  logic [LOOKUP_MACROS-1:0] head_macros;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_macros <= '0;
-      used <= '0;
+      head_macros <= '0;
+    end else if (shift_slot[0]) begin
+      head_macros <= entry_macros[1];
+    end else if (push_slot[0]) begin
+      head_macros <= push_macros;
     end else begin
-      entry_macros <= next_macros;
-      used <= used_after_pop + 3'(push);
+      head_macros <= head_left;
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_write <= next_write;
-    entry_addr <= next_addr;
-    entry_data <= next_data;
+  assign entry_macros[0] = head_macros;
+
+  // entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic write;
+    logic [7:0] addr;
+    logic [127:0] data;
+
+    clock_gate u_cg_entry (
+      .clk(clk),
+      .enable(slot_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    if (i == DEPTH - 1) begin : g_tail
+      always_ff @(posedge entry_clk) begin
+        write <= push_write;
+        addr <= push_addr;
+        data <= push_data;
+      end
+    end else begin : g_body
+      always_ff @(posedge entry_clk) begin
+        write <= shift_slot[i] ? entry_write[i+1] : push_write;
+        addr <= shift_slot[i] ? entry_addr[i+1] : push_addr;
+        data <= shift_slot[i] ? entry_data[i+1] : push_data;
+      end
+    end
+
+    assign entry_write[i] = write;
+    assign entry_addr[i] = addr;
+    assign entry_data[i] = data;
+
+    if (i == DEPTH - 1) begin : g_tail_macros
+      logic [LOOKUP_MACROS-1:0] macros;
+
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n || shift_slot[i]) begin
+          macros <= '0;
+        end else begin
+          macros <= push_macros;
+        end
+      end
+
+      assign entry_macros[i] = macros;
+    end else if (i > 0) begin : g_body_macros
+      logic [LOOKUP_MACROS-1:0] macros;
+
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n) begin
+          macros <= '0;
+        end else if (shift_slot[i]) begin
+          macros <= entry_macros[i+1];
+        end else begin
+          macros <= push_macros;
+        end
+      end
+
+      assign entry_macros[i] = macros;
+    end
   end
 
   assign upd_req = entry_macros[0];
@@ -136,6 +193,12 @@ module update_queue
 
   no_empty_push: assert property (@(posedge clk) disable iff (!rst_n)
     push |-> push_macros != '0);
+
+  no_macros_without_push: assert property (@(posedge clk) disable iff (!rst_n)
+    !push |-> push_macros == '0);
+
+  free_slots_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    ((entry_macros >> (LOOKUP_MACROS * 32'(used))) == '0) && used <= 3'(DEPTH));
 
   reads_alone: assert property (@(posedge clk) disable iff (!rst_n)
     upd_req != '0 && !entry_write[0] |-> $onehot(upd_req));

@@ -5,6 +5,7 @@ module update_seq
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic cmd_start,
   input  logic [1:0] cmd_op,
@@ -115,6 +116,7 @@ module update_seq
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(push),
     .push_macros(push_macros),
     .push_write(push_write),
@@ -150,6 +152,7 @@ module update_seq
   ) u_walk (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(walk_start),
     .op_delete(cmd_op == OP_DELETE),
     .rule(cmd_rule),
@@ -297,7 +300,22 @@ module update_seq
 
   always_ff @(posedge clk) begin
     bitmap_addr <= next_addr;
-    bitmap_wdata <= next_wdata;
+  end
+
+  // write data is loaded only with a write, and the macro ignores it otherwise
+  for (genvar k = 0; k < 2; k++) begin : g_bitmap_wdata
+    logic wdata_clk;
+
+    clock_gate u_cg_bitmap_wdata (
+      .clk(clk),
+      .enable(next_we[k]),
+      .test_enable(scan_en),
+      .gated_clk(wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      bitmap_wdata[k] <= next_wdata[k];
+    end
   end
 
   // command sequence
@@ -459,19 +477,37 @@ module update_seq
   end
 
   // rule-present register, cleared by the initialization
-  always_ff @(posedge clk) begin
+  logic present_clk;
+
+  clock_gate u_cg_present (
+    .clk(clk),
+    .enable(state == S_LIVE_SET || (state == S_RELEASE && finish)),
+    .test_enable(scan_en),
+    .gated_clk(present_clk)
+  );
+
+  always_ff @(posedge present_clk) begin
     if (state == S_LIVE_SET) begin
       present <= '0;
-    end else if (state == S_RELEASE && finish) begin
+    end else begin
       present[cmd_rule] <= cmd_op == OP_INSERT;
     end
   end
 
   // read data
-  always_ff @(posedge clk) begin
-    if (state == S_READ_WAIT && read_valid) begin
+  logic cmd_data_clk;
+
+  clock_gate u_cg_cmd_data (
+    .clk(clk),
+    .enable((state == S_READ_WAIT && read_valid) || (state == S_READ_BITMAP && counter == 8'd2)),
+    .test_enable(scan_en),
+    .gated_clk(cmd_data_clk)
+  );
+
+  always_ff @(posedge cmd_data_clk) begin
+    if (state == S_READ_WAIT) begin
       cmd_data <= read_data;
-    end else if (state == S_READ_BITMAP && counter == 8'd2) begin
+    end else begin
       cmd_data <= {64'd0, bitmap_rdata[read_bitmap_b]};
     end
   end

@@ -5,6 +5,7 @@ module update_walk
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic start,
   input  logic op_delete,
@@ -137,8 +138,6 @@ module update_walk
 
   assign chunk = table_index[2:0];
   assign pair = 2'(table_index - 4'd6);
-  assign table_phase0 = table_index < 4'd6;
-  assign table_phase3 = table_index == 4'(TABLE_P3);
   assign remap_base = WORD_REMAP + {3'd0, chunk[2:1], 2'd0};
 
   always_comb begin
@@ -198,14 +197,15 @@ module update_walk
   logic [7:0] chunk_low;
   logic [7:0] chunk_high;
 
+  // chunk_select is the one-hot of chunk, registered beside table_index
+  logic [P0_TABLES-1:0] chunk_select;
+
   always_comb begin
     chunk_low = '0;
     chunk_high = '0;
     for (int k = 0; k < P0_TABLES; k++) begin
-      if (32'(chunk) == k) begin
-        chunk_low = range_low[k];
-        chunk_high = range_high[k];
-      end
+      chunk_low = chunk_low | (range_low[k] & {8{chunk_select[k]}});
+      chunk_high = chunk_high | (range_high[k] & {8{chunk_select[k]}});
     end
   end
 
@@ -213,19 +213,21 @@ module update_walk
 
   // phase-0 words read ahead, for the candidates and for the switch
   logic [6:0] fetch_count;
-  logic [5:0] fetch_last;
+  logic fetch_within;
   logic [2:0] fetch_open;
   logic [FETCH_AHEAD-1:0][19:0] fetch_word;
   logic [2:0] fetch_used;
   logic fetch_active;
   logic switch_step;
   logic switch_write;
+  logic fetch_ready;
   logic fetch_push;
   logic fetch_pop;
   logic fetch_fill;
 
   assign fetch_active = table_phase0 && !stopping && (state == W_LIVE || state == W_LOAD || state == W_SETTLE || state == W_CANDIDATES || state == W_SWITCH_WORDS);
-  assign fetch_push = fetch_active && fetch_count <= {1'b0, fetch_last} && fetch_open < 3'(FETCH_AHEAD) && queue_used < 3'(QUEUE_DEPTH) && !switch_write;
+  assign fetch_ready = fetch_active && (state == W_SWITCH_WORDS ? fetch_within : !fetch_count[6]) && fetch_open < 3'(FETCH_AHEAD) && queue_used < 3'(QUEUE_DEPTH);
+  assign fetch_push = fetch_ready && !switch_write;
   assign fetch_fill = read_valid && fetch_active;
 
   // remap of the chunk table being walked or switched
@@ -313,11 +315,36 @@ module update_walk
     end
   end
 
+  // tag1 takes the issue every cycle, because issue comes too late for a gate; each later stage
+  // loads when the stage before it is valid
+  logic [5:2] tag_clk;
+
+  for (genvar i = 2; i <= 5; i++) begin : g_tag
+    clock_gate u_cg_tag (
+      .clk(clk),
+      .enable(tag_valid[i-1]),
+      .test_enable(scan_en),
+      .gated_clk(tag_clk[i])
+    );
+  end
+
   always_ff @(posedge clk) begin
     tag1 <= issue_tag;
+  end
+
+  always_ff @(posedge tag_clk[2]) begin
     tag2 <= tag1;
+  end
+
+  always_ff @(posedge tag_clk[3]) begin
     tag3 <= tag2.place;
+  end
+
+  always_ff @(posedge tag_clk[4]) begin
     tag4 <= tag3;
+  end
+
+  always_ff @(posedge tag_clk[5]) begin
     tag5 <= tag4;
   end
 
@@ -367,8 +394,21 @@ module update_walk
   logic [6:0] p3_result;
   logic [6:0] p3_answer;
 
-  always_ff @(posedge clk) begin
+  // the pair words are only answered while the phase-3 table is walked
+  logic p3_clk;
+
+  clock_gate u_cg_p3_and (
+    .clk(clk),
+    .enable(table_phase3),
+    .test_enable(scan_en),
+    .gated_clk(p3_clk)
+  );
+
+  always_ff @(posedge p3_clk) begin
     p3_and <= bitmap_rdata[0] & bitmap_rdata[1];
+  end
+
+  always_ff @(posedge clk) begin
     p3_result <= {p3_and != '0, encode(lowest(p3_and))};
     p3_answer <= p3_result;
   end
@@ -392,10 +432,17 @@ module update_walk
   assign word_addr = wide_groups ? {tag5.x[5:0], tag5.y[5:4]} : {tag5.x[4:0], tag5.y[4:2]};
   assign word_push = answer && !answer_overflow && !table_phase0 && tag5.last && tag5.write;
 
-  always_ff @(posedge clk) begin
-    if (answer && !table_phase0) begin
-      word_buf <= word_next;
-    end
+  logic word_buf_clk;
+
+  clock_gate u_cg_word_buf (
+    .clk(clk),
+    .enable(answer && !table_phase0),
+    .test_enable(scan_en),
+    .gated_clk(word_buf_clk)
+  );
+
+  always_ff @(posedge word_buf_clk) begin
+    word_buf <= word_next;
   end
 
   // new rows back to their bitmap words
@@ -409,16 +456,26 @@ module update_walk
   logic switch_slot_change;
   logic [19:0] switch_slot_word;
   logic switch_word_changed;
+  logic [4:0] last_slot_class;
+  logic last_slot_change;
+  logic last_word_changed;
   logic [3:0] remap_word_flags;
   logic [5:0] switch_end;
+  logic switch_in_range;
+  logic [7:0] switch_first;
+  logic [7:0] switch_next;
 
   assign switch_class = fetch_word[0][5*value[1:0] +: 5];
-  assign switch_slot_change = remap_changed[switch_class] && (op_delete || value_in_range);
-  assign switch_end = op_delete ? 6'd63 : chunk_high[7:2];
-  assign fetch_last = state == W_SWITCH_WORDS ? switch_end : 6'd63;
+  assign switch_slot_change = remap_changed[switch_class] && (op_delete || switch_in_range);
   assign switch_word_changed = switch_changed || switch_slot_change;
-  assign switch_step = state == W_SWITCH_WORDS && fetch_used != '0 && (value[1:0] != 2'd3 || !switch_word_changed || queue_used < 3'(QUEUE_DEPTH));
-  assign switch_write = switch_step && value[1:0] == 2'd3 && switch_word_changed;
+
+  // the word is written on its last slot, whose class sits at a fixed place; this keeps the slot select
+  // out of the push term
+  assign last_slot_class = fetch_word[0][19:15];
+  assign last_slot_change = remap_changed[last_slot_class] && (op_delete || switch_in_range);
+  assign last_word_changed = switch_changed || last_slot_change;
+  assign switch_step = state == W_SWITCH_WORDS && fetch_used != '0 && (value[1:0] != 2'd3 || !last_word_changed || queue_used < 3'(QUEUE_DEPTH));
+  assign switch_write = state == W_SWITCH_WORDS && fetch_used != '0 && value[1:0] == 2'd3 && last_word_changed && queue_used < 3'(QUEUE_DEPTH);
 
   always_comb begin
     switch_slot_word = fetch_word[0];
@@ -428,6 +485,31 @@ module update_walk
       if (switch_slot_change && value[1:0] == 2'(slot)) begin
         switch_slot_word[5*slot +: 5] = remap_class[switch_class];
       end
+    end
+  end
+
+  // last word, read-ahead limit and range flag of the switch, all registered ahead so that the push term
+  // starts from flip-flops
+  logic [5:0] switch_end_next;
+
+  assign switch_first = op_delete ? 8'd0 : {chunk_low[7:2], 2'd0};
+  assign switch_next = value + 8'd1;
+  assign switch_end_next = op_delete ? 6'd63 : chunk_high[7:2];
+
+  always_ff @(posedge clk) begin
+    if (state == W_SWITCH_REMAP) begin
+      switch_end <= switch_end_next;
+      fetch_within <= switch_first[7:2] <= switch_end_next;
+    end else if (fetch_push) begin
+      fetch_within <= fetch_count + 7'd1 <= {1'b0, switch_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == W_SWITCH_REMAP) begin
+      switch_in_range <= switch_first >= chunk_low && switch_first <= chunk_high;
+    end else if (switch_step) begin
+      switch_in_range <= switch_next >= chunk_low && switch_next <= chunk_high;
     end
   end
 
@@ -521,24 +603,22 @@ module update_walk
   end
 
   // lookup macro requests
+  assign push = fetch_ready || word_push || switch_write;
+
   always_comb begin
-    push = 1'b0;
     push_macros = '0;
     push_write = 1'b0;
     push_addr = '0;
     push_data = '0;
     if (fetch_push) begin
-      push = 1'b1;
       push_macros[MACRO_P0 + 32'(chunk)] = 1'b1;
       push_addr = {2'd0, fetch_count[5:0]};
     end else if (word_push) begin
-      push = 1'b1;
       push_macros[out_macro] = 1'b1;
       push_write = 1'b1;
       push_addr = word_addr;
       push_data = word_next;
     end else if (switch_write) begin
-      push = 1'b1;
       push_macros[MACRO_P0 + 32'(chunk)] = 1'b1;
       push_write = 1'b1;
       push_addr = {2'd0, value[7:2]};
@@ -551,11 +631,57 @@ module update_walk
 
   assign pipe_empty = tag_valid == '0;
 
+  // table index; its decodes are registered beside it, so that the push term starts from flip-flops
+  logic [3:0] next_table_index;
+
+  always_comb begin
+    next_table_index = table_index;
+    if (!answer_overflow) begin
+      case (state)
+        W_IDLE: begin
+          if (start) begin
+            next_table_index = '0;
+          end
+        end
+        W_FLUSH: begin
+          if (pipe_empty && table_phase3) begin
+            next_table_index = '0;
+          end
+        end
+        W_NEXT: begin
+          next_table_index = table_index + 4'd1;
+        end
+        W_SWITCH_NEXT: begin
+          if (chunk != 3'd5) begin
+            next_table_index = table_index + 4'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_index <= '0;
+      table_phase0 <= 1'b1;
+      table_phase3 <= 1'b0;
+      chunk_select <= P0_TABLES'(1);
+    end else begin
+      table_index <= next_table_index;
+      table_phase0 <= next_table_index < 4'd6;
+      table_phase3 <= next_table_index == 4'(TABLE_P3);
+      for (int k = 0; k < P0_TABLES; k++) begin
+        chunk_select[k] <= next_table_index[2:0] == 3'(k);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= W_IDLE;
       step <= '0;
-      table_index <= '0;
       stopping <= 1'b0;
       finish <= 1'b0;
       overflow <= 1'b0;
@@ -584,7 +710,6 @@ module update_walk
             if (start) begin
               state <= W_LIVE;
               step <= '0;
-              table_index <= '0;
               stopping <= 1'b0;
               fetch_count <= '0;
               fetch_open <= '0;
@@ -649,7 +774,6 @@ module update_walk
           W_FLUSH: begin
             if (pipe_empty) begin
               state <= table_phase3 ? W_SWITCH_REMAP : W_NEW_ROWS;
-              table_index <= table_phase3 ? 4'd0 : table_index;
               step <= '0;
             end
           end
@@ -683,7 +807,6 @@ module update_walk
           end
 
           W_NEXT: begin
-            table_index <= table_index + 4'd1;
             state <= W_LIVE;
             step <= '0;
             fetch_count <= '0;
@@ -695,7 +818,7 @@ module update_walk
             step <= step + 3'd1;
             if (step == 3'd5) begin
               step <= '0;
-              fetch_count <= op_delete ? 7'd0 : {1'b0, chunk_low[7:2]};
+              fetch_count <= {1'b0, switch_first[7:2]};
               fetch_open <= '0;
               fetch_used <= '0;
               if (!(switch_any_class || remap_word_flags != '0) || (!op_delete && chunk_low > chunk_high)) begin
@@ -717,7 +840,6 @@ module update_walk
             if (chunk == 3'd5) begin
               state <= W_DRAIN;
             end else begin
-              table_index <= table_index + 4'd1;
               state <= W_SWITCH_REMAP;
             end
           end
@@ -764,15 +886,9 @@ module update_walk
       W_OPERANDS: begin
         if (step == 3'd2) begin
           vec_x <= half_of(bitmap_rdata[0], operand_half);
-          vec_y_all <= half_of(bitmap_rdata[1], operand_half);
         end else if (step == 3'd3) begin
           vec_x <= vec_x | half_of(bitmap_rdata[0], operand_half);
-          vec_y_all <= vec_y_all | half_of(bitmap_rdata[1], operand_half);
           vec_y <= vec_y_all | half_of(bitmap_rdata[1], operand_half);
-          after_x <= half_of(bitmap_rdata[0], operand_half);
-          after_y <= half_of(bitmap_rdata[1], operand_half);
-          new_x <= half_of(bitmap_rdata[0], operand_half) & ~vec_x;
-          new_y <= half_of(bitmap_rdata[1], operand_half) & ~vec_y_all;
         end
       end
       W_CANDIDATES: begin
@@ -795,6 +911,39 @@ module update_walk
     endcase
   end
 
+  // operand vectors, read on steps 2 and 3
+  logic vec_y_all_clk;
+  logic operands_clk;
+
+  clock_gate u_cg_vec_y_all (
+    .clk(clk),
+    .enable(state == W_OPERANDS && (step == 3'd2 || step == 3'd3)),
+    .test_enable(scan_en),
+    .gated_clk(vec_y_all_clk)
+  );
+
+  clock_gate u_cg_operands (
+    .clk(clk),
+    .enable(state == W_OPERANDS && step == 3'd3),
+    .test_enable(scan_en),
+    .gated_clk(operands_clk)
+  );
+
+  always_ff @(posedge vec_y_all_clk) begin
+    if (step == 3'd2) begin
+      vec_y_all <= half_of(bitmap_rdata[1], operand_half);
+    end else begin
+      vec_y_all <= vec_y_all | half_of(bitmap_rdata[1], operand_half);
+    end
+  end
+
+  always_ff @(posedge operands_clk) begin
+    after_x <= half_of(bitmap_rdata[0], operand_half);
+    after_y <= half_of(bitmap_rdata[1], operand_half);
+    new_x <= half_of(bitmap_rdata[0], operand_half) & ~vec_x;
+    new_y <= half_of(bitmap_rdata[1], operand_half) & ~vec_y_all;
+  end
+
   // row write-back addresses
   always_ff @(posedge clk) begin
     if (state == W_NEW_ROWS && step != 3'd0) begin
@@ -815,11 +964,11 @@ module update_walk
         end
       end
       W_SWITCH_REMAP: begin
-        value <= op_delete ? 8'd0 : {chunk_low[7:2], 2'd0};
+        value <= switch_first;
       end
       W_SWITCH_WORDS: begin
         if (switch_step) begin
-          value <= value + 8'd1;
+          value <= switch_next;
         end
       end
       default: begin
@@ -843,14 +992,30 @@ module update_walk
   end
 
   // remap
-  always_ff @(posedge clk) begin
-    if (state == W_LIVE && table_phase0) begin
+  logic remap_clear;
+  logic remap_answer;
+  logic remap_switch;
+  logic remap_clk;
+
+  assign remap_clear = state == W_LIVE && table_phase0;
+  assign remap_answer = answer && table_phase0 && !answer_overflow && match_answer_id != {1'b0, tag5.y[4:0]};
+  assign remap_switch = state == W_SWITCH_REMAP && step >= 3'd2;
+
+  clock_gate u_cg_remap (
+    .clk(clk),
+    .enable(remap_clear || remap_answer || remap_switch),
+    .test_enable(scan_en),
+    .gated_clk(remap_clk)
+  );
+
+  always_ff @(posedge remap_clk) begin
+    if (remap_clear) begin
       remap_changed <= '0;
       remap_class <= '0;
-    end else if (answer && table_phase0 && !answer_overflow && match_answer_id != {1'b0, tag5.y[4:0]}) begin
+    end else if (remap_answer) begin
       remap_changed[tag5.y[4:0]] <= 1'b1;
       remap_class[tag5.y[4:0]] <= match_answer_id[4:0];
-    end else if (state == W_SWITCH_REMAP && step >= 3'd2) begin
+    end else begin
       for (int i = 0; i < 8; i++) begin
         remap_changed[{step[1:0] - 2'd2, 3'(i)}] <= own_data[8*i+7];
         remap_class[{step[1:0] - 2'd2, 3'(i)}] <= own_data[8*i +: 5];
@@ -880,6 +1045,14 @@ module update_walk
   end
 
   // checks
+  table_decodes: assert property (@(posedge clk) disable iff (!rst_n)
+    table_phase0 == (table_index < 4'd6) && table_phase3 == (table_index == 4'(TABLE_P3))
+      && chunk_select == P0_TABLES'((1 << chunk) & ((1 << P0_TABLES) - 1)));
+
+  switch_range_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    state == W_SWITCH_WORDS |-> switch_in_range == value_in_range && switch_end == (op_delete ? 6'd63 : chunk_high[7:2])
+      && fetch_within == (fetch_count <= {1'b0, switch_end}));
+
   one_push: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({fetch_push, word_push, switch_write}));
 
