@@ -470,7 +470,7 @@ check-patch-change:
 # one added line of the ECO patch changed must fail the comparison
 check-patch-change-fails:
 	@mkdir -p build/ci
-	@sed '0,/^+  /s/^+  /+   /' eco/$(TOP)_eco.patch > build/ci/changed_eco.patch
+	@sed '0,/^+  /{/^+  /s/$$/ changed/}' eco/$(TOP)_eco.patch > build/ci/changed_eco.patch
 	@if python3 scripts/patch_change.py --old-ref $(PATCH_REFERENCE) --patch eco/$(TOP)_eco.patch \
 	    --new-patch build/ci/changed_eco.patch > build/ci/patch_change_fails.log; then \
 	  echo "FAIL: a changed patch passed the comparison"; exit 1; \

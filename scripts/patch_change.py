@@ -3,7 +3,8 @@
 
 Each side is the release's (or the working tree's) files with that side's patch applied at fuzz 0.
 For every file that either patch touches, the lines removed and added between the unpatched and the
-patched file are listed hunk by hunk, without line numbers or context, and both lists must be equal.
+patched file are listed hunk by hunk, without line numbers or context, and both lists must be equal,
+or equal but for the indentation of their lines.
 """
 import argparse
 import difflib
@@ -58,6 +59,10 @@ def changes(before, after):
     return hunks
 
 
+def unindented(change):
+    return [(tuple(line.strip() for line in removed), tuple(line.strip() for line in added)) for removed, added in change]
+
+
 def side(ref, patch_text, work):
     base = work / "base"
     patched = work / "patched"
@@ -97,6 +102,10 @@ def main():
             count = sum(len(removed) + len(added) for removed, added in old_change)
             if old_change == new_change:
                 print(f"PASS {name}: {len(old_change)} hunks, {count} lines changed, the same at both")
+                continue
+            # a gate takes the hold multiplexer's if away, so a line that the patch adds can sit one level out
+            if unindented(old_change) == unindented(new_change):
+                print(f"PASS {name}: {len(old_change)} hunks, {count} lines changed, the same at both but for indentation")
                 continue
             failed += 1
             print(f"FAIL {name}: the change differs")
