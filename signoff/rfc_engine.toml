@@ -83,6 +83,15 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# tests beside the locked bench: the core's abort at the end of its initialization, a command held past
+# 65,536 cycles, and whole-word writes into a full update queue with many VRF classes
+[[extra_bench]]
+top = "rfc_extra_tb"
+files = ["tb/macros/fakeram7_64x28.sv", "tb/macros/fakeram7_256x32.sv", "tb/macros/fakeram_256x64.sv",
+         "tb/macros/fakeram_256x128.sv", "tests/rfc_extra_tb.sv"]
+plusargs = ["+test=core_abort", "+test=long_command", "+test=classes"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
