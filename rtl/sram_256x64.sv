@@ -10,8 +10,11 @@ module sram_256x64 (
 
   logic macro_clk;
 
-  // rdata holds through a gated cycle, so it is valid only in the cycle after a read
-  clock_gate u_cg (
+  // rdata holds through a gated cycle, so it is valid only in the cycle after a read; the strong cell drives the
+  // macro's clock pin on its own within the clock slew limit
+  clock_gate #(
+    .STRONG(1'b1)
+  ) u_cg (
     .clk(clk),
     .enable(ce),
     .test_enable(scan_en),
