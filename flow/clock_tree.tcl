@@ -6,12 +6,18 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # the tree builder would give the SRAMs a macro tree of their own, early against the registers:
-# take their clock pins off until the register tree stands
+# take their clock pins off until the register tree stands. A memory behind its own clock gate comes off at the
+# gate's clock input, and the gate stays with the macro
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  dict set sram_clocks $inst [$pin getNet]
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal] && [regexp {^ICG} [[[$term getInst] getMaster] getName]]} {
+      set pin [[$term getInst] findITerm CLK]
+    }
+  }
+  dict set sram_clocks $inst [list $pin [$pin getNet]]
   $pin disconnect
 }
 
@@ -51,12 +57,15 @@ estimate_parasitics -placement
 set sram_buffer [$db findMaster [lindex $clock_buffers end]]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set index 0
-dict for {sram root} $sram_clocks {
+dict for {sram entry} $sram_clocks {
+  lassign $entry sram_pin root
   set clock [[lindex [$root getBTerms] 0] getName]
   set arrivals [lmap pin [all_registers -clock $clock -clock_pins] { get_property $pin arrival_max_rise }]
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  # a memory's gate is planned as one more stage of the chain
+  set gate_stages [expr {[$sram_pin getInst] ne $sram}]
 
-  set pin_box [[$sram findITerm clk] getBBox]
+  set pin_box [$sram_pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
@@ -65,7 +74,7 @@ dict for {sram root} $sram_clocks {
     lassign [$buffer getLocation] x y
     set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set stages [expr {int(ceil($length / $clock_span)) + 1}]
-    set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] + $stages * $clock_stage_delay}]
+    set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] + ($stages + $gate_stages) * $clock_stage_delay}]
     set miss [expr {abs($arrival - $target)}]
     if {$best eq "" || $miss < $best_miss} {
       lassign [list $buffer $miss $stages $length $x $y $arrival] best best_miss best_stages best_length start_x start_y best_arrival
@@ -84,9 +93,9 @@ dict for {sram root} $sram_clocks {
     $buffer setLocation [expr {round($start_x + ($pin_x - $start_x) * $share)}] [expr {round($start_y + ($pin_y - $start_y) * $share)}]
     $buffer setPlacementStatus PLACED
   }
-  [$sram findITerm clk] connect $net
-  puts [format "clock: %s on %d buffers after %s, %.1f um, arrival %.1f ps planned against %.1f" [$sram getName] \
-    $best_stages [$best getName] $best_length $best_arrival $target]
+  $sram_pin connect $net
+  puts [format "clock: %s on %d buffers after %s%s, %.1f um, arrival %.1f ps planned against %.1f" [$sram getName] \
+    $best_stages [$best getName] [expr {$gate_stages ? " and its gate" : ""}] $best_length $best_arrival $target]
   incr index
 }
 global_connect
@@ -98,8 +107,7 @@ read_constraints
 estimate_parasitics -placement
 stage_report tree_built
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_after_tree
 detailed_placement
 check_placement -verbose
 

@@ -19,8 +19,7 @@ stage_report global_route
 # repair on the routes, which are updated where the repair changed nets
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_after_tree
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -53,6 +53,11 @@ set clock_stage_delay 26
 set setup_margin 40
 set hold_margin 15
 
+# the class-match loop's endpoints are repaired to a margin of their own (0 leaves them at the common one),
+# against the constraints' setup uncertainty of clk
+set loop_margin 150
+set clk_setup_uncertainty 35
+
 # repair of the ECO's own paths on the routed database
 set eco_setup_margin 10
 

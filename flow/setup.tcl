@@ -72,3 +72,22 @@ set sdc_messages [read_constraints]
 source $platform/setRC.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDFL*}
+
+# setup and hold repair after the tree. With the common margin alone the repair sizes the loop's free-row chain
+# down to RVT whenever the tree leaves it above that margin, which lost 100 ps in run 010, so the loop's endpoints
+# carry extra setup uncertainty on their clock pins during the repair. On a row gate it also reaches the row's
+# flip-flops, whose data paths have several hundred ps in hand.
+proc repair_after_tree {} {
+  global setup_margin hold_margin loop_margin clk_setup_uncertainty
+  set loop_clock_pins {}
+  if {$loop_margin > $setup_margin} {
+    set loop_clock_pins [get_pins {u_class_match.g_row*u_icg/CLK u_class_match.alloc_term*/CLK
+      u_class_match.first_free*/CLK u_class_match.second_free*/CLK}]
+    set_clock_uncertainty -setup [expr {$clk_setup_uncertainty + $loop_margin - $setup_margin}] $loop_clock_pins
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $loop_clock_pins]} {
+    unset_clock_uncertainty -setup $loop_clock_pins
+  }
+}
