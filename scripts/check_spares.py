@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Spare-cell islands of a final layout: every island whole, every register near one, hclk islands beside the fabric
-side."""
+"""Spare-cell islands of a final layout: every island whole with its flip-flop on a free-running leaf, every register
+near one, hclk islands beside the fabric side."""
 import argparse
 import math
 import os
@@ -8,8 +8,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from def_reader import (CELL_LEF, REPEATER, LayoutError, cell_type, outline, read_def, read_lef,  # noqa: E402
-                        trace_back, trace_clock, unescape)
+from def_reader import (CELL_LEF, CLOCK_GATE, REPEATER, LayoutError, cell_type, outline, read_def,  # noqa: E402
+                        read_lef, trace_back, trace_clock, unescape)
 
 KIT = {
     "ff": "SDFHx1_ASAP7_75t_R",
@@ -102,6 +102,10 @@ def judge_island(design, cells, members):
         clock, reason = trace_clock(design, cells, flop)
         if clock is None:
             faults.append("CLK " + reason)
+        # a late change computes its own load enable in island gates, so the flip-flop must see every clock edge
+        source, _, _ = trace_back(design, cells, flop, "CLK", [(REPEATER, "A")])
+        if source and source[0] != "PIN" and CLOCK_GATE.match(cell_type(components[source[0]]["master"])):
+            faults.append(f"CLK on a gated leaf, behind {unescape(source[0])}")
         source, passed, reason = trace_back(design, cells, flop, "SE", SCAN_PATH)
         inversions = sum(1 for kind in passed if INVERTING.match(kind))
         if source != ("PIN", "scan_en") or inversions % 2:
@@ -196,6 +200,9 @@ def check(arguments):
         else:
             whole[index] = (clock, box)
     print(f"spares: islands by clock: clk {clocks['clk']}, hclk {clocks['hclk']}, untraced {clocks[None]}")
+    gated = [line for line in broken if "CLK on a gated leaf" in line]
+    judge(bool(islands) and not gated, "free-running leaves",
+          f"{len(islands) - len(gated)} of {len(islands)} island flip-flops on a leaf that no clock gate drives")
     judge(bool(islands) and not broken, "whole islands", f"{len(whole)} of {len(islands)} whole")
     for line in broken:
         print(line)
