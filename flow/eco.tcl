@@ -92,6 +92,7 @@ proc patch_net {reference} {
 set touched_nets {}
 set added {}
 set registers {}
+set register_source {}
 set cut_nets {}
 set patch [open $patch_file]
 foreach line [split [string trim [read $patch]] "\n"] {
@@ -104,7 +105,8 @@ foreach line [split [string trim [read $patch]] "\n"] {
       lappend added $inst
     }
     register {
-      lassign $fields - name master net
+      lassign $fields - name master net source
+      dict set register_source $name $source
       set inst [odb::dbInst_create $block [$db findMaster $master] $name]
       if {$inst eq "NULL"} { error "eco: cannot create register $name as $master" }
       [$inst findITerm QN] connect [patch_net new:$net]
@@ -249,22 +251,60 @@ proc nearest {where insts} {
   return $best
 }
 
-# new flops take the clock leaf and scan enable of the nearest fabric flop, and are
-# stitched into chain 7 just ahead of it, so that the chain's last flop stays
-foreach inst $registers {
-  set neighbour [nearest [dict get $place [$inst getName]] $fabric_flops]
-  foreach pin {CLK SE} {
-    set net [[$neighbour findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    lappend touched_nets [$net getName]
+# the clock gate that a clock pin sits behind, through buffers, or "" for a free-running leaf
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [string map {\\ {}} [$inst getName]] }
+    set net [[$inst findITerm A] getNet]
   }
+  return ""
+}
+
+# a new flop joins the leaf that its register's gate gives in the patched synthesis: the leaf of the nearest
+# flop behind the same gate, or of the nearest free-running fabric flop when the register is ungated
+set leaf_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDF* $master] || [string match spare_* [$inst getName]]} continue
+  dict lappend leaf_flops [clock_gate_of [$inst findITerm CLK]] $inst
+}
+
+# scan enable from the nearest fabric flop, and a place in chain 7 just ahead of it, so that the chain's last flop stays
+foreach inst $registers {
+  set source [dict get $register_source [$inst getName]]
+  set where [dict get $place [$inst getName]]
+  if {[string match gate:* $source]} {
+    set gate [string range $source 5 end]
+    if {![dict exists $leaf_flops $gate]} { error "eco: no flop of the base is behind $gate" }
+    set leaf [nearest $where [dict get $leaf_flops $gate]]
+  } else {
+    set free [lmap flop $fabric_flops { if {[clock_gate_of [$flop findITerm CLK]] ne ""} continue; set flop }]
+    set leaf [nearest $where $free]
+  }
+  set neighbour [nearest $where $fabric_flops]
+  set leaf_net [[$leaf findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf_net
+  lappend touched_nets [$leaf_net getName]
+  set net [[$neighbour findITerm SE] getNet]
+  [$inst findITerm SE] connect $net
+  lappend touched_nets [$net getName]
   if {[scan_root_clock [$inst findITerm CLK]] ne "hclk"} { error "eco: [$inst getName] is not on an hclk leaf" }
+  if {[clock_gate_of [$inst findITerm CLK]] ne [string map {gate: {}} [regsub {^port:.*} $source {}]]} {
+    error "eco: [$inst getName] is on the wrong leaf"
+  }
   set shift_in [[$neighbour findITerm SI] getNet]
   [$neighbour findITerm SI] disconnect
   [$inst findITerm SI] connect $shift_in
   [$neighbour findITerm SI] connect [[$inst findITerm QN] getNet]
   lappend touched_nets [$shift_in getName]
-  puts "eco: [$inst getName] on clock net [[[$inst findITerm CLK] getNet] getName], ahead of [$neighbour getName] in chain 7"
+  puts "eco: [$inst getName] on clock net [[[$inst findITerm CLK] getNet] getName] ($source), ahead of [$neighbour getName] in chain 7"
 }
 
 # room for cells that changed: the fill within 2 um and 2 rows of each goes, every other cell is locked

@@ -401,7 +401,23 @@ def main():
         new_registers.append((new_cell, master))
         # the database escapes the brackets in a flattened name
         name = new_cell.replace("[", "\\[").replace("]", "\\]")
-        lines.append(f"register\t{name}\tSDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}\t{net}")
+        lines.append(f"register\t{name}\tSDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}\t{net}\t{clock_source(new_cell)}")
+
+    def clock_source(new_cell):
+        """the clock gate or port that clocks a new register in the patched synthesis"""
+        clock_net = new.pins[new_cell].get("CLK")
+        driver = new.driver.get(clock_net)
+        if driver is None:
+            raise SystemExit(f"eco_patch: the clock of new register {new_cell} has no driver")
+        cell, pin = driver
+        if cell == "":
+            return f"port:{pin}"
+        if new.cells[cell].startswith("ICG") and pin == "GCLK":
+            base_gates = {name.replace("\\", "") for name in base.cells}
+            if cell.replace("\\", "") not in base_gates:
+                raise SystemExit(f"eco_patch: new register {new_cell} is behind clock gate {cell}, which the base lacks")
+            return f"gate:{cell.replace(chr(92), '')}"
+        raise SystemExit(f"eco_patch: the clock of new register {new_cell} comes from {cell}/{pin}")
 
     def resolve(net):
         if net in created:
