@@ -24,6 +24,8 @@ parser.add_argument("--step-x", type=float, required=True, help="um")
 parser.add_argument("--step-rows", type=int, required=True)
 parser.add_argument("--near", type=float, required=True)
 parser.add_argument("--far", type=float, required=True)
+parser.add_argument("--near-limit", type=float, help="the rule's near reach, for a register that no place reaches at --near")
+parser.add_argument("--far-limit", type=float, help="the rule's far reach, likewise")
 parser.add_argument("--fabric-islands", type=int, required=True)
 parser.add_argument("--existing", help="islands already placed, as this script writes them, which count toward the cover")
 args = parser.parse_args()
@@ -92,13 +94,15 @@ for c, box in enumerate(boxes):
 
 near_of = [None] * len(boxes)
 far_of = [None] * len(boxes)
+near_limit_of = [None] * len(boxes)
+far_limit_of = [None] * len(boxes)
 nearest = [None] * len(boxes)
 for (gx, gy), members in cand_grid.items():
     around = numpy.array([n for ax in range(gx - 2, gx + 3) for ay in range(gy - 2, gy + 3)
                           for n in reg_grid.get((ax, ay), ())], dtype=int)
     for c in members:
         if len(around) == 0:
-            near_of[c], far_of[c] = [], []
+            near_of[c], far_of[c], near_limit_of[c], far_limit_of[c] = [], [], [], []
             continue
         x0, y0, x1, y1 = box_array[c]
         dx = numpy.maximum(numpy.maximum(x0 - reg_x[around], 0.0), reg_x[around] - x1)
@@ -106,6 +110,8 @@ for (gx, gy), members in cand_grid.items():
         d = numpy.hypot(dx, dy)
         far_of[c] = around[d <= args.far].tolist()
         near_of[c] = around[d <= args.near].tolist()
+        far_limit_of[c] = around[d <= (args.far_limit or args.far)].tolist()
+        near_limit_of[c] = around[d <= (args.near_limit or args.near)].tolist()
         best = int(numpy.argmin(d))
         nearest[c] = (float(d[best]), int(around[best]))
 
@@ -131,9 +137,22 @@ for c in existing:
     take(c)
 
 
-def cover(targets, reach_of, label):
-    """Greedy cover: the candidate that reaches the most uncovered targets, until none is left."""
+def cover(targets, reach_of, label, limit_of=None, limit_label=""):
+    """Greedy cover: the candidate that reaches the most uncovered targets, until none is left.
+
+    A register that no free place or island reaches with the margin is covered at the rule's own reach."""
     uncovered = set(targets)
+    if limit_of is not None:
+        reachable = set()
+        for c in range(len(candidates)):
+            if c not in taken or c in chosen:
+                reachable.update(reach_of[c])
+        short = uncovered - reachable
+        if short:
+            names = sorted(registers[number][0] for number in short)[:3]
+            print(f"spares: {len(short)} registers out of {label} reach of any free place, covered at {limit_label}, e.g. {names}")
+            cover(short, limit_of, limit_label)
+            uncovered -= short
     for island in chosen:
         uncovered -= set(reach_of[island])
     heap = [(-len(uncovered.intersection(reach_of[c])), c) for c in range(len(candidates)) if c not in taken]
@@ -154,9 +173,9 @@ def cover(targets, reach_of, label):
 
 
 near_targets = [n for n, register in enumerate(registers) if register[4]]
-cover(near_targets, near_of, f"{args.near} um")
+cover(near_targets, near_of, f"{args.near} um", near_limit_of, f"{args.near_limit or args.near} um")
 after_near = len(chosen)
-cover(range(len(registers)), far_of, f"{args.far} um")
+cover(range(len(registers)), far_of, f"{args.far} um", far_limit_of, f"{args.far_limit or args.far} um")
 after_far = len(chosen)
 
 

@@ -144,7 +144,7 @@ foreach round {1 2} margin [list $spare_margin $spare_settle_margin] {
   exec python3 [file join [file dirname [info script]] spare_places.py] --registers $::env(STAGE_DIR)/registers.tsv \
     --rows $::env(STAGE_DIR)/rows.tsv --out $::env(STAGE_DIR)/places.tsv --existing $placed --dbu $dbu --width $width \
     --row-height $row_height --site $site_width --step-x $spare_step_x --step-rows $spare_step_rows \
-    --near [expr {$spare_near - $margin}] --far [expr {$spare_far - $margin}] \
+    --near [expr {$spare_near - $margin}] --far [expr {$spare_far - $margin}] --near-limit $spare_near --far-limit $spare_far \
     --fabric-islands $spare_fabric_islands >@ stdout
   set added [make_islands $::env(STAGE_DIR)/places.tsv $table]
   set stream [open $placed a]
