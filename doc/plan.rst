@@ -1391,6 +1391,127 @@ The groups above save about 1.4 mW at 893 MHz. Three more are gated only where t
      - 0.85
      - each count's enable comes from registers and not from the loop's match and allocate terms
 
+The RTL carries the groups below, 101 gates in all beside the 13 memory gates and the 64 row gates. Three of the conditional groups came out differently. ``fetch_word``, ``vec_x`` and ``vec_y`` stay ungated, since their enables are as late as their data. The queue entries are gated, because after the cone was restructured ``push`` drives only the used count, the entry gates and the walk, and their enable settles about 59 ps ahead of ``used`` in the synthesized netlist. The counts are gated, because each count's enable is a registered clear or a registered hit. ``hit``, ``p3_and``, the walk's tags and ``bitmap_wdata`` were loaded in every cycle, so each is enabled by the condition under which it is read. The low byte of ``cmd_sync``'s count stays ungated, since it counts in nearly every cycle of a command. Groups of fewer than eight registers (``done``, ``overflow``, ``aborted``, ``rejected``, ``phase_index``, ``req``) keep their multiplexers, and ``tag1`` stays ungated because its only enable, ``issue``, is late.
+
+.. list-table:: Register clock gates in the RTL
+   :header-rows: 1
+
+   * - Gates
+     - Registers
+     - Bits
+     - Enable
+     - Reset term
+   * - ``u_lookup.u_cg_s2`` to ``u_cg_s5``, ``u_cg_result``
+     - data registers of stages 2 to 5 and the result: slots, tags, miss flags, ``result_rule``, ``result_tag``
+     - 29, 23, 27, 21, 22
+     - ``s1_valid`` to ``s5_valid``, the stage before's valid bit
+     - none
+   * - ``u_cmd_sync.u_cg_command`` (``hclk``)
+     - ``cmd_op``, ``cmd_rule``, ``cmd_low``, ``cmd_high``, ``cmd_macro``, ``cmd_word``
+     - 116
+     - ``cmd_accept``
+     - none
+   * - ``u_cmd_sync.u_cg_count_high``
+     - ``count_high``, the upper three bytes of the cycle count
+     - 24
+     - ``cmd_start`` or a carry out of the low byte while running
+     - none (``cmd_start`` loads zero)
+   * - ``u_cmd_sync.u_cg_held_cycles``
+     - ``held_cycles``, ``held_outcome``
+     - 34
+     - the command's end or an abort
+     - none
+   * - ``u_cmd_sync.u_cg_held_data``
+     - ``held_data``
+     - 128
+     - the command's end
+     - none
+   * - ``u_ahb_slave.u_cg_command``
+     - ``cmd_op``, ``cmd_rule``
+     - 8
+     - ``cmd_accept``
+     - ``hresetn``
+   * - ``u_ahb_slave.g_range[k].u_cg_range``
+     - ``RANGEk``, low and high bytes
+     - 6 x 16
+     - write to ``RANGEk``
+     - ``hresetn``
+   * - ``u_ahb_slave.u_cg_table_address``
+     - ``table_macro``, ``table_word``
+     - 12
+     - write to ``TABLE_ADDR``
+     - ``hresetn``
+   * - ``u_ahb_slave.u_cg_table_data``
+     - ``table_data``
+     - 128
+     - an answer of a read that is ``DONE``
+     - ``hresetn``
+   * - ``u_ahb_slave.u_cg_cycles``
+     - ``cycles``
+     - 32
+     - an answer from the core
+     - ``hresetn``
+   * - ``u_queue.g_entry[i].u_cg_entry``
+     - entry i: write flag, address, data, and its macro bits for entries 1 to 3
+     - 137 and 3 x 148
+     - ``pop``, or ``push`` into entry i
+     - reset, for the macro bits
+   * - ``u_walk.u_cg_remap``
+     - ``remap_class``, ``remap_changed``
+     - 192
+     - the live step of a phase-0 table, a remap answer, or the switch's remap steps 2 to 5
+     - none (the clear is a load)
+   * - ``u_walk.u_cg_word_buf``
+     - ``word_buf``
+     - 128
+     - an answer outside phase 0
+     - none
+   * - ``u_walk.u_cg_operands``
+     - ``after_x``, ``after_y``, ``new_x``, ``new_y``
+     - 256
+     - operand step 3
+     - none
+   * - ``u_walk.u_cg_vec_y_all``
+     - ``vec_y_all``
+     - 64
+     - operand steps 2 and 3
+     - none
+   * - ``u_walk.u_cg_p3_and``
+     - ``p3_and``
+     - 64
+     - the phase-3 table, where alone it is read
+     - none
+   * - ``u_walk.g_tag[i].u_cg_tag``
+     - tags 2 to 5 of the candidate pipeline
+     - 18, 15, 15, 15
+     - ``tag_valid[i-1]``
+     - none
+   * - ``u_update_seq.u_cg_cmd_data``
+     - ``cmd_data``
+     - 128
+     - a table or bitmap read's return
+     - none
+   * - ``u_update_seq.u_cg_present``
+     - ``present``
+     - 64
+     - the live-set step or the end of a release
+     - none (cleared by a load)
+   * - ``u_update_seq.g_bitmap_wdata[k].u_cg_bitmap_wdata``
+     - bitmap write data of each bitmap macro
+     - 2 x 64
+     - that macro's write
+     - none
+   * - ``u_class_match.g_count[i].u_cg_count``
+     - reference count i
+     - 64 x 13
+     - ``clear``, or a counted hit on row i (both registered)
+     - ``clear``
+   * - ``u_class_match.u_cg_hit``
+     - ``hit``
+     - 64
+     - ``match_mode``, the condition that loads ``hit_valid``
+     - none
+
 With the memory gates the totals come to about 44 mW at 893 MHz, 49 mW at 1 GHz and 43 mW compact, and the register gates take the standard cells to about 6.4, 6.9 and 5.8 mW before any change in the clock tree, against targets of 6.8, 7.4 and 6.4 mW.
 
 Clock tree with gates
