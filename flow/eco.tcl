@@ -223,7 +223,8 @@ proc chain_flops {index} {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} { set next $inst; break }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
+        # the repair may put a buffer or a pair of inverters on a scan net
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && $pin eq "A"} {
           lappend frontier [[$inst findITerm Y] getNet]
         }
       }
