@@ -24,6 +24,10 @@ set clock_build_slew 50
 set hold_margin 20
 set eco_setup_margin 40
 
+# the walk's vector paths on the denser middle end about 45 ps above the repair's margin at sign-off, and the
+# release 1.3 figure here is +96.9 ps
+set setup_margin 70
+
 # planned utilization (cells, taps and macros over the core) at the floorplan, which the floorplan check holds
 # the placement to, and after the tree, hold and repair buffers, which the target check holds the final layout to
 set utilization 0.67

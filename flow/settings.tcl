@@ -49,8 +49,9 @@ set clock_skew_limit 20
 set clock_span 30
 set clock_stage_delay 26
 
-# repair after the tree and after global routing
-set setup_margin 40
+# repair after the tree and after global routing; the repair stops at its own estimate, which the walk's vector
+# paths left 25 to 45 ps above the margin at sign-off, so 60 keeps each build above its release 1.3 figure
+set setup_margin 60
 set hold_margin 15
 
 # the class-match loop's endpoints are repaired to a margin of their own (0 leaves them at the common one),
