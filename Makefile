@@ -484,6 +484,9 @@ model:
 # hand-off views for chip integration
 include flow/handoff.mk
 
+# proofs for the run records
+include formal/formal.mk
+
 # the ECO revision
 include flow/eco.mk
 
