@@ -63,6 +63,8 @@ Clocks and resets
 
 Both minimum lengths are the smallest at which the handshake model passes, as the Bokaro-RFC specification gives in section Protocol models. The two clocks need no phase relation, because every signal between them passes a synchronizer or a held register inside the block.
 
+The block gates its own clocks. Each SRAM is clocked through an ICG only in the cycles in which it is enabled, the class-match rows sit behind their row gates, and 101 more ICGs hold registers that keep their value in most cycles, 178 gates in all. Every gate's test enable is ``scan_en``, so in scan shift every gate is open and the chains shift on every edge of their clock. The gates are inside the block's tree, which the block balances through them, so the chip sees one clock pin per clock with the insertion delay that the Liberty views report, and its own tree needs no knowledge of them. No port's timing or function changed with them.
+
 Constraints
 -----------
 
@@ -198,38 +200,38 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 an
      - Chain 6
      - Chain 7
    * - 893 MHz base and metal-only
+     - 1,126
      - 1,123
-     - 1,121
      - 416
    * - 893 MHz ECO
+     - 1,126
      - 1,123
-     - 1,121
      - 422
    * - 1 GHz base
+     - 1,125
      - 1,123
-     - 1,117
      - 416
    * - 1 GHz ECO
+     - 1,125
      - 1,123
-     - 1,117
      - 422
    * - compact base
+     - 1,125
      - 1,123
-     - 1,120
      - 416
    * - compact ECO
+     - 1,125
      - 1,123
-     - 1,120
      - 422
 
-In every ECO revision the six new flip-flops join chain 7. The metal-only revision adds no flip-flop, since its two registers are island flip-flops already in their chains.
+In every ECO revision the six new flip-flops join chain 7, and each takes the clock leaf that its register's gate gives: the three of ``CTRL.RESERVE`` a free-running ``hclk`` leaf, the three that carry the reserve to the core a leaf behind the command gate of ``cmd_sync``. The metal-only revision adds no flip-flop, since its two registers are island flip-flops already in their chains.
 
 Spare cells
 -----------
 
 Every base layout carries islands of 15 unloaded cells for changes after tape-out, which are then wired in metal and via layers alone. An island holds one ``SDFHx1`` flip-flop, two ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AND2x2``, one ``OR2x2``, one ``AO22x1``, one ``AOI21x1``, one ``OAI21x1``, one ``XOR2x1`` and a ``TIELOx1`` that holds every gate input and the flip-flop's D low, all of the R threshold. The cells are named ``spare_N_ROLE``: ``ff``, ``inv0``, ``inv1``, ``buf``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and``, ``or``, ``ao22``, ``aoi21``, ``oai21``, ``xor`` and ``tie``. The flip-flop is clocked from the clock of its island's nearest registers, sits in that clock's scan chain, and has ``scan_en`` on SE. The islands lie in two rows, the flip-flop, XOR, AO22, AOI21 and tie in the lower one, and every register of the fabric side, the command handshake, the update sequencer and the allocator has a whole island within 15 um, every other register within 30 um.
 
-The islands are the same in both revisions of a build. Each revision's ``spare_map.tsv`` gives every island cell with its place, clock and use, and the tables below give one row an island, the place of its lower-left cell and its clock. They are written by ``scripts/spare_map.py --rst`` from the final layouts of run 010 and of the metal-only revision (run 011), where the used cells are those of the late change.
+The islands are the same in both revisions of a build. Each revision's ``spare_map.tsv`` gives every island cell with its place, clock and use, and the tables below give one row an island, the place of its lower-left cell and its clock. They are written by ``scripts/spare_map.py --rst`` from the final layouts of run 012 and of the metal-only revision (run 013), where the used cells are those of the late change.
 
 .. list-table:: Islands of the 893 MHz base and ECO revisions
    :header-rows: 1
@@ -239,135 +241,151 @@ The islands are the same in both revisions of a build. Each revision's ``spare_m
      - Clock
      - Used cells
    * - 0
-     - 144.83, 52.38
+     - 145.91, 45.90
      - ``clk``
      - none
    * - 1
-     - 144.83, 82.62
+     - 144.83, 70.74
      - ``clk``
      - none
    * - 2
-     - 144.83, 27.54
+     - 184.79, 79.38
      - ``clk``
      - none
    * - 3
-     - 122.15, 58.32
+     - 119.99, 58.32
      - ``clk``
      - none
    * - 4
-     - 184.79, 85.32
+     - 142.67, 85.32
      - ``clk``
      - none
    * - 5
-     - 185.87, 62.64
+     - 146.99, 29.70
      - ``clk``
      - none
    * - 6
-     - 127.55, 79.38
+     - 103.79, 46.44
      - ``clk``
      - none
    * - 7
-     - 72.47, 46.44
+     - 121.07, 74.52
      - ``clk``
      - none
    * - 8
-     - 145.91, 64.80
-     - ``hclk``
-     - none
-   * - 9
-     - 105.95, 37.26
+     - 87.59, 79.92
      - ``clk``
      - none
+   * - 9
+     - 146.99, 55.62
+     - ``clk``
+     - nor0, nor1, and, or, ao22, aoi21
    * - 10
-     - 146.99, 11.34
+     - 180.47, 85.32
      - ``clk``
      - none
    * - 11
-     - 144.83, 42.66
+     - 183.71, 55.62
      - ``clk``
      - none
    * - 12
-     - 144.83, 93.42
+     - 33.59, 49.14
      - ``clk``
      - none
    * - 13
-     - 183.71, 87.48
+     - 152.39, 85.32
      - ``clk``
      - none
    * - 14
-     - 111.35, 13.50
+     - 180.47, 23.22
      - ``clk``
      - none
    * - 15
-     - 104.87, 66.42
+     - 118.91, 46.44
      - ``clk``
      - none
    * - 16
-     - 96.23, 40.50
+     - 98.39, 54.54
      - ``clk``
      - none
    * - 17
-     - 128.63, 55.08
+     - 180.47, 29.16
      - ``clk``
      - none
    * - 18
-     - 32.51, 72.90
+     - 119.99, 96.12
      - ``clk``
      - none
    * - 19
-     - 31.43, 45.90
+     - 110.27, 22.68
      - ``clk``
      - none
    * - 20
-     - 177.23, 9.18
+     - 63.83, 45.90
      - ``clk``
      - none
    * - 21
-     - 32.51, 88.02
+     - 189.11, 55.62
      - ``clk``
      - none
    * - 22
-     - 84.35, 96.66
+     - 136.19, 40.50
      - ``clk``
      - none
    * - 23
-     - 49.79, 2.16
+     - 96.23, 73.98
      - ``clk``
      - none
    * - 24
-     - 114.59, 84.78
+     - 68.15, 93.96
      - ``clk``
      - none
    * - 25
-     - 51.95, 84.24
+     - 49.79, 2.16
      - ``clk``
      - none
    * - 26
-     - 152.39, 63.18
-     - ``hclk``
+     - 31.43, 70.20
+     - ``clk``
      - none
    * - 27
-     - 149.15, 34.02
-     - ``hclk``
+     - 87.59, 81.00
+     - ``clk``
      - none
    * - 28
-     - 152.39, 54.54
+     - 151.31, 65.88
      - ``hclk``
      - none
    * - 29
-     - 180.47, 86.94
-     - ``clk``
-     - none
+     - 145.91, 63.18
+     - ``hclk``
+     - ff, inv0, inv1, nand0, nor0, nor1, and, or, ao22
    * - 30
-     - 127.55, 90.18
-     - ``clk``
-     - none
+     - 155.63, 61.56
+     - ``hclk``
+     - ff, nor0, nor1, and, ao22
    * - 31
-     - 101.63, 39.42
-     - ``clk``
+     - 155.63, 70.20
+     - ``hclk``
      - none
    * - 32
-     - 34.67, 89.64
+     - 135.11, 92.88
+     - ``clk``
+     - none
+   * - 33
+     - 153.47, 4.86
+     - ``clk``
+     - none
+   * - 34
+     - 60.59, 50.22
+     - ``clk``
+     - none
+   * - 35
+     - 180.47, 85.86
+     - ``clk``
+     - none
+   * - 36
+     - 89.75, 83.16
      - ``clk``
      - none
 
@@ -379,119 +397,127 @@ The islands are the same in both revisions of a build. Each revision's ``spare_m
      - Clock
      - Used cells
    * - 0
-     - 142.67, 48.06
+     - 144.83, 83.16
      - ``hclk``
      - none
    * - 1
-     - 127.55, 65.88
+     - 144.83, 44.28
      - ``clk``
      - none
    * - 2
-     - 146.99, 25.38
-     - ``hclk``
+     - 184.79, 84.24
+     - ``clk``
      - none
    * - 3
-     - 103.79, 46.44
+     - 119.99, 58.32
      - ``clk``
      - none
    * - 4
-     - 185.87, 77.76
+     - 145.91, 63.72
      - ``clk``
      - none
    * - 5
-     - 104.87, 16.74
+     - 96.23, 54.54
      - ``clk``
      - none
    * - 6
-     - 152.39, 70.20
+     - 186.95, 61.02
      - ``clk``
      - none
    * - 7
-     - 113.51, 84.24
+     - 121.07, 73.44
      - ``clk``
      - none
    * - 8
-     - 183.71, 86.94
+     - 148.07, 29.70
      - ``clk``
      - none
    * - 9
-     - 107.03, 32.94
+     - 61.67, 62.10
      - ``clk``
      - none
    * - 10
-     - 116.75, 48.06
+     - 117.83, 46.44
      - ``clk``
      - none
    * - 11
-     - 185.87, 55.08
-     - ``clk``
+     - 152.39, 86.40
+     - ``hclk``
      - none
    * - 12
-     - 155.63, 86.94
+     - 180.47, 23.76
      - ``clk``
      - none
    * - 13
-     - 179.39, 7.02
+     - 180.47, 87.48
      - ``clk``
      - none
    * - 14
-     - 98.39, 2.16
+     - 101.63, 78.30
      - ``clk``
      - none
    * - 15
-     - 141.59, 32.94
-     - ``hclk``
+     - 180.47, 32.94
+     - ``clk``
      - none
    * - 16
-     - 61.67, 50.22
+     - 143.75, 48.06
      - ``clk``
      - none
    * - 17
-     - 109.19, 59.94
+     - 121.07, 92.88
      - ``clk``
      - none
    * - 18
-     - 155.63, 3.78
+     - 101.63, 27.00
      - ``clk``
      - none
    * - 19
-     - 30.35, 48.60
+     - 32.51, 46.44
      - ``clk``
      - none
    * - 20
-     - 114.59, 97.20
+     - 153.47, 61.56
      - ``clk``
      - none
    * - 21
-     - 151.31, 45.90
-     - ``hclk``
+     - 80.03, 59.40
+     - ``clk``
      - none
    * - 22
-     - 62.75, 97.20
+     - 135.11, 83.16
      - ``clk``
      - none
    * - 23
-     - 55.19, 2.16
+     - 111.35, 99.36
      - ``clk``
      - none
    * - 24
-     - 84.35, 84.24
+     - 62.75, 92.88
      - ``clk``
      - none
    * - 25
-     - 180.47, 93.96
+     - 62.75, 8.10
      - ``clk``
      - none
    * - 26
-     - 32.51, 50.76
+     - 136.19, 2.16
      - ``clk``
      - none
    * - 27
-     - 101.63, 2.16
-     - ``clk``
+     - 151.31, 79.92
+     - ``hclk``
      - none
    * - 28
-     - 163.19, 4.86
+     - 145.91, 77.22
+     - ``hclk``
+     - none
+   * - 29
+     - 96.23, 27.00
+     - ``clk``
+     - none
+   * - 30
+     - 62.75, 62.64
      - ``clk``
      - none
 
@@ -503,143 +529,161 @@ The islands are the same in both revisions of a build. Each revision's ``spare_m
      - Clock
      - Used cells
    * - 0
-     - 118.91, 56.70
+     - 117.83, 82.08
      - ``hclk``
      - none
    * - 1
-     - 102.71, 36.18
+     - 94.07, 81.00
      - ``clk``
      - none
    * - 2
-     - 108.11, 15.12
+     - 119.99, 61.02
      - ``clk``
      - none
    * - 3
-     - 155.63, 81.54
+     - 154.55, 81.00
      - ``clk``
      - none
    * - 4
-     - 155.63, 55.62
+     - 155.63, 55.08
      - ``clk``
      - none
    * - 5
-     - 155.63, 16.20
-     - ``hclk``
+     - 95.15, 64.80
+     - ``clk``
      - none
    * - 6
-     - 68.15, 31.32
+     - 67.07, 62.10
      - ``clk``
      - none
    * - 7
-     - 128.63, 79.92
-     - ``clk``
+     - 137.27, 88.56
+     - ``hclk``
      - none
    * - 8
-     - 102.71, 51.84
+     - 154.55, 30.78
      - ``clk``
      - none
    * - 9
-     - 89.75, 31.32
+     - 101.63, 82.08
      - ``clk``
      - none
    * - 10
-     - 114.59, 31.86
+     - 60.59, 81.00
      - ``clk``
      - none
    * - 11
-     - 69.23, 56.70
+     - 76.79, 48.06
      - ``clk``
      - none
    * - 12
-     - 135.11, 88.56
+     - 127.55, 58.86
      - ``clk``
      - none
    * - 13
-     - 154.55, 31.32
+     - 19.55, 81.54
      - ``clk``
      - none
    * - 14
-     - 162.11, 88.56
-     - ``clk``
-     - none
-   * - 15
-     - 125.39, 58.32
+     - 128.63, 66.96
      - ``hclk``
      - none
+   * - 15
+     - 155.63, 57.24
+     - ``clk``
+     - none
    * - 16
-     - 108.11, 2.16
+     - 83.27, 79.38
      - ``clk``
      - none
    * - 17
-     - 46.55, 46.44
+     - 34.67, 46.44
      - ``clk``
      - none
    * - 18
-     - 154.55, 62.10
+     - 101.63, 44.28
      - ``clk``
      - none
    * - 19
-     - 77.87, 57.78
+     - 58.43, 55.08
      - ``clk``
      - none
    * - 20
-     - 101.63, 68.58
+     - 19.55, 50.76
      - ``clk``
      - none
    * - 21
-     - 154.55, 2.16
-     - ``hclk``
+     - 4.43, 2.16
+     - ``clk``
      - none
    * - 22
-     - 19.55, 46.44
-     - ``clk``
-     - none
-   * - 23
-     - 19.55, 62.10
-     - ``clk``
-     - none
-   * - 24
-     - 19.55, 77.76
-     - ``clk``
-     - none
-   * - 25
-     - 2.27, 2.16
-     - ``clk``
-     - none
-   * - 26
-     - 72.47, 69.66
-     - ``clk``
-     - none
-   * - 27
      - 58.43, 2.16
      - ``clk``
      - none
+   * - 23
+     - 58.43, 14.58
+     - ``clk``
+     - none
+   * - 24
+     - 98.39, 2.16
+     - ``clk``
+     - none
+   * - 25
+     - 154.55, 2.16
+     - ``clk``
+     - none
+   * - 26
+     - 125.39, 82.08
+     - ``hclk``
+     - none
+   * - 27
+     - 116.75, 12.96
+     - ``clk``
+     - none
    * - 28
-     - 85.43, 32.40
+     - 116.75, 21.06
      - ``clk``
      - none
    * - 29
-     - 116.75, 31.32
+     - 20.63, 53.46
      - ``clk``
      - none
    * - 30
-     - 96.23, 72.90
-     - ``clk``
-     - none
-   * - 31
-     - 19.55, 78.30
+     - 7.67, 2.16
      - ``clk``
      - none
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the straps of the M9 mesh (1.6 um wide at 21.6 um pitch), and the chip grid connects to them from above. The macros draw 13.8 mW. The standard-cell power will come from the activity of the workload run and is not known yet. The block keeps its static IR drop within 2% per rail from its M9 pins, and the chip's drop down to those pins adds to it.
+``VDD`` and ``VSS`` are the straps of the M9 mesh (1.6 um wide at 21.6 um pitch), and the chip grid connects to them from above. At the bench's workload run (lookups in 67% of the cycles and 64 commands) sign-off reads the power below at TT, and the block keeps its static IR drop within 2% per rail from its M9 pins, to which the chip's drop down to those pins adds.
+
+.. list-table:: Power at TT at the workload run (run 012)
+   :header-rows: 1
+
+   * - Build
+     - Total
+     - Standard cells
+     - Static drop
+   * - 893 MHz (base, ECO, metal-only)
+     - 41.6 mW
+     - 4.36 mW
+     - 1.38%
+   * - 1 GHz (base, ECO)
+     - 46.9 mW
+     - 5.37 mW
+     - 1.23%
+   * - compact (base, ECO)
+     - 41.4 mW
+     - 4.11 mW
+     - 1.20%
+
+The totals count each SRAM at the power of its Liberty view plus the specification's figure for its size (13.8 mW at 893 MHz, 15.4 mW at 1 GHz), and the SRAM views charge every clock edge the same energy, so the share saved by the memory clock gates would be smaller on a memory compiler's SRAMs. A chip budget should take the standard cells from this table and the SRAMs from their own views at the enabled share of cycles that the workload gives (68% for the lookup tables and 76.5% for the bitmap tables).
 
 ECO revision
 ------------
 
-The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The ECO added 61 cells to the routed base layout, six of them flip-flops, removed 26, resized 5 and moved 3, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built by a script on the base revision's final layout, so the two share every cell and wire outside the change.
+The ECO revision has the same footprint, pins, SRAMs and clock tree as the base revision. It adds ``CTRL.RESERVE`` in bits 10:8, a reserve of free class IDs per table that resets to 4, so ``CTRL`` resets to 0x0000_0400. An insert that would take one of the last R free IDs of a table ends with ``OVERFLOW``, and a delete may use every free ID. The base revision reads these bits as zero and ignores writes to them. The ECO added 61 cells to the routed 893 MHz base layout, six of them flip-flops, removed 27 and resized and moved none, and the revision has its own netlist, Liberty, SPEF and GDS. Both revisions are handed over with the same pin order. The ECO revision is built by a script on the base revision's final layout, so the two share every cell and wire outside the change.
 
 Metal-only revision
 -------------------
@@ -666,7 +710,7 @@ The metal-only revision is the 893 MHz base revision with an interrupt for faile
      - identical to the base revision
    * - cells
      - every cell of the base layout, 20 spare cells unused
-     - the same cells, 20 spare cells wired to the change (two flip-flops and 18 gates of islands 11, 27 and 28)
+     - the same cells, 20 spare cells wired to the change (two flip-flops and 18 gates of islands 9, 29 and 30)
    * - masks that differ from the base revision
      -
      - M2 to M7 and V1 to V6; M1's added shapes lie within its existing ones, so its geometry is unchanged
@@ -766,9 +810,9 @@ The compact outline is the 893 MHz block in both revisions on a smaller die, for
    * - supply pins
      - 11 ``VDD`` and 11 ``VSS`` straps on M9
      - 10 and 10 on M9, 19.36 um apart
-   * - ``clk`` insertion delay at the registers, router's figure at SS
-     - about 233 ps
-     - about 282 ps
+   * - ``clk`` insertion delay at the registers, sign-off's mean at SS (run 012)
+     - 212.3 ps
+     - 213.6 ps
    * - folders
      - ``build/handoff/base``, ``build/handoff/eco``
      - ``build/handoff/compact/base``, ``build/handoff/compact/eco``
