@@ -1039,7 +1039,7 @@ The distance runs from a register's centre to the nearest point of an island's o
 
 Island cells are fixed from the stage on. The gates, the tie cells and the tie nets are dont-touch once the supplies are connected, so that no repair, buffer removal or sweep removes, moves or resizes them and the tie's fanout is not buffered. The flip-flops are not dont-touch, because the tree builder connects their clock pins and the chains are stitched through them. Every later stage reports that each island keeps its 15 cells, masters and places, and stops if one does not. The functional ECO's patch script and stage leave ``spare_`` cells out of their endpoints, their net matching, their sweep of dead cells and their choice of chain-7 neighbours.
 
-.. list-table:: Islands by build (final layouts of run 010)
+.. list-table:: Islands by build (final layouts of run 012)
    :header-rows: 1
 
    * - Build
@@ -1050,22 +1050,22 @@ Island cells are fixed from the stage on. The gates, the tie cells and the tie n
      - Utilization, final
    * - 893 MHz, release die
      - 24,152 um2
-     - 33 (4)
-     - 495, 53.9 um2
-     - 0.22 points
-     - 49.7%
+     - 37 (4)
+     - 555, 60.4 um2
+     - 0.25 points
+     - 48.5%
    * - 1 GHz, release die
      - 24,152 um2
-     - 29 (4)
-     - 435, 47.4 um2
-     - 0.20 points
-     - 50.2%
+     - 31 (4)
+     - 465, 50.6 um2
+     - 0.21 points
+     - 49.8%
    * - compact outline
      - 16,756 um2
-     - 32 (4)
-     - 480, 52.3 um2
-     - 0.31 points
-     - 72.4% (plan 73%)
+     - 31 (4)
+     - 465, 50.6 um2
+     - 0.30 points
+     - 71.0% (plan 73%)
 
 Each island flip-flop adds a register to its chain. Chains 0 to 6 and chain 7 lengths are given in the integration notes for each build.
 
@@ -1513,6 +1513,32 @@ The RTL carries the groups below, 101 gates in all beside the 13 memory gates an
      - none
 
 With the memory gates the totals come to about 44 mW at 893 MHz, 49 mW at 1 GHz and 43 mW compact, and the register gates take the standard cells to about 6.4, 6.9 and 5.8 mW before any change in the clock tree, against targets of 6.8, 7.4 and 6.4 mW.
+
+Run 012 measured the gated layouts at the same workload. The register gates saved more than estimated, because the counts and the queue entries were gated and the free-running tree lost about 3,260 sinks to 101 gates, with 147 buffers and 1.0 mW less clock power at 893 MHz.
+
+.. list-table:: Power at the workload run, run 012 (mW)
+   :header-rows: 1
+
+   * - Build
+     - Total
+     - At most
+     - Standard cells
+     - At most
+   * - 893 MHz, release die (base and ECO; metal-only in run 013)
+     - 41.62
+     - 47.0
+     - 4.36
+     - 6.8
+   * - 1 GHz, release die (base and ECO)
+     - 46.86
+     - 52.0
+     - 5.37
+     - 7.4
+   * - 893 MHz, compact outline (base and ECO)
+     - 41.37
+     - 46.5
+     - 4.11
+     - 6.4
 
 Clock tree with gates
 ~~~~~~~~~~~~~~~~~~~~~
