@@ -126,3 +126,23 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 6,080 um2 (the base's cells)
      - SIGNOFF PASS, no cell changed, 40 nets routed again, M2 to M7 and V1 to V6 changed; figures recorded in ``signoff.csv``
+   * - `012 <012_power_recovery.rst>`_
+     - ``ec07ade``
+     - memory and register clock gates, GDS, whole sign-off of all seven configurations; this record covers the three bases and three ECO revisions
+     - +125.7 ps (893 MHz), +94.9 ps (1 GHz), +112.9 ps (compact)
+     - 0
+     - +4.4 ps (1 GHz ECO) to +13.2 ps
+     - 0
+     - 0
+     - 5,806 um2 (893 MHz base)
+     - SIGNOFF PASS for all six with the power goals met (41.6, 46.9 and 41.4 mW; standard cells 4.36, 5.37 and 4.11 mW); figures recorded in ``signoff.csv``
+   * - `013 <013_metal_remap.rst>`_
+     - ``ec07ade``
+     - metal-only change remapped on run 012's 893 MHz base, GDS, whole sign-off of the metal-only revision
+     - +125.7 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 5,806 um2 (the base's cells)
+     - SIGNOFF PASS, no cell changed, 40 nets routed again, M2 to M7 and V1 to V6 changed; figures recorded in ``signoff.csv``
