@@ -55,6 +55,7 @@ Closed:
 
 Open:
 
+- The release run (`signoff run --release`) of `rfc_engine_metal` had not finished when release 1.4 was named; its recording run gave SIGNOFF PASS (run 013), and the other six release runs passed.
 - Hold at FF keeps 4.4 to 13.2 ps of margin at sign-off. The 1 GHz ECO revision's +4.4 ps is the lowest of the seven.
 - The ECO revisions of the 1 GHz and compact builds read 3.0 and 10.6 ps less setup than in release 1.3 (+71.3 against +74.3 ps, +86.2 against +96.8 ps). Their worst path is the allocation term that the patch changes, which the ECO stage repairs to its own 40 ps margin. Their bases are above their release 1.3 figures.
 - The walk's four tag gates (enabled in 88% of the workload's cycles) and the lookup stages' five gates (67%) save little or nothing once the gates' own power is counted.
