@@ -1,7 +1,7 @@
 Bokaro-RFC interface
 ====================
 
-Bokaro-RFC classifies one packet header per core clock cycle. A lookup gives a 48-bit key and a 16-bit tag at the west edge and receives the lowest-indexed matching rule, with the same tag, six cycles later at the east edge. Rules are inserted and deleted through an AHB-Lite slave on the fabric clock while lookups continue. This document gives what is seen at the ports and registers. The internal organization is in the Bokaro-RFC specification.
+Bokaro-RFC classifies one packet header per core clock cycle. A lookup gives a 48-bit key and a 16-bit tag at the west edge and receives the lowest-indexed matching rule, with the same tag, six cycles later at the east edge. Rules are inserted and deleted through an AHB-Lite slave on the fabric clock while lookups continue. This document gives what is seen at the ports and registers. The internal organization is in the Bokaro-RFC specification. Every configuration has this interface: the 1 GHz grade, the compact outline and the banked-memory derivative change timing, outline or memories, not ports, registers or behaviour.
 
 Ports
 -----

@@ -1546,6 +1546,154 @@ Clock tree with gates
 The tree builder balances through every gate, as it does through the row gates, with the 60 ps slew limit at every tree pin. Each gate's enable is timed for setup and hold against the gate's own clock pin in both modes, with no exception. A spare island's flip-flop joins a free-running leaf of its clock, never one behind a functional gate, since a late change computes its hold term in island gates, and the spares stage checks it. The functional ECO's ``CTRL.RESERVE`` flip-flops join the leaf that ``CTRL`` gives in the patched RTL, which is a free-running ``hclk`` leaf because ``CTRL`` stays ungated.
 
 
+Banked memories
+---------------
+
+The banked derivative is the 893 MHz block on the release die for a chip whose memories all come from the 7-series compiler of the kit (``fakeram7_``). That family has no 256-word macro at 64 or 128 bits. Its 64-bit macro is ``fakeram7_128x64``. The 256-bit macros (``fakeram7_64x256``, ``fakeram7_256x256``) would hold two table words in one macro word, which needs a write mask that the macros lack, or leave half their bits unused, and ``fakeram7_2048x39`` is taller than the core. The bitmap tables and the phase-2 and phase-3 tables are therefore built from ``fakeram7_128x64`` banks behind the wrappers' own ports, and the block has 21 macros where the release has 13.
+
+The derivative is built in both revisions: ``rfc_engine_banked`` (base function, with spare islands) and ``rfc_engine_banked_eco`` (the functional ECO made by the same patch and ECO stage on the banked base's final database). No metal-only revision is built. ``make`` selects it with ``MEMORIES=banked``. The shared RTL, the model, the testbench, the trace cases, the constraints and the interface are the release's, unchanged. The ports, their sides and pin order, the budgets and the entry points of ``clk`` and ``hclk`` do not change, and the interface document holds for the derivative as it stands.
+
+.. list-table:: Memory sets
+   :header-rows: 1
+
+   * - Tables
+     - Release
+     - Banked derivative
+   * - ``p0_table[0..5]``
+     - 6 ``fakeram7_64x28``
+     - 6 ``fakeram7_64x28``
+   * - ``p1_table[0..2]``
+     - 3 ``fakeram7_256x32``
+     - 3 ``fakeram7_256x32``
+   * - ``bitmap_a``, ``bitmap_b``
+     - 2 ``fakeram_256x64``
+     - 4 ``fakeram7_128x64``, two banks each
+   * - ``p2_table``, ``p3_table``
+     - 2 ``fakeram_256x128``
+     - 8 ``fakeram7_128x64``, four banks each
+   * - macro area
+     - 5,794 um2
+     - 5,914 um2
+
+A memory-set file for each set (``flow/memories_release.mk``, ``flow/memories_banked.mk``) gives the macro masters and their counts, the design description, the simulation models, the macro script and the set's own settings. Synthesis, every layout stage, the floorplan, scan, four-state and clock-slew checks, the GDS merge, the path and power reports and the hand-off views take the set from it. The banked design description (``design_banked.json``) is written by ``scripts/banked_design.py`` from the release's: the two banked wrappers in ``rtl/banked/`` replace the release's ``sram_256x64`` and ``sram_256x128``, and the bank's simulation model replaces the two release models. ``make check-cases`` compares it with a fresh write. The ECO patches the release's description, and the ECO stage writes the banked description again from the patched copy, so the ECO revision's synthesis, bench and equivalence judge the banked patched RTL.
+
+Banks
+~~~~~
+
+Address bit 0 picks the depth, so depth d holds the table's words whose bit 0 is d, at bank address ``addr[7:1]``. On ``p3_table`` that bit is bit 0 of the register ``s4_p3_row``, where bit 7 would come from the phase-2 read. A 256x128 table has two banks at each depth, one for word bits 63:0 and one for bits 127:64.
+
+.. list-table:: Banks of a table
+   :header-rows: 1
+
+   * - Wrapper
+     - Bank
+     - Words
+     - Bits
+     - Gate
+   * - ``sram_256x64``
+     - ``u_bank_d0``, ``u_bank_d1``
+     - even, odd
+     - 63:0
+     - ``u_cg_d0``, ``u_cg_d1``
+   * - ``sram_256x128``
+     - ``u_bank_d0_low``, ``u_bank_d1_low``
+     - even, odd
+     - 63:0
+     - ``u_cg_d0_low``, ``u_cg_d1_low``
+   * - ``sram_256x128``
+     - ``u_bank_d0_high``, ``u_bank_d1_high``
+     - even, odd
+     - 127:64
+     - ``u_cg_d0_high``, ``u_cg_d1_high``
+
+Each bank has its own strong ``clock_gate``. Its enable is the bank's chip enable, the wrapper's chip enable with the depth match, which also drives the bank's ``ce_in``, and its test enable is ``scan_en``. A read or write therefore clocks one bank of a bitmap table and the two banks of one depth of a phase-2 or phase-3 table. The address, the write enable and the write data reach every bank of the table, so each address bit has a fanout of two (four on a 256x128 table) and each write data bit a fanout of two.
+
+The read data is the chosen depth's. The select register ``depth_select``, on the wrapper's own clock, takes address bit 0 in every cycle with the chip enable high and holds it otherwise. The wrapper's output therefore holds through gated cycles as the release's does, and a read in cycle n gives its word in cycle n+1 and every later cycle up to the next access. A write gives the old word at its address in the next cycle, as the macro reads before it writes. Every consumer in the table of macro outputs under Memory clock gates still reads its word in the cycle after the read, so that list does not change. Each table gains one 2:1 multiplexer level on every read bit, 384 bits in all, and one select register.
+
+Timing
+~~~~~~
+
+The paths through the banked tables gain the bank multiplexer and the wire to the farther bank:
+
+- the phase-2 read through the phase-2 select to the phase-3 address and the phase-3 banks' inputs,
+- the phase-3 read to ``result_hit`` and ``result_rule``,
+- the walk's bitmap reads into its word, vector and remap registers and the array's candidate bitmap, and
+- every table's read into the update queue's read data (``cmd_data``, ``fetch_word``).
+
+A bank gate's enable is a new endpoint. On ``p3_table`` and the bitmap tables the depth bit comes from a register or from the update queue's request, as the chip enable does. On ``p2_table`` it is p1(1)[4], bit 4 of the phase-1 table 1 class, out of the ``p1_table[1]`` read and the phase-1 select through the phase-2 address multiplexer. That path must settle before the gate's own clock pin, about one tree stage ahead of the bank's, with the gate's setup of about 75 to 95 ps at SS against the macro's 55 ps. The path report names the ``p2_table`` bank-gate enables and the select registers' inputs as groups of their own. The derivative keeps the 893 MHz block's margins: worst ``func`` setup at SS at least +77.9 ps, hold at FF positive, the class-match loop at least +150 ps on the base revision and at least +122.6 ps on the ECO revision, and 60 ps of slew at every clock-tree pin, the bank gates included.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+A bank is 16.72 x 21.6 um, exactly ten 2.16 um grid steps tall. It carries its 137 signal pins along 21.4 um of its west edge in R0 (read data from the south end at 0.144 um pitch, then write data, then address, write enable, chip enable and clock at the north end), twice the pin density of the release's 256-word macros. Every read and write bus of a table reaches all of its banks, so the bank faces and the channels in front of them set the congestion. The arrangement follows the data flow:
+
+- The phase-0 and phase-1 columns stand as released.
+- A table's banks stand together in one column, since the pins are on one edge and a second column of banks would face away from the logic. Their pins face the logic that drives their address, and the table's multiplexer stands in the channel in front of them.
+- Within a column the two depths of one half stand back to back, mirrored about their common edge, so that each multiplexer's two read pins lie within 18.3 um of each other at the shared edge and the write, address and clock pins of the two halves lie next to each other at the column's middle.
+- The bitmap banks face the update sequencer from both sides, on the south edge of the middle.
+- The phase-2 banks (pins east) face the phase-3 banks (pins west) across one channel, which holds the phase-2 select, the phase-3 arbiter, both tables' multiplexers and the sequencer's write registers for both tables.
+- The phase-3 read data reaches the result registers in the east strip over the phase-3 column on M6.
+
+.. list-table:: Macro places of the banked base (lower-left corner from the core's lower-left corner, um)
+   :header-rows: 1
+
+   * - Macros
+     - x
+     - y
+     - Orientation
+   * - ``p0_table[0..5]``, ``p1_table[0..2]``
+     - as released
+     - as released
+     - as released
+   * - ``bitmap_a``: ``u_bank_d0``, ``u_bank_d1``
+     - 74.41
+     - 0, 21.6
+     - R180, MY (pins east)
+   * - ``bitmap_b``: ``u_bank_d0``, ``u_bank_d1``
+     - 115.13
+     - 0, 21.6
+     - MX, R0 (pins west)
+   * - ``p2_table``: ``u_bank_d0_low``, ``u_bank_d1_low``, ``u_bank_d0_high``, ``u_bank_d1_high``
+     - 159.30
+     - 10.8, 32.4, 54.0, 75.6
+     - R180, MY, R180, MY (pins east)
+   * - ``p3_table``: ``u_bank_d0_low``, ``u_bank_d1_low``, ``u_bank_d0_high``, ``u_bank_d1_high``
+     - 194.02
+     - 10.8, 32.4, 54.0, 75.6
+     - MX, R0, MX, R0 (pins west)
+
+Banks of one column abut, and their halos overlap. The channels keep the release's widths until placement and global routing show otherwise: 24 um between the bitmap tables, 18 um between the phase-2 and phase-3 columns and a 9 um east strip. Since the banks of a column abut, a column's halo is that of one macro of its size, so the halos cover about 30 um2 more than the release's and the macros 120 um2 more. Utilization is about 49% at the floorplan, and the die stays the release's (25,594 um2).
+
+The columns stand where the release's macros stood and are 1.2 um (bitmaps) and 2.4 um (phase 2 and phase 3) taller, so the crossings are the release's. M6 has a 0.064 um pitch, and its power straps take about 14% of the tracks, which leaves about 1,160 tracks over a phase-2 or phase-3 column and 580 over a bitmap column. About 570 signals cross the phase-2 column (the update buses of both tables, the phase-2 address and the lookup's tag and select bits) and 24 the phase-3 column (result, tag and valid). The bitmap banks face the sequencer and are crossed by the array's rows only. The straps over a column are those over a release macro of its size. Three M5 straps cross each bank's width and meet its 28 pairs of M4 supply stripes, and an M6 strap pair lies every 5.4 um, 16 over a phase-2 or phase-3 column and 8 over a bitmap column. The global-route congestion map over the bank faces checks these counts.
+
+Power
+~~~~~
+
+The kit's views charge each bank's clock edge the same 1.345 pJ and 128.9 uW of leakage as a whole 256-word macro. A compiler's bank of half the words would cost less, so the banks cost power here that real banks would not. A phase-2 or phase-3 access clocks two banks where the release clocked one macro, and eight more macros leak.
+
+.. list-table:: Power estimate from release 1.4's 893 MHz base (run 012, 41.6 mW at TT)
+   :header-rows: 1
+
+   * - Item
+     - Change (mW)
+   * - phase-2 and phase-3 banks: twice the clocked edges of the release's two macros, and six more leaking
+     - about +4.0
+   * - bitmap banks: two more leaking, the same clocked edges
+     - about +0.3
+   * - the specification's figures: 0.7 mW a bank, so 5.6 mW for the phase-2 and phase-3 tables against 4.4 and 2.8 for the bitmaps as before
+     - +1.2
+   * - bank multiplexers, select registers and eight more gates
+     - about +0.2
+   * - total
+     - about 47 mW
+
+The limits hold the derivative to 50.0 mW and its standard cells to 6.8 mW, the 893 MHz block's. The bank figures are estimates from views with no bank-level energy.
+
+Static drop
+~~~~~~~~~~~
+
+The grid is the release's. The banks' current now lies on the east side of the die with the phase-2 and phase-3 columns, where the release's worst point was at ``p0_table[0]`` in the west. ``make ir-estimate`` estimates the drop on the placed design before routing, and sign-off holds each rail to 2%.
+
 Verification
 ------------
 
