@@ -10,6 +10,8 @@ TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 ROUTER = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 SIMULATE = $(POPPY) sim
+# a unit bench from a file list: $(call UNIT_BENCH,FILE_LIST,TOP)
+UNIT_BENCH = $(SIMULATE) -f $(1) --top $(2)
 EQUIVALENCE_JOB = python3 tools/equivalence_job.py --gatesyn $(GATESYN) --threads $(THREADS)
 EQUIVALENCE = $(EQCHECK) --config
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version
