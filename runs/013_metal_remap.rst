@@ -231,6 +231,18 @@ Sign-off and bench
 
 The bench and its six metal tests are those of run 011, on the patch cut again. The extra bench for mutants runs on the revision too, and passed unmutated.
 
+Release run
+-----------
+
+``signoff run signoff/rfc_engine_metal.toml --release -j 8`` ran alone on the machine, after release 1.4 was named, on the recorded build of this run with the sources and records of release 1.4 (commit ``9116342``). It took 23 minutes and passed::
+
+   PASS  record       22 of 22 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF PASS rfc_engine_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Unchecked and open
 ------------------
 

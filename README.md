@@ -10,7 +10,7 @@ The compact base layout of run 012, 187 x 96 um, with routing, supply, fill and 
 
 All seven configurations are signed off. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `ec07ade` built the three builds side by side from the RTL to GDS, each its base revision with its spare islands and then its ECO revision on that base's final layout, and for the 893 MHz block the metal-only revision on the same base. It gave **SIGNOFF PASS** for each of `rfc_engine`, `rfc_engine_eco`, `rfc_engine_1g`, `rfc_engine_1g_eco`, `rfc_engine_compact` and `rfc_engine_compact_eco`, with both power goals met, and passed the project's own checks on each (run 012, [runs/012_power_recovery.rst](runs/012_power_recovery.rst)). The metal-only revision's sign-off was killed by the machine's memory limit in that run, with five sign-off runs side by side, and the same command run again on the same build gave **SIGNOFF PASS** for `rfc_engine_metal` (run 013, [runs/013_metal_remap.rst](runs/013_metal_remap.rst)). The sign-off command is the machine's `signoff`, configured in `signoff/`.
 
-**Release 1.4 is commit `9116342`.** It holds the RTL, constraints and layout scripts of `ec07ade` with the recorded figures of runs 012 and 013, the run records, documents, the survivor proof and the report scripts. `signoff run --release` on the build of that run, with the records of commit `832495b`, gave SIGNOFF PASS for `rfc_engine` (29 checks passed, record 21 of 21), `rfc_engine_eco` (30 checks passed, record 22 of 22), `rfc_engine_1g` (29 checks passed, record 21 of 21), `rfc_engine_1g_eco` (30 checks passed, record 22 of 22), `rfc_engine_compact` (29 checks passed, record 21 of 21), `rfc_engine_compact_eco` (30 checks passed, record 22 of 22). The release run of `rfc_engine_metal` had not finished when this commit was made, so its release verdict is not recorded here. `make handoff` in the same checkout wrote the views of all seven into `build/handoff/base`, `build/handoff/eco`, `build/handoff/metal`, `build/handoff/1g/base`, `build/handoff/1g/eco`, `build/handoff/compact/base` and `build/handoff/compact/eco`, with the pin order checked on all seven LEF files and each manifest verified. Every step of CI (`bash .ci/run`, 18 steps) passed on a clean checkout of `c9a60a8`, which differs from this release only in documents, run records, pictures and recorded figures: the first run was stopped by hand during its early sign-off step to free memory for sign-off, and that step and the ones after it were then run one by one and passed. Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
+**Release 1.4 is commit `9116342`.** It holds the RTL, constraints and layout scripts of `ec07ade` with the recorded figures of runs 012 and 013, the run records, documents, the survivor proof and the report scripts. `signoff run --release` on the build of that run, with the records of commit `832495b`, gave SIGNOFF PASS for `rfc_engine` (29 checks passed, record 21 of 21), `rfc_engine_eco` (30 checks passed, record 22 of 22), `rfc_engine_1g` (29 checks passed, record 21 of 21), `rfc_engine_1g_eco` (30 checks passed, record 22 of 22), `rfc_engine_compact` (29 checks passed, record 21 of 21), `rfc_engine_compact_eco` (30 checks passed, record 22 of 22). The release run of `rfc_engine_metal` had not finished when this commit was made. Run again alone on the same build with the sources and records of this commit, it gave SIGNOFF PASS (30 checks passed, record 22 of 22; run 013). `make handoff` in the same checkout wrote the views of all seven into `build/handoff/base`, `build/handoff/eco`, `build/handoff/metal`, `build/handoff/1g/base`, `build/handoff/1g/eco`, `build/handoff/compact/base` and `build/handoff/compact/eco`, with the pin order checked on all seven LEF files and each manifest verified. Every step of CI (`bash .ci/run`, 18 steps) passed on a clean checkout of `c9a60a8`, which differs from this release only in documents, run records, pictures and recorded figures: the first run was stopped by hand during its early sign-off step to free memory for sign-off, and that step and the ones after it were then run one by one and passed. Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released. Figures that rest on the typical-only SRAM Liberty (timing at the macro pins, power, IR drop) are estimates.
 
 ## Targets and results
 
@@ -55,7 +55,6 @@ Closed:
 
 Open:
 
-- The release run (`signoff run --release`) of `rfc_engine_metal` had not finished when release 1.4 was named; its recording run gave SIGNOFF PASS (run 013), and the other six release runs passed.
 - Hold at FF keeps 4.4 to 13.2 ps of margin at sign-off. The 1 GHz ECO revision's +4.4 ps is the lowest of the seven.
 - The ECO revisions of the 1 GHz and compact builds read 3.0 and 10.6 ps less setup than in release 1.3 (+71.3 against +74.3 ps, +86.2 against +96.8 ps). Their worst path is the allocation term that the patch changes, which the ECO stage repairs to its own 40 ps margin. Their bases are above their release 1.3 figures.
 - The walk's four tag gates (enabled in 88% of the workload's cycles) and the lookup stages' five gates (67%) save little or nothing once the gates' own power is counted.
