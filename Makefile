@@ -8,18 +8,34 @@ GRADE ?=
 # outline: empty for the release's die, OUTLINE=compact for the compact derivative of the 893 MHz block, with its
 # own floorplan settings and build folders
 OUTLINE ?=
-CONFIG := $(TOP)$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))
+# memories: empty for the release's 13 macros, MEMORIES=banked for the banked derivative of the 893 MHz block on
+# the release die; the memory-set file gives the macro masters and counts, the design description, the
+# simulation models, the macro arrangement and any settings of its own
+MEMORIES ?=
+ifneq ($(filter-out banked,$(MEMORIES)),)
+$(error MEMORIES=$(MEMORIES): the memory sets are the release's (MEMORIES empty) and banked)
+endif
+ifneq ($(MEMORIES),)
+ifneq ($(GRADE)$(OUTLINE),)
+$(error MEMORIES=$(MEMORIES) is a derivative of the 893 MHz block on the release die, and takes no GRADE or OUTLINE)
+endif
+endif
+MEMORY_SET := flow/memories_$(or $(MEMORIES),release).mk
+include $(MEMORY_SET)
+
+CONFIG := $(TOP)$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))$(if $(MEMORIES),_$(MEMORIES))
 BUILD ?= build/$(CONFIG)
-DESIGN := design$(if $(GRADE),_$(GRADE)).json
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-MACROS := fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128
+DESIGN := $(if $(GRADE),design_$(GRADE).json,$(MEMORY_DESIGN))
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+MACROS := $(MEMORY_MASTERS)
 SDC_FUNC := constraints/$(TOP)$(if $(GRADE),_$(GRADE))_func.sdc
 SDC_SHIFT := constraints/$(TOP)$(if $(GRADE),_$(GRADE))_shift.sdc
 SDC_ALL := constraints/rfc_engine_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
 OUTLINE_SETTINGS := $(if $(OUTLINE),flow/outline_$(OUTLINE).tcl)
-MACRO_SCRIPT := flow/macros$(if $(OUTLINE),_$(OUTLINE)).tcl
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS) $(OUTLINE_SETTINGS)
+MACRO_SCRIPT := flow/$(if $(OUTLINE),macros_$(OUTLINE).tcl,$(MEMORY_MACRO_SCRIPT))
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/memories.tcl $(MEMORY_SET) $(MEMORY_SETTINGS) $(GRADE_SETTINGS) \
+  $(OUTLINE_SETTINGS)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
@@ -39,7 +55,7 @@ SPARE_DB := $(BUILD)/spares/spares.odb
 SPARE_TABLE := $(BUILD)/spares/islands.tsv
 
 STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)" OUTLINE_SETTINGS="$(OUTLINE_SETTINGS)" \
-  SPARE_TABLE=$(SPARE_TABLE)
+  MEMORY_SET=$(MEMORY_SET) SPARE_TABLE=$(SPARE_TABLE)
 # from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
@@ -170,8 +186,9 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 # GDS: the cells' layouts merged under the final DEF by KLayout
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(@D)/merge_gds.log 2>&1 \
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py $(MEMORY_SET)
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd memory_set=$(MEMORY_SET) \
+	  > $(@D)/merge_gds.log 2>&1 \
 	  || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	grep "^gds:" $(@D)/merge_gds.log
 
@@ -179,17 +196,17 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 picture: $(BUILD)/detail_place/detail_place.png
 
 # picture of the routed design for the documents, committed
-LAYOUT_PICTURE := doc/layout$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE)).png
+LAYOUT_PICTURE := doc/layout$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))$(if $(MEMORIES),_$(MEMORIES)).png
 
 layout-picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=800 \
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl flow/memories.tcl $(MEMORY_SET)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=800 MEMORY_SET=$(MEMORY_SET) \
 	  openroad -no_init -gui -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	test -s $@
 
-$(BUILD)/detail_place/detail_place.png: $(PLACE_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE=$@ \
+$(BUILD)/detail_place/detail_place.png: $(PLACE_DEF) flow/picture.tcl flow/memories.tcl $(MEMORY_SET)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE=$@ MEMORY_SET=$(MEMORY_SET) \
 	  openroad -no_init -gui -threads $(THREADS) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
@@ -220,7 +237,7 @@ $(BUILD)/ci/checks.ok: $(GLOBAL_DB) $(FLOW_COMMON) flow/checks.tcl $(SDC_ALL)
 # the same checks with outputs left unconstrained and a name that matches nothing must fail
 ci-flow-fails: $(GLOBAL_DB)
 	mkdir -p $(BUILD)/ci
-	! TOP=$(TOP) SDC="$(SDC_FUNC) tests/cases/unconstrained.sdc" STAGE_INPUT=$(GLOBAL_DB) \
+	! TOP=$(TOP) SDC="$(SDC_FUNC) tests/cases/unconstrained.sdc" MEMORY_SET=$(MEMORY_SET) STAGE_INPUT=$(GLOBAL_DB) \
 	  $(ROUTER) flow/checks.tcl > $(BUILD)/ci/checks_fail.log 2>&1
 	grep -E "^FAIL sdc" $(BUILD)/ci/checks_fail.log | head -3
 	grep -E "^FAIL check_setup" $(BUILD)/ci/checks_fail.log | head -3
@@ -241,20 +258,24 @@ early: $(EARLY_DEF)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_DEF) --out build/signoff_early -j $(THREADS)
 
 # floorplan and scan targets held against the placed design, with an outline's own figures and rules where one
-# is set
+# is set; CI may give FLOORPLAN_DEF=$(GLOBAL_DEF), where cells not yet legalized may stand in a macro's keep-out
 OUTLINE_CHECK := $(if $(OUTLINE),--outline $(OUTLINE_SETTINGS))
+FLOORPLAN_DEF ?= $(PLACE_DEF)
 
-check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl --pins flow/pin_order.cfg \
-	  $(OUTLINE_CHECK)
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl --pins flow/pin_order.cfg \
+	  --memories $(MEMORY_SET) $(OUTLINE_CHECK) $(if $(filter $(GLOBAL_DEF),$(FLOORPLAN_DEF)),--global-placement)
 
 # the same check must fail on a bad layout: the release's small case, or for an outline three made from its
 # placement (phase-1 table 2 under the phase-0 stack, phase-0 table 3 a row off its pitch, the core grown to 340
-# rows), each on its own rule
-ifeq ($(OUTLINE),)
+# rows), each on its own rule; the banked memories have no bad layout yet, so their target fails
+ifneq ($(MEMORIES),)
+check-floorplan-fails:
+	@echo "check-floorplan-fails: FAIL: no bad banked layout cases yet"; exit 1
+else ifeq ($(OUTLINE),)
 check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \
-	  --pins flow/pin_order.cfg
+	  --pins flow/pin_order.cfg --memories $(MEMORY_SET)
 else
 BAD_FLOORPLAN := $(BUILD)/checks/bad_floorplan
 check-floorplan-fails: $(PLACE_DEF)
@@ -265,7 +286,7 @@ check-floorplan-fails: $(PLACE_DEF)
 	  $$2 = $$2 "_grown"; $$5 += 270; print; $$0 = line; last = "" } { print }' $(PLACE_DEF) > $(BAD_FLOORPLAN)_rows.def
 	for case in west pitch rows; do \
 	  python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)_$$case.def --settings flow/settings.tcl \
-	    --pins flow/pin_order.cfg $(OUTLINE_CHECK) > $(BAD_FLOORPLAN)_$$case.log; status=$$?; \
+	    --pins flow/pin_order.cfg --memories $(MEMORY_SET) $(OUTLINE_CHECK) > $(BAD_FLOORPLAN)_$$case.log; status=$$?; \
 	  grep '^FAIL' $(BAD_FLOORPLAN)_$$case.log; test $$status -ne 0 || exit 1; \
 	done
 	grep -q '^FAIL west column: phase-1 table 2' $(BAD_FLOORPLAN)_west.log
@@ -279,13 +300,13 @@ SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_JOBS := 5
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS :=
-SRAM_MODELS := $(wildcard tb/macros/*.sv)
+SRAM_MODELS := $(MEMORY_MODELS)
 
-# the 893 MHz block, the 1 GHz grade and the compact outline side by side, each in a make of its own with its
-# log under build/signoff_logs
-SIGNOFF_GRADES := 893 1g compact
+# the 893 MHz block, the 1 GHz grade, the compact outline and the banked memories side by side, each in a make
+# of its own with its log under build/signoff_logs
+SIGNOFF_GRADES := 893 1g compact banked
 SIGNOFF_LOGS := build/signoff_logs
-signoff_variables = $(if $(filter 893,$(1)),,$(if $(filter compact,$(1)),OUTLINE=$(1),GRADE=$(1)))
+signoff_variables = $(if $(filter 893,$(1)),,$(if $(filter compact,$(1)),OUTLINE=$(1),$(if $(filter banked,$(1)),MEMORIES=$(1),GRADE=$(1))))
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -298,13 +319,13 @@ signoff:
 	done; \
 	exit $$status
 
-# one grade: its base revision, then the ECO revision on the base's final layout, and for the 893 MHz block the
-# metal-only revision on it too
+# one grade: its base revision, then the ECO revision on the base's final layout, and for the 893 MHz block with
+# the release's memories the metal-only revision on it too
 signoff-grade:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(if $(GRADE)$(OUTLINE),,$(MAKE) --no-print-directory signoff-metal || status=1;) \
+	$(if $(GRADE)$(OUTLINE)$(MEMORIES),,$(MAKE) --no-print-directory signoff-metal || status=1;) \
 	exit $$status
 
 signoff-base: $(FINAL_GDS) $(FINAL_NETLIST)
@@ -337,7 +358,7 @@ PATHS_OUT := $(BUILD)/checks/paths
 report-paths: $(FINAL_NETLIST)
 	@mkdir -p $(PATHS_OUT)
 	for corner in SS FF; do \
-	  NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner SDC=$(SDC_FUNC) \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner SDC=$(SDC_FUNC) MEMORY_SET=$(MEMORY_SET) \
 	    OUT=$(PATHS_OUT)/func_$$corner.tsv sta -no_init -exit scripts/report_paths.tcl > $(PATHS_OUT)/func_$$corner.log 2>&1 \
 	    || { grep -i error $(PATHS_OUT)/func_$$corner.log; exit 1; }; \
 	  cat $(PATHS_OUT)/func_$$corner.tsv; \
@@ -396,7 +417,8 @@ clean:
 # continuous integration, as .ci/run calls it
 REQUIRED_TOOLS := signoff $(TOOL_COMMANDS) openroad verilator python3 sha256sum
 
-ci: check-tools check-model check-cases ci-signoff ci-grade ci-eco ci-flow equivalence early check-floorplan check-floorplan-fails ci-compact
+ci: check-tools check-model check-cases ci-signoff ci-grade ci-eco ci-flow equivalence early check-floorplan check-floorplan-fails ci-compact \
+  ci-banked
 
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
@@ -406,14 +428,16 @@ check-tools:
 check-model:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
-# the committed traces and the grade's design description equal what their generators write
+# the committed traces and the grade's and the banked memories' design descriptions equal what their generators
+# write
 check-cases:
 	python3 model/gen_cases.py --check
 	python3 model/gen_grade_cases.py --grade 1g --check
 	python3 scripts/grade_design.py --grade 1g --design design.json --out design_1g.json --check
+	python3 scripts/banked_design.py --design design.json --out design_banked.json --check
 
 # the grade checks must fail on a scratch copy of the 1 GHz cases with one byte changed, and on a grade design
-# description that keeps the base period
+# description that keeps the base period; the banked check on a banked description with one file path changed
 CASES_BAD ?= build/cases_bad
 
 .PHONY: check-cases-fails
@@ -427,16 +451,23 @@ check-cases-fails:
 	! python3 scripts/grade_design.py --grade 1g --design design.json --out $(CASES_BAD)/design_1g.json --check \
 	  > $(CASES_BAD)/design.log
 	grep "^FAIL" $(CASES_BAD)/design.log
+	sed 's|"rtl/banked/sram_256x64.sv"|"rtl/sram_256x64.sv"|' design_banked.json > $(CASES_BAD)/design_banked.json
+	! cmp -s design_banked.json $(CASES_BAD)/design_banked.json
+	! python3 scripts/banked_design.py --design design.json --out $(CASES_BAD)/design_banked.json --check \
+	  > $(CASES_BAD)/design_banked.log
+	grep "^FAIL" $(CASES_BAD)/design_banked.log
 
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_grade_cases.py --grade 1g
 	python3 scripts/grade_design.py --grade 1g --design design.json --out design_1g.json
+	python3 scripts/banked_design.py --design design.json --out design_banked.json
 
 # bench, design description, lock and mutants, as sign-off judges them
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
-	signoff run signoff/$(CONFIG).toml --only $(CI_CHECKS) --out build/ci/signoff$(if $(GRADE),_$(GRADE)) -j $(THREADS)
+	signoff run signoff/$(CONFIG).toml --only $(CI_CHECKS) --out build/ci/signoff$(if $(GRADE),_$(GRADE))$(if $(MEMORIES),_$(MEMORIES)) \
+	  -j $(THREADS)
 
 # the 1 GHz grade's design description and bench, on its own trace cases
 ci-grade:
@@ -447,6 +478,17 @@ ci-grade:
 ci-compact:
 	$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-fails OUTLINE=compact
 
+# the banked memories: their design description and bench, then the flow through global placement with the
+# constraint, macro and supply checks and the floorplan check on the global placement; every part runs
+.PHONY: ci-banked
+ci-banked:
+	status=0; \
+	signoff run signoff/$(TOP)_banked.toml --only lock,design,bench --out build/ci/signoff_banked -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory ci-flow check-floorplan MEMORIES=banked \
+	  FLOORPLAN_DEF=build/$(TOP)_banked/global_place/global_place.def || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-fails MEMORIES=banked || status=1; \
+	exit $$status
+
 # the spare-cell cover of a placed layout, and the check failing on bad layouts made from it
 .PHONY: ci-spares
 ci-spares: $(PLACE_DEF)
@@ -454,7 +496,8 @@ ci-spares: $(PLACE_DEF)
 
 # the ECO patch applies to the base sources without fuzz, and the bench passes on the patched copy
 ci-eco: eco-source
-	signoff run signoff/$(CONFIG)_eco.toml --only lock,design,bench --out build/ci/signoff$(if $(GRADE),_$(GRADE))_eco -j $(THREADS)
+	signoff run signoff/$(CONFIG)_eco.toml --only lock,design,bench \
+	  --out build/ci/signoff$(if $(GRADE),_$(GRADE))$(if $(MEMORIES),_$(MEMORIES))_eco -j $(THREADS)
 
 # the revision patches make the same change as at release 1.3, where they were last cut against other sources
 PATCH_REFERENCE := 93cfdff
@@ -495,3 +538,6 @@ include flow/eco_metal.mk
 
 # spare-cell checks and maps
 include flow/spares.mk
+
+# unit bench of the banked table wrappers
+include tests/banked/banked.mk

@@ -19,8 +19,10 @@ set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
 set boxes {}
+set masters {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  lappend masters [[$inst getMaster] getName]
   set name [$inst getName]
   set box [$inst getBBox]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend failures "macro $name is not fixed" }
@@ -38,7 +40,15 @@ foreach inst [$block getInsts] {
   }
   lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $boxes] != 26} { lappend failures "[expr {[llength $boxes] / 2}] macros, 13 expected" }
+
+# macros: as many of each master as the memory set gives
+set macro_total 0
+dict for {master count} $memory_counts {
+  set found [llength [lsearch -all -exact $masters $master]]
+  if {$found != $count} { lappend failures "$found macros of $master, $count expected" }
+  incr macro_total $count
+}
+if {[llength $boxes] / 2 != $macro_total} { lappend failures "[expr {[llength $boxes] / 2}] macros, $macro_total expected" }
 
 # supplies: every supply pin on its net, and each net one connected grid
 foreach inst [$block getInsts] {

@@ -24,13 +24,15 @@ ECO_CHECKS := check-scan check-four-state check-targets check-spares \
 # the checks' second make runs with BUILD set to the ECO folder and reads its files as they are
 ifneq ($(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
 
-# patched copy of the sources, with its design description pointing into the copy
+# patched copy of the sources, with its design description pointing into the copy; a grade's or a memory set's
+# own description is generated again from the patched one
 eco-source: $(ECO_SOURCE)/design.json
 
 # the layout pictures have a rule of their own that would rebuild the base, and the patch does not read them
 ECO_SOURCE_FILES := $(filter-out doc/layout%.png,$(sort $(shell find $(ECO_FOLDERS) -type f)))
 
-$(ECO_BUILD)/source.sha: $(ECO_PATCH) design.json $(ECO_SOURCE_FILES) scripts/eco_design.py $(if $(GRADE),scripts/grade_design.py) FORCE
+$(ECO_BUILD)/source.sha: $(ECO_PATCH) design.json $(ECO_SOURCE_FILES) scripts/eco_design.py $(if $(GRADE),scripts/grade_design.py) \
+		$(if $(MEMORIES),scripts/banked_design.py) FORCE
 	$(call stamp,$(ECO_FOLDERS))
 
 # patch refuses fuzz and stops on a rejected hunk; an offset alone is taken
@@ -45,6 +47,7 @@ $(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.sha
 	$(if $(GRADE),python3 scripts/grade_design.py --grade $(GRADE) --design $(ECO_SOURCE)/design.json \
 	  --out $(ECO_SOURCE)/$(DESIGN))
 	$(if $(GRADE),python3 $(ECO_SOURCE)/model/gen_grade_cases.py --grade $(GRADE) --cases $(ECO_SOURCE)/tests/cases --check)
+	$(if $(MEMORIES),python3 scripts/banked_design.py --design $(ECO_SOURCE)/design.json --out $(ECO_SOURCE)/$(DESIGN))
 
 # synthesis of the patched RTL with the base revision's script and settings
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -55,7 +58,7 @@ $(ECO_BUILD)/synth/inputs.sha: $(ECO_SOURCE)/design.json $(ECO_BUILD)/source.sha
 $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) MACROS="$(MACROS)" SDC="$(SDC_FUNC)" \
-	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)" \
+	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/$(DESIGN))" \
 	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|Chip area" $(@D)/synth.log
 
@@ -78,8 +81,9 @@ $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DB)
 # GDS by the base revision's merge
 eco-gds: $(ECO_FINAL_GDS)
 
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_FINAL_DEF) -rd gds_file=$@ > $(@D)/merge_gds.log 2>&1 \
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py $(MEMORY_SET)
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_FINAL_DEF) -rd gds_file=$@ -rd memory_set=$(MEMORY_SET) \
+	  > $(@D)/merge_gds.log 2>&1 \
 	  || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	grep "^gds:" $(@D)/merge_gds.log
 
@@ -90,7 +94,7 @@ signoff-eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FINAL_DB=$(ECO_FINAL_DB) \
-	    FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) SRAM_MODELS="$(wildcard $(ECO_SOURCE)/tb/macros/*.sv)" \
+	    FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) SRAM_MODELS="$(addprefix $(ECO_SOURCE)/,$(MEMORY_MODELS))" \
 	    -o $(ECO_FINAL_DB) -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_NETLIST) || status=1; \
 	done; \
 	exit $$status

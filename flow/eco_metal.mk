@@ -38,7 +38,7 @@ $(METAL_BUILD)/synth/inputs.sha: $(METAL_SOURCE)/design.json $(METAL_BUILD)/sour
 $(METAL_SYNTH_NETLIST): $(METAL_BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) MACROS="$(MACROS)" SDC="$(SDC_FUNC)" \
-	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_SOURCE)/design.json)" \
+	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_SOURCE)/$(DESIGN))" \
 	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|Chip area" $(@D)/synth.log
 
@@ -71,8 +71,9 @@ $(METAL_FINAL_DEF) $(METAL_FINAL_NETLIST): $(METAL_FINAL_DB)
 
 metal-gds: $(METAL_FINAL_GDS)
 
-$(METAL_FINAL_GDS): $(METAL_FINAL_DEF) flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(METAL_FINAL_DEF) -rd gds_file=$@ > $(@D)/merge_gds.log 2>&1 \
+$(METAL_FINAL_GDS): $(METAL_FINAL_DEF) flow/merge_gds.py $(MEMORY_SET)
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(METAL_FINAL_DEF) -rd gds_file=$@ -rd memory_set=$(MEMORY_SET) \
+	  > $(@D)/merge_gds.log 2>&1 \
 	  || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	grep "^gds:" $(@D)/merge_gds.log
 
@@ -83,7 +84,7 @@ signoff-metal: $(METAL_FINAL_GDS) $(METAL_FINAL_NETLIST)
 	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(METAL_BUILD) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) FINAL_DB=$(METAL_FINAL_DB) \
-	    FINAL_DEF=$(METAL_FINAL_DEF) FINAL_NETLIST=$(METAL_FINAL_NETLIST) SRAM_MODELS="$(wildcard $(METAL_SOURCE)/tb/macros/*.sv)" \
+	    FINAL_DEF=$(METAL_FINAL_DEF) FINAL_NETLIST=$(METAL_FINAL_NETLIST) SRAM_MODELS="$(addprefix $(METAL_SOURCE)/,$(MEMORY_MODELS))" \
 	    SPARE_CHECK_OPTIONS=--used-ok \
 	    -o $(METAL_FINAL_DB) -o $(METAL_FINAL_DEF) -o $(METAL_FINAL_NETLIST) || status=1; \
 	done; \

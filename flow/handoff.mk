@@ -5,11 +5,13 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 EXTRACTOR = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# the 893 MHz revisions in base and eco, each speed grade's and each outline's in a folder of its own below
+# the 893 MHz revisions in base and eco, each speed grade's, each outline's and each memory set's in a folder of
+# its own below
 HANDOFF_GRADES := 1g
 HANDOFF_OUTLINES := compact
-GRADE_HANDOFF := $(HANDOFF)$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))
-GRADE_HANDOFF_WORK := $(HANDOFF_WORK)$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))
+HANDOFF_MEMORIES := banked
+GRADE_HANDOFF := $(HANDOFF)$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))$(if $(MEMORIES),/$(MEMORIES))
+GRADE_HANDOFF_WORK := $(HANDOFF_WORK)$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))$(if $(MEMORIES),/$(MEMORIES))
 
 # the final folders that the views are read from; another folder given here is read as it is and never rebuilt
 HANDOFF_BASE_FINAL ?= $(BUILD)/final
@@ -18,13 +20,14 @@ HANDOFF_METAL_FINAL ?= $(METAL_BUILD)/final
 
 .PHONY: handoff-base handoff-eco handoff-metal handoff-grades handoff-views check-pin-order-fails compare-spef
 
-handoff: handoff-base handoff-eco $(if $(GRADE)$(OUTLINE),,handoff-metal handoff-grades)
+handoff: handoff-base handoff-eco $(if $(GRADE)$(OUTLINE)$(MEMORIES),,handoff-metal handoff-grades)
 
-# every grade and outline by a make of its own; folders given on the command line reach it too, so point one at a
-# time at other final folders
+# every grade, outline and memory set by a make of its own; folders given on the command line reach it too, so
+# point one at a time at other final folders
 handoff-grades:
 	for grade in $(HANDOFF_GRADES); do $(MAKE) --no-print-directory handoff GRADE=$$grade || exit 1; done
 	for outline in $(HANDOFF_OUTLINES); do $(MAKE) --no-print-directory handoff OUTLINE=$$outline || exit 1; done
+	for memories in $(HANDOFF_MEMORIES); do $(MAKE) --no-print-directory handoff MEMORIES=$$memories || exit 1; done
 
 # each revision by a second make, given its final folder; neither builds the other's database
 handoff-base:
@@ -115,8 +118,8 @@ $(VIEW_WORK)/constraints_%/inputs.sha: $(REVISION_DB) $(REVISION_SPEF) $(FLOW_CO
 
 $(HANDOFF_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEW_WORK)/constraints_%/inputs.sha
 	@mkdir -p $(@D)
-	TOP=$(TOP) SDC=$(filter %_$*.sdc,$(SDC_FUNC) $(SDC_SHIFT)) CORNERS="$(HANDOFF_CORNERS)" STAGE_INPUT=$(REVISION_DB) \
-	  STAGE_DIR=$(@D) HANDOFF_MODE=$* HANDOFF_SPEF=$(REVISION_SPEF) HANDOFF_VIEW=constraints \
+	TOP=$(TOP) SDC=$(filter %_$*.sdc,$(SDC_FUNC) $(SDC_SHIFT)) CORNERS="$(HANDOFF_CORNERS)" MEMORY_SET=$(MEMORY_SET) \
+	  STAGE_INPUT=$(REVISION_DB) STAGE_DIR=$(@D) HANDOFF_MODE=$* HANDOFF_SPEF=$(REVISION_SPEF) HANDOFF_VIEW=constraints \
 	  $(ROUTER) flow/handoff.tcl > $(<D)/handoff.log 2>&1 || { tail -30 $(<D)/handoff.log; exit 1; }
 	grep "^handoff:" $(<D)/handoff.log
 
@@ -135,7 +138,8 @@ $(VIEW_WORK)/timing_%/inputs.sha: $(REVISION_DB) $(REVISION_SPEF) $(FLOW_COMMON)
 $(HANDOFF_LIBS): $(VIEWS)/$(TOP)_%.lib: $(VIEW_WORK)/timing_%/inputs.sha
 	@mkdir -p $(@D)
 	TOP=$(TOP) SDC=$(VIEW_WORK)/sdc/$(TOP)_$(word 1,$(subst _, ,$*)).sdc CORNERS=$(word 2,$(subst _, ,$*)) \
-	  HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_SPEF=$(REVISION_SPEF) STAGE_INPUT=$(REVISION_DB) STAGE_DIR=$(@D) \
+	  HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_SPEF=$(REVISION_SPEF) MEMORY_SET=$(MEMORY_SET) \
+	  STAGE_INPUT=$(REVISION_DB) STAGE_DIR=$(@D) \
 	  HANDOFF_VIEW=timing $(ROUTER) flow/handoff.tcl > $(<D)/handoff.log 2>&1 || { tail -30 $(<D)/handoff.log; exit 1; }
 	grep "^handoff:" $(<D)/handoff.log
 
@@ -156,7 +160,7 @@ check-pin-order-fails: $(GRADE_HANDOFF)/base/$(TOP).lef
 	! python3 scripts/check_pin_order.py --lef $(GRADE_HANDOFF_WORK)/checks/swapped_pins.lef --pins flow/pin_order.cfg
 
 # the base SPEF against sign-off's extraction of the DEF that it was extracted from; not part of the hand-off
-SPEF_SIGNOFF_OUT := build/hand_sig$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))
+SPEF_SIGNOFF_OUT := build/hand_sig$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))$(if $(MEMORIES),_$(MEMORIES))
 SPEF_SOURCE := $(GRADE_HANDOFF_WORK)/base/parasitics/def.sha256
 
 compare-spef:

@@ -37,15 +37,26 @@ proc macro_halos {} {
   }
 }
 
+# every block instance is one of the memory set's masters, as many of each as the set gives
+set block_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict incr block_masters [[$inst getMaster] getName] }
+}
+set block_mismatch {}
+foreach master [lsort -unique [concat [dict keys $block_masters] [dict keys $memory_counts]]] {
+  set found [expr {[dict exists $block_masters $master] ? [dict get $block_masters $master] : 0}]
+  set planned [expr {[dict exists $memory_counts $master] ? [dict get $memory_counts $master] : 0}]
+  if {$found != $planned} { lappend block_mismatch "$master $found of $planned" }
+}
+if {[llength $block_mismatch]} {
+  error "macros: block instances against the memory set [file tail $::env(MEMORY_SET)]: [join $block_mismatch {, }]"
+}
+
+# the phase-0 and phase-1 tables, whose columns every arrangement keeps
 set p0 [macro_find fakeram7_64x28 {p0_table\D*(\d+)}]
 set p1 [macro_find fakeram7_256x32 {p1_table\D*(\d+)}]
-set p23 [macro_find fakeram_256x128 {(p[23])_table}]
-set bitmaps [macro_find fakeram_256x64 {bitmap_([ab])}]
-if {[dict size $p0] != 6 || [dict size $p1] != 3 || [dict size $p23] != 2 || [dict size $bitmaps] != 2} {
-  error "macros: expected 6 + 3 + 2 + 2 lookup and bitmap macros, found [dict size $p0] + [dict size $p1] + [dict size $p23] + [dict size $bitmaps]"
+set p0_count [dict get $memory_counts fakeram7_64x28]
+set p1_count [dict get $memory_counts fakeram7_256x32]
+if {[dict size $p0] != $p0_count || [dict size $p1] != $p1_count} {
+  error "macros: expected $p0_count + $p1_count phase-0 and phase-1 macros by name, found [dict size $p0] + [dict size $p1]"
 }
-set block_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { incr block_count }
-}
-if {$block_count != 13} { error "macros: $block_count block instances, 13 expected" }

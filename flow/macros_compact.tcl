@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] macro_common.tcl]
 
+# phase-2, phase-3 and bitmap tables, one macro each
+set p23 [macro_find fakeram_256x128 {(p[23])_table}]
+set bitmaps [macro_find fakeram_256x64 {bitmap_([ab])}]
+if {[dict size $p23] != 2 || [dict size $bitmaps] != 2} {
+  error "macros: expected 2 + 2 phase-2, phase-3 and bitmap macros, found [dict size $p23] + [dict size $bitmaps]"
+}
+
 lassign $::core_origin core_x0 core_y0
 lassign $::core_top core_x1 core_y1
 lassign [macro_size [dict get $p0 0]] p0_width p0_height

@@ -1,10 +1,24 @@
 # KLayout batch script: klayout -zz -r flow/merge_gds.py -rd def_file=FINAL.def -rd gds_file=FINAL.gds
+#   -rd memory_set=flow/memories_NAME.mk
 import os
+import re
 
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-macros = ["fakeram7_64x28", "fakeram7_256x32", "fakeram_256x64", "fakeram_256x128"]
+
+# the macro masters of the memory set, from the NAME := value lines that make includes
+memories = {}
+for line in open(memory_set):
+    if re.match(r"\s*(#|$)", line):
+        continue
+    match = re.match(r"([A-Z_]+)\s*:=\s*(.*?)\s*$", line)
+    if not match:
+        raise RuntimeError(f"unread line in {memory_set}: {line.strip()}")
+    memories[match.group(1)] = match.group(2)
+macros = memories.get("MEMORY_MASTERS", "").split()
+if not macros:
+    raise RuntimeError(f"{memory_set} gives no MEMORY_MASTERS")
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))

@@ -3,7 +3,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+source [file join [file dirname [info script]] memories.tcl]
+foreach macro [dict get $memory_set MEMORY_MASTERS] {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(PICTURE_DEF)
@@ -142,7 +143,7 @@ foreach inst $macros {
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set label [string map {\\ "" .u_sram.u_macro "" .u_macro "" _table ""} $name]
+  set label [string map {\\ "" .u_sram.u_macro "" .u_macro "" .u_bank_ " " _table ""} $name]
   add_label -position [list $x $y] -anchor center -color white -size [expr {round(8 * $scale)}] $label
 }
 

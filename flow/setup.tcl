@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] memories.tcl]
 
 # a speed grade's own choices on top of the release settings
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
@@ -10,8 +11,13 @@ if {[info exists ::env(OUTLINE_SETTINGS)] && $::env(OUTLINE_SETTINGS) ne ""} {
   source $::env(OUTLINE_SETTINGS)
 }
 
+# a memory set's own choices on top of those
+if {[dict get $memory_set MEMORY_SETTINGS] ne ""} {
+  source [dict get $memory_set MEMORY_SETTINGS]
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128}
+set macros [dict get $memory_set MEMORY_MASTERS]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

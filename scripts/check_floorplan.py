@@ -18,6 +18,9 @@ COMPACT_PITCH = 8.64
 PINS_FACE = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}
 # a macro whose halo ends within this of the core edge (um) closes that stretch of the edge to pins
 PIN_REACH = 0.5
+# arrangements of the release's four masters, each with rules of its own
+RELEASE_ARRANGEMENTS = ("macros.tcl", "macros_compact.tcl")
+MEMORY_KEYS = ("MEMORY_MASTERS", "MEMORY_COUNTS", "MEMORY_DESIGN", "MEMORY_MODELS", "MEMORY_MACRO_SCRIPT", "MEMORY_SETTINGS")
 
 
 def read_settings(path):
@@ -27,6 +30,32 @@ def read_settings(path):
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+def read_memory_set(path):
+    """The NAME := value lines of a memory-set file, with the MASTER=COUNT words of MEMORY_COUNTS as counts."""
+    memories = {}
+    for line in open(path):
+        if re.match(r"\s*(#|$)", line):
+            continue
+        match = re.match(r"([A-Z_]+)\s*:=\s*(.*?)\s*$", line)
+        if not match:
+            sys.exit(f"check_floorplan: unread line in {path}: {line.strip()}")
+        memories[match.group(1)] = match.group(2)
+    missing = [name for name in MEMORY_KEYS if name not in memories]
+    if missing:
+        sys.exit(f"check_floorplan: {path} gives no {', '.join(missing)}")
+    counts = {}
+    for word in memories["MEMORY_COUNTS"].split():
+        match = re.fullmatch(r"(\w+)=([1-9]\d*)", word)
+        if not match:
+            sys.exit(f"check_floorplan: {path}: count '{word}' is not MASTER=COUNT")
+        counts[match.group(1)] = int(match.group(2))
+    masters = memories["MEMORY_MASTERS"].split()
+    if not masters or sorted(counts) != sorted(masters):
+        sys.exit(f"check_floorplan: {path} counts {', '.join(counts)} where the masters are {', '.join(masters)}")
+    memories["counts"] = counts
+    return memories
 
 
 def read_pin_order(path):
@@ -142,12 +171,18 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--outline")
+    parser.add_argument("--memories", required=True, help="memory-set file: masters, counts and settings overlay")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the DEF is a global placement, whose cells are not yet legal: only fixed cells are held out of the keep-outs")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     outline = read_settings(args.outline) if args.outline else {}
     settings.update(outline)
+    memories = read_memory_set(args.memories)
+    if memories["MEMORY_SETTINGS"]:
+        settings.update(read_settings(memories["MEMORY_SETTINGS"]))
     pin_sides = read_pin_order(args.pins)
     sizes = read_lef_sizes(args.lef_dir)
     design = read_def(args.def_file)
@@ -192,78 +227,38 @@ def main():
         target = 100 * float(settings["utilization"])
         report.check(abs(utilization - target) <= 4.0, f"utilization {utilization:.1f}% against {target:.0f}% (4 points allowed for repair buffers)")
 
-    # macros: columns and orientations of the floorplan plan
+    # macros: as many of each master as the memory set gives
     macros = {name: c for name, c in design["components"].items() if sizes.get("class:" + c["master"], "").startswith("BLOCK")}
-    report.check(len(macros) == 13, f"{len(macros)} macros, 13 expected")
+    planned = memories["counts"]
+    counted = {}
+    for component in macros.values():
+        counted[component["master"]] = counted.get(component["master"], 0) + 1
+    wrong = [f"{master} {counted.get(master, 0)} of {planned.get(master, 0)}" for master in sorted(set(counted) | set(planned))
+             if counted.get(master, 0) != planned.get(master, 0)]
+    report.check(not wrong, f"{len(macros)} macros, {sum(planned.values())} expected{': ' + ', '.join(wrong) if wrong else ''}")
 
-    def find(master, pattern):
-        found = {}
-        for name, component in macros.items():
-            match = re.search(pattern, name)
-            if component["master"] == master and match:
-                found[match.group(1)] = dict(component, name=name)
-        return found
+    def box(component):
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("R90", "R270", "MYR90", "MXR90"):
+            width, height = height, width
+        return (component["x"], component["y"], component["x"] + width * unit, component["y"] + height * unit)
 
+    # macros: columns and orientations of the floorplan plan
     arrangement = settings.get("macro_script", "macros.tcl")
     compact = arrangement == "macros_compact.tcl"
-    if arrangement not in ("macros.tcl", "macros_compact.tcl"):
-        report.check(False, f"no floorplan rules for the macro script {arrangement}")
-    p0 = find("fakeram7_64x28", r"p0_table\D*(\d+)")
-    p1 = find("fakeram7_256x32", r"p1_table\D*(\d+)")
-    p23 = find("fakeram_256x128", r"(p[23])_table")
-    bitmaps = find("fakeram_256x64", r"bitmap_([ab])")
-    report.check(sorted(p0) == [str(k) for k in range(6)] and sorted(p1) == ["0", "1", "2"]
-                 and sorted(p23) == ["p2", "p3"] and sorted(bitmaps) == ["a", "b"],
-                 "macros found by name: p0_table[0..5], p1_table[0..2], p2_table, p3_table, bitmap_a, bitmap_b")
     boxes = {}
-    if len(p0) == 6 and len(p1) == 3 and len(p23) == 2 and len(bitmaps) == 2:
-        def box(component):
-            width, height = sizes[component["master"]]
-            if component["orient"] in ("R90", "R270", "MYR90", "MXR90"):
-                width, height = height, width
-            return (component["x"], component["y"], component["x"] + width * unit, component["y"] + height * unit)
+    if arrangement in RELEASE_ARRANGEMENTS:
+        boxes = check_release_macros(report, macros, box, core, settings, sizes, args.settings, arrangement, unit,
+                                     row_height)
+    elif arrangement == memories["MEMORY_MACRO_SCRIPT"]:
+        # the memory set's own arrangement, until it has rules of its own, is held to those that every one keeps
+        print(f"note: no arrangement rules for {arrangement}: macros held to be fixed, inside the core, on the grid "
+              f"and apart")
+        boxes = check_any_macros(report, macros, box, core, settings, sizes, unit)
+    else:
+        report.check(False, f"no floorplan rules for the macro script {arrangement}")
 
-        expect = {**{p0[k]["name"]: "MY" for k in p0}, p1["2"]["name"]: "MY", p1["0"]["name"]: "R0", p1["1"]["name"]: "R0",
-                  p23["p2"]["name"]: "MY", p23["p3"]["name"]: "R0", bitmaps["a"]["name"]: "MY", bitmaps["b"]["name"]: "R0"}
-        if compact:
-            script = os.path.join(os.path.dirname(args.settings), arrangement)
-            placed = read_macro_orients(script, {"p0": p0, "p1": p1, "p23": p23, "bitmaps": bitmaps})
-            expect = {name: placed.get(name, "none") for name in expect}
-        for name, orient in sorted(expect.items()):
-            report.check(macros[name]["orient"] == orient, f"{name} orientation {macros[name]['orient']}, plan {orient} (pins toward the logic that drives them)")
-            report.check(macros[name]["status"] in ("FIXED", "FIRM", "COVER"), f"{name} is fixed ({macros[name]['status']})")
-        boxes = {name: box(macros[name]) for name in macros}
-        for name, (x0, y0, x1, y1) in sorted(boxes.items()):
-            report.check(x0 >= core[0] and y0 >= core[1] and x1 <= core[2] and y1 <= core[3], f"{name} lies inside the core")
-        if compact:
-            site_width = sizes.get("asap7sc7p5t", (0.054, 0.27))[0] * unit
-            check_compact_columns(report, boxes, macros, p0, p1, p23, bitmaps, core, settings, unit, site_width)
-        else:
-            names = sorted(boxes)
-            for i, a in enumerate(names):
-                for b in names[i + 1:]:
-                    overlap = boxes[a][0] < boxes[b][2] and boxes[a][2] > boxes[b][0] and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]
-                    if overlap:
-                        report.check(False, f"{a} overlaps {b}")
-
-            west = [boxes[p0[k]["name"]] for k in sorted(p0)] + [boxes[p1["2"]["name"]]]
-            report.check(all(b[0] == core[0] for b in west), "west column: phase-0 tables and phase-1 table 2 flush with the west core edge")
-            tops = [boxes[p0[str(k)]["name"]][1] for k in range(6)]
-            report.check(tops == sorted(tops, reverse=True) and boxes[p0["0"]["name"]][3] >= core[3] - row_height,
-                         "west column: phase-0 tables 0 to 5 stacked from the north edge")
-            report.check(boxes[p1["2"]["name"]][1] == core[1], "west column: phase-1 table 2 on the south edge")
-            p1_column = [boxes[p1["0"]["name"]], boxes[p1["1"]["name"]]]
-            report.check(p1_column[0][0] == p1_column[1][0] and p1_column[0][1] > p1_column[1][3],
-                         "phase-1 column: table 0 stacked above table 1")
-            west_edge = max(b[2] for b in west)
-            report.check(p1_column[0][0] > west_edge, "phase-1 column east of the west channel")
-            bitmap_a, bitmap_b = boxes[bitmaps["a"]["name"]], boxes[bitmaps["b"]["name"]]
-            p2, p3 = boxes[p23["p2"]["name"]], boxes[p23["p3"]["name"]]
-            report.check(bitmap_a[1] == core[1] and bitmap_b[1] == core[1], "bitmap macros on the south edge")
-            report.check(p1_column[0][2] < bitmap_a[0] < bitmap_a[2] < bitmap_b[0] < bitmap_b[2] < p2[0],
-                         "middle: bitmap_a west of bitmap_b, between the phase-1 column and phase 2")
-            report.check(p2[2] < p3[0] and p3[2] < core[2], "east columns: phase 2 west of phase 3, with a strip east of phase 3")
-
+    if boxes:
         # keep-outs: a halo on each macro, and no cell inside one
         halo = round(float(settings["macro_halo"]) * unit)
         for name in sorted(macros):
@@ -272,8 +267,12 @@ def main():
                          f"{name} has a halo of at least {settings['macro_halo']} um")
         keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
         intruders = []
+        if args.global_placement:
+            print("note: global placement: placed cells may still stand in a keep-out, so fixed cells alone are held out of them")
         for name, component in design["components"].items():
             if name in macros or component["x"] is None or component["master"] not in sizes:
+                continue
+            if args.global_placement and component["status"] not in ("FIXED", "FIRM", "COVER"):
                 continue
             width, height = sizes[component["master"]]
             x0, y0 = component["x"], component["y"]
@@ -314,6 +313,96 @@ def main():
 
     check_chains(design, report)
     return finish(report)
+
+
+def check_release_macros(report, macros, box, core, settings, sizes, settings_path, arrangement, unit, row_height):
+    """The release's arrangements of its 13 macros, found by name; the boxes of all, or none if one is missing."""
+    def find(master, pattern):
+        found = {}
+        for name, component in macros.items():
+            match = re.search(pattern, name)
+            if component["master"] == master and match:
+                found[match.group(1)] = dict(component, name=name)
+        return found
+
+    compact = arrangement == "macros_compact.tcl"
+    p0 = find("fakeram7_64x28", r"p0_table\D*(\d+)")
+    p1 = find("fakeram7_256x32", r"p1_table\D*(\d+)")
+    p23 = find("fakeram_256x128", r"(p[23])_table")
+    bitmaps = find("fakeram_256x64", r"bitmap_([ab])")
+    report.check(sorted(p0) == [str(k) for k in range(6)] and sorted(p1) == ["0", "1", "2"]
+                 and sorted(p23) == ["p2", "p3"] and sorted(bitmaps) == ["a", "b"],
+                 "macros found by name: p0_table[0..5], p1_table[0..2], p2_table, p3_table, bitmap_a, bitmap_b")
+    if not (len(p0) == 6 and len(p1) == 3 and len(p23) == 2 and len(bitmaps) == 2):
+        return {}
+
+    expect = {**{p0[k]["name"]: "MY" for k in p0}, p1["2"]["name"]: "MY", p1["0"]["name"]: "R0", p1["1"]["name"]: "R0",
+              p23["p2"]["name"]: "MY", p23["p3"]["name"]: "R0", bitmaps["a"]["name"]: "MY", bitmaps["b"]["name"]: "R0"}
+    if compact:
+        script = os.path.join(os.path.dirname(settings_path), arrangement)
+        placed = read_macro_orients(script, {"p0": p0, "p1": p1, "p23": p23, "bitmaps": bitmaps})
+        expect = {name: placed.get(name, "none") for name in expect}
+    for name, orient in sorted(expect.items()):
+        report.check(macros[name]["orient"] == orient, f"{name} orientation {macros[name]['orient']}, plan {orient} (pins toward the logic that drives them)")
+        report.check(macros[name]["status"] in ("FIXED", "FIRM", "COVER"), f"{name} is fixed ({macros[name]['status']})")
+    boxes = {name: box(macros[name]) for name in macros}
+    for name, (x0, y0, x1, y1) in sorted(boxes.items()):
+        report.check(x0 >= core[0] and y0 >= core[1] and x1 <= core[2] and y1 <= core[3], f"{name} lies inside the core")
+    if compact:
+        site_width = sizes.get("asap7sc7p5t", (0.054, 0.27))[0] * unit
+        check_compact_columns(report, boxes, macros, p0, p1, p23, bitmaps, core, settings, unit, site_width)
+        return boxes
+
+    names = sorted(boxes)
+    for i, a in enumerate(names):
+        for b in names[i + 1:]:
+            overlap = boxes[a][0] < boxes[b][2] and boxes[a][2] > boxes[b][0] and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]
+            if overlap:
+                report.check(False, f"{a} overlaps {b}")
+
+    west = [boxes[p0[k]["name"]] for k in sorted(p0)] + [boxes[p1["2"]["name"]]]
+    report.check(all(b[0] == core[0] for b in west), "west column: phase-0 tables and phase-1 table 2 flush with the west core edge")
+    tops = [boxes[p0[str(k)]["name"]][1] for k in range(6)]
+    report.check(tops == sorted(tops, reverse=True) and boxes[p0["0"]["name"]][3] >= core[3] - row_height,
+                 "west column: phase-0 tables 0 to 5 stacked from the north edge")
+    report.check(boxes[p1["2"]["name"]][1] == core[1], "west column: phase-1 table 2 on the south edge")
+    p1_column = [boxes[p1["0"]["name"]], boxes[p1["1"]["name"]]]
+    report.check(p1_column[0][0] == p1_column[1][0] and p1_column[0][1] > p1_column[1][3],
+                 "phase-1 column: table 0 stacked above table 1")
+    west_edge = max(b[2] for b in west)
+    report.check(p1_column[0][0] > west_edge, "phase-1 column east of the west channel")
+    bitmap_a, bitmap_b = boxes[bitmaps["a"]["name"]], boxes[bitmaps["b"]["name"]]
+    p2, p3 = boxes[p23["p2"]["name"]], boxes[p23["p3"]["name"]]
+    report.check(bitmap_a[1] == core[1] and bitmap_b[1] == core[1], "bitmap macros on the south edge")
+    report.check(p1_column[0][2] < bitmap_a[0] < bitmap_a[2] < bitmap_b[0] < bitmap_b[2] < p2[0],
+                 "middle: bitmap_a west of bitmap_b, between the phase-1 column and phase 2")
+    report.check(p2[2] < p3[0] and p3[2] < core[2], "east columns: phase 2 west of phase 3, with a strip east of phase 3")
+    return boxes
+
+
+def check_any_macros(report, macros, box, core, settings, sizes, unit):
+    """Rules that every arrangement keeps: each macro fixed, inside the core, on the macro grid and apart from the others."""
+    unplaced = sorted(name for name, component in macros.items() if component["x"] is None)
+    report.check(not unplaced, f"every macro is placed ({', '.join(unplaced[:5]) or 'all'})")
+    if unplaced:
+        return {}
+    for name in sorted(macros):
+        report.check(macros[name]["status"] in ("FIXED", "FIRM", "COVER"), f"{name} is fixed ({macros[name]['status']})")
+    boxes = {name: box(macros[name]) for name in macros}
+    for name, (x0, y0, x1, y1) in sorted(boxes.items()):
+        report.check(x0 >= core[0] and y0 >= core[1] and x1 <= core[2] and y1 <= core[3], f"{name} lies inside the core")
+
+    step = round(float(settings["macro_step"]) * unit)
+    site_width = round(sizes.get("asap7sc7p5t", (0.054, 0.27))[0] * unit)
+    off_grid = [name for name, b in sorted(boxes.items()) if (b[1] - core[1]) % step or (b[0] - core[0]) % site_width]
+    report.check(not off_grid, f"macros on the {settings['macro_step']} um grid in y and on the site grid in x from the core origin "
+                               f"({', '.join(off_grid[:5]) or 'all'})")
+
+    names = sorted(boxes)
+    overlaps = [f"{a} overlaps {b}" for i, a in enumerate(names) for b in names[i + 1:]
+                if boxes[a][0] < boxes[b][2] and boxes[a][2] > boxes[b][0] and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]]
+    report.check(not overlaps, f"no macro overlaps another ({'; '.join(overlaps[:4]) or 'none'})")
+    return boxes
 
 
 def read_macro_orients(path, groups):

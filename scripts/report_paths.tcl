@@ -11,7 +11,8 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$lib
   }
 }
-foreach macro {fakeram7_64x28 fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+source [file join [file dirname [info script]] .. flow memories.tcl]
+foreach macro [dict get $memory_set MEMORY_MASTERS] {
   read_liberty $lib_dir/$macro.lib
 }
 read_verilog $::env(NETLIST)
@@ -24,7 +25,10 @@ foreach sdc $::env(SDC) {
 read_spef $::env(SPEF)
 
 # groups: name, then the report_checks arguments that select them
-set macro_cells [get_cells -quiet *u_macro]
+set macro_cells {}
+foreach macro [dict get $memory_set MEMORY_MASTERS] {
+  set macro_cells [concat $macro_cells [get_cells -quiet -filter "ref_name == $macro" *]]
+}
 set groups [list \
   "class-match loop" [list -to [get_pins -quiet {u_class_match.g_row*u_icg/ENA u_class_match.alloc_term*/D u_class_match.first_free*/D u_class_match.second_free*/D}]] \
   "row gate enables" [list -to [get_pins -quiet {u_class_match.g_row*u_icg/ENA}]] \
