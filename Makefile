@@ -268,10 +268,24 @@ check-floorplan: $(FLOORPLAN_DEF)
 
 # the same check must fail on a bad layout: the release's small case, or for an outline three made from its
 # placement (phase-1 table 2 under the phase-0 stack, phase-0 table 3 a row off its pitch, the core grown to 340
-# rows), each on its own rule; the banked memories have no bad layout yet, so their target fails
+# rows), each on its own rule; for the banked memories three made from the checked layout (a phase-2 bank turned
+# to face west, a phase-3 bank out of its column, the bitmap_b banks off the south edge)
 ifneq ($(MEMORIES),)
-check-floorplan-fails:
-	@echo "check-floorplan-fails: FAIL: no bad banked layout cases yet"; exit 1
+BAD_FLOORPLAN := $(BUILD)/checks/bad_floorplan
+check-floorplan-fails: $(FLOORPLAN_DEF)
+	mkdir -p $(BUILD)/checks
+	awk '$$1 == "-" && $$2 == "p2_table.u_bank_d1_low" { $$10 = "N" } { print }' $(FLOORPLAN_DEF) > $(BAD_FLOORPLAN)_turned.def
+	awk '$$1 == "-" && $$2 == "p3_table.u_bank_d0_high" { $$7 -= 4320 } { print }' $(FLOORPLAN_DEF) > $(BAD_FLOORPLAN)_apart.def
+	awk '$$1 == "-" && $$2 ~ /^bitmap_b\.u_bank/ { $$8 += 2160 } { print }' $(FLOORPLAN_DEF) > $(BAD_FLOORPLAN)_south.def
+	for case in turned apart south; do \
+	  python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)_$$case.def --settings flow/settings.tcl \
+	    --pins flow/pin_order.cfg --memories $(MEMORY_SET) $(if $(filter $(GLOBAL_DEF),$(FLOORPLAN_DEF)),--global-placement) \
+	    > $(BAD_FLOORPLAN)_$$case.log; status=$$?; \
+	  grep '^FAIL' $(BAD_FLOORPLAN)_$$case.log; test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^FAIL p2_table banks all MY' $(BAD_FLOORPLAN)_turned.log
+	grep -q '^FAIL p3_table banks in one column' $(BAD_FLOORPLAN)_apart.log
+	grep -q '^FAIL bitmap columns on the south edge' $(BAD_FLOORPLAN)_south.log
 else ifeq ($(OUTLINE),)
 check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \
@@ -484,9 +498,9 @@ ci-compact:
 ci-banked:
 	status=0; \
 	signoff run signoff/$(TOP)_banked.toml --only lock,design,bench --out build/ci/signoff_banked -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory ci-flow check-floorplan MEMORIES=banked \
+	$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-fails MEMORIES=banked \
 	  FLOORPLAN_DEF=build/$(TOP)_banked/global_place/global_place.def || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-fails MEMORIES=banked || status=1; \
+	$(MAKE) --no-print-directory check-banked-sram check-banked-sram-fails || status=1; \
 	exit $$status
 
 # the spare-cell cover of a placed layout, and the check failing on bad layouts made from it

@@ -250,11 +250,10 @@ def main():
     if arrangement in RELEASE_ARRANGEMENTS:
         boxes = check_release_macros(report, macros, box, core, settings, sizes, args.settings, arrangement, unit,
                                      row_height)
-    elif arrangement == memories["MEMORY_MACRO_SCRIPT"]:
-        # the memory set's own arrangement, until it has rules of its own, is held to those that every one keeps
-        print(f"note: no arrangement rules for {arrangement}: macros held to be fixed, inside the core, on the grid "
-              f"and apart")
+    elif arrangement == "macros_banked.tcl" and arrangement == memories["MEMORY_MACRO_SCRIPT"]:
         boxes = check_any_macros(report, macros, box, core, settings, sizes, unit)
+        if boxes:
+            check_banked_macros(report, macros, boxes, core, settings, unit, row_height)
     else:
         report.check(False, f"no floorplan rules for the macro script {arrangement}")
 
@@ -403,6 +402,77 @@ def check_any_macros(report, macros, box, core, settings, sizes, unit):
                 if boxes[a][0] < boxes[b][2] and boxes[a][2] > boxes[b][0] and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]]
     report.check(not overlaps, f"no macro overlaps another ({'; '.join(overlaps[:4]) or 'none'})")
     return boxes
+
+
+# the banks of each table from the south end of its column, and the side that its pins face
+BANK_COLUMNS = {
+    "bitmap_a": (["bitmap_a.u_bank_d0", "bitmap_a.u_bank_d1"], "MY"),
+    "bitmap_b": (["bitmap_b.u_bank_d0", "bitmap_b.u_bank_d1"], "R0"),
+    "p2_table": (["p2_table.u_bank_d0_low", "p2_table.u_bank_d1_low", "p2_table.u_bank_d0_high",
+                  "p2_table.u_bank_d1_high"], "MY"),
+    "p3_table": (["p3_table.u_bank_d0_low", "p3_table.u_bank_d1_low", "p3_table.u_bank_d0_high",
+                  "p3_table.u_bank_d1_high"], "R0"),
+}
+
+
+def check_banked_macros(report, macros, boxes, core, settings, unit, row_height):
+    """The banked arrangement: the release's phase-0 and phase-1 columns, and each table's banks in one column
+    with their pins toward the logic that drives their address."""
+    def find(pattern):
+        return {match.group(1): name for name in macros for match in [re.search(pattern, name)] if match}
+
+    p0 = find(r"^p0_table\D*(\d+)\D")
+    p1 = find(r"^p1_table\D*(\d+)\D")
+    missing = [bank for banks, _ in BANK_COLUMNS.values() for bank in banks if bank not in macros]
+    report.check(sorted(p0) == [str(k) for k in range(6)] and sorted(p1) == ["0", "1", "2"] and not missing,
+                 f"macros found by name: p0_table[0..5], p1_table[0..2] and the twelve banks ({', '.join(missing) or 'all'})")
+    if missing or len(p0) != 6 or len(p1) != 3:
+        return
+
+    # phase-0 and phase-1 columns as released
+    expect = {**{p0[k]: "MY" for k in p0}, p1["2"]: "MY", p1["0"]: "R0", p1["1"]: "R0"}
+    for name, orient in sorted(expect.items()):
+        report.check(macros[name]["orient"] == orient, f"{name} orientation {macros[name]['orient']}, plan {orient} (pins toward the logic that drives them)")
+    west = [boxes[p0[k]] for k in sorted(p0)] + [boxes[p1["2"]]]
+    report.check(all(b[0] == core[0] for b in west), "west column: phase-0 tables and phase-1 table 2 flush with the west core edge")
+    tops = [boxes[p0[str(k)]][1] for k in range(6)]
+    report.check(tops == sorted(tops, reverse=True) and boxes[p0["0"]][3] >= core[3] - row_height,
+                 "west column: phase-0 tables 0 to 5 stacked from the north edge")
+    report.check(boxes[p1["2"]][1] == core[1], "west column: phase-1 table 2 on the south edge")
+    p1_column = [boxes[p1["0"]], boxes[p1["1"]]]
+    report.check(p1_column[0][0] == p1_column[1][0] and p1_column[0][1] > p1_column[1][3],
+                 "phase-1 column: table 0 stacked above table 1")
+    report.check(p1_column[0][0] > max(b[2] for b in west), "phase-1 column east of the west channel")
+
+    # each table's banks: one column, one orientation, in order from the south, one pitch apart
+    step = float(settings["macro_step"])
+    gap = float(settings.get("bank_gap", 0))
+    columns = {}
+    for table, (banks, orient) in BANK_COLUMNS.items():
+        column = [boxes[bank] for bank in banks]
+        height = (column[0][3] - column[0][1]) / unit
+        pitch = round(-(-round((height + gap) / step, 6) // 1) * step * unit)
+        wrong = [bank for bank in banks if macros[bank]["orient"] != orient]
+        side = "east" if orient == "MY" else "west"
+        report.check(not wrong, f"{table} banks all {orient}, pins {side} toward the logic that drives their address ({', '.join(wrong) or 'all'})")
+        report.check(all(b[0] == column[0][0] for b in column), f"{table} banks in one column")
+        report.check(all(column[k + 1][1] - column[k][1] == pitch for k in range(len(column) - 1)),
+                     f"{table} banks stacked from the south in depth order, {pitch / unit:.2f} um apart")
+        columns[table] = (column[0][0], column[0][1], column[-1][2], column[-1][3])
+
+    bitmap_a, bitmap_b, p2, p3 = (columns[name] for name in ("bitmap_a", "bitmap_b", "p2_table", "p3_table"))
+    report.check(bitmap_a[1] == core[1] and bitmap_b[1] == core[1], "bitmap columns on the south edge")
+    report.check(p1_column[0][2] < bitmap_a[0] < bitmap_a[2] < bitmap_b[0] < bitmap_b[2] < p2[0],
+                 "middle: bitmap_a west of bitmap_b, between the phase-1 column and phase 2")
+    bitmap_gap = round(float(settings["bitmap_gap"]) * unit)
+    report.check(abs((bitmap_b[0] - bitmap_a[2]) - bitmap_gap) <= unit * 0.06,
+                 f"bitmap columns face each other across {settings['bitmap_gap']} um ({(bitmap_b[0] - bitmap_a[2]) / unit:.2f} um)")
+    channel = round(float(settings["p2_p3_channel"]) * unit)
+    report.check(p2[2] < p3[0] and abs((p3[0] - p2[2]) - channel) <= unit * 0.06 and p2[1] == p3[1] and p2[3] == p3[3],
+                 f"phase-2 and phase-3 columns face each other across {settings['p2_p3_channel']} um ({(p3[0] - p2[2]) / unit:.2f} um)")
+    strip = round(float(settings["east_strip"]) * unit)
+    report.check(abs((core[2] - p3[2]) - strip) <= unit * 0.06,
+                 f"east strip of {settings['east_strip']} um east of phase 3 ({(core[2] - p3[2]) / unit:.2f} um)")
 
 
 def read_macro_orients(path, groups):

@@ -40,11 +40,17 @@ set groups [list \
   "clk to hclk" [list -from [get_clocks clk] -to [get_clocks hclk]] \
   "all" {}]
 
+# banked tables: the phase-2 bank gates, enabled from the phase-1 read, and the depth select registers
+if {"fakeram7_128x64" in [dict get $memory_set MEMORY_MASTERS]} {
+  set groups [linsert $groups 8 \
+    "p2_table bank-gate enables" [list -to [get_pins -quiet {p2_table.u_cg_d*u_icg/ENA}]] \
+    "select registers" [list -to [get_pins -quiet {*depth_select*/D}]]]
+}
+
 # hold is false between the clocks, so the crossings have setup only
 set side [expr {$corner eq "FF" ? "min" : "max"}]
 if {$side eq "min"} {
-  set groups [lrange $groups 0 11]
-  lappend groups "all" {}
+  set groups [lreplace $groups end-5 end-2]
 }
 set stream [open $::env(OUT) w]
 foreach {name selection} $groups {
