@@ -409,6 +409,14 @@ estimate_parasitics -global_routing
 stage_report eco_placed
 allocation_report eco_placed
 
+# a build that holds its ECO revision's loop to a margin of its own repairs the allocation term, the loop
+# endpoint that the patch changes, to it, by a setup uncertainty on its clock pin for the repair alone
+set loop_clock_pins {}
+if {$eco_loop_margin > $eco_setup_margin} {
+  set loop_clock_pins [get_pins u_class_match.alloc_term*/CLK]
+  set_clock_uncertainty -setup [expr {$clk_setup_uncertainty + $eco_loop_margin - $eco_setup_margin}] $loop_clock_pins
+}
+
 # repair where the patch misses, on the failing paths alone (-few_cells) and with the clock tree left as it is;
 # a hold margin just under zero keeps the repair from padding ends that meet
 set setup_worst [worst_slack SS max]
@@ -417,6 +425,9 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   global_route -start_incremental
   if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_last_gasp -skip_cell_moves
+  }
+  if {[llength $loop_clock_pins]} {
+    unset_clock_uncertainty -setup $loop_clock_pins
   }
   if {$hold_worst < 0} {
     repair_timing -hold -hold_margin -0.001 -skip_cell_moves
@@ -440,6 +451,8 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   estimate_parasitics -global_routing
   stage_report eco_repaired
   allocation_report eco_repaired
+} elseif {[llength $loop_clock_pins]} {
+  unset_clock_uncertainty -setup $loop_clock_pins
 }
 
 lassign [split $signal_layers -] bottom_layer top_layer

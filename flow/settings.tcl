@@ -59,8 +59,10 @@ set hold_margin 15
 set loop_margin 150
 set clk_setup_uncertainty 35
 
-# repair of the ECO's own paths on the routed database
+# repair of the ECO's own paths on the routed database; the loop's endpoints keep the common margin unless a
+# build sets one of its own above it
 set eco_setup_margin 10
+set eco_loop_margin 0
 
 # global routing
 set route_adjustment 0.25
