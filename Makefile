@@ -555,3 +555,6 @@ include flow/spares.mk
 
 # unit bench of the banked table wrappers
 include tests/banked/banked.mk
+
+# measurements of a layout and its hand-off views for the run records
+include flow/measure.mk
