@@ -312,6 +312,9 @@ endif
 # checks of the final layout and the path report; every part runs, and the target fails if any part does
 SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_JOBS := 5
+# sign-off runs side by side across the builds of make signoff: five at once ran out of memory in release 1.4
+SIGNOFF_SLOTS := 3
+SIGNOFF_RUN = scripts/run_in_slot.sh $(SIGNOFF_SLOTS) build/signoff_slots signoff run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS :=
 SRAM_MODELS := $(MEMORY_MODELS)
@@ -344,7 +347,7 @@ signoff-grade:
 
 signoff-base: $(FINAL_GDS) $(FINAL_NETLIST)
 	status=0; \
-	signoff run signoff/$(CONFIG).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(CONFIG).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \

@@ -90,7 +90,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py $(MEMORY_SET)
 # sign-off of the ECO revision, then the project's own checks on its final files; every part runs
 signoff-eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 	status=0; \
-	signoff run signoff/$(CONFIG)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_RUN) signoff/$(CONFIG)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FINAL_DB=$(ECO_FINAL_DB) \

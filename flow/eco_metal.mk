@@ -80,7 +80,7 @@ $(METAL_FINAL_GDS): $(METAL_FINAL_DEF) flow/merge_gds.py $(MEMORY_SET)
 # sign-off of the metal revision against the base's final layout, then the project's own checks on its files
 signoff-metal: $(METAL_FINAL_GDS) $(METAL_FINAL_NETLIST)
 	status=0; \
-	signoff run signoff/$(CONFIG)_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --out $(METAL_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_RUN) signoff/$(CONFIG)_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --out $(METAL_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(METAL_BUILD) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) FINAL_DB=$(METAL_FINAL_DB) \
