@@ -1629,7 +1629,7 @@ A bank is 16.72 x 21.6 um, exactly ten 2.16 um grid steps tall. It carries its 1
 
 - The phase-0 and phase-1 columns stand as released.
 - A table's banks stand together in one column, since the pins are on one edge and a second column of banks would face away from the logic. Their pins face the logic that drives their address, and the table's multiplexer stands in the channel in front of them.
-- Within a column the two depths of one half stand back to back, mirrored about their common edge, so that each multiplexer's two read pins lie within 18.3 um of each other at the shared edge and the write, address and clock pins of the two halves lie next to each other at the column's middle.
+- Within a column the banks stand in depth order (depth 0 and 1 of the low half, then of the high half), one grid step apart, all in the column's orientation, so the two read pins of each multiplexer lie 23.76 um apart.
 - The bitmap banks face the update sequencer from both sides, on the south edge of the middle.
 - The phase-2 banks (pins east) face the phase-3 banks (pins west) across one channel, which holds the phase-2 select, the phase-3 arbiter, both tables' multiplexers and the sequencer's write registers for both tables.
 - The phase-3 read data reaches the result registers in the east strip over the phase-3 column on M6.
@@ -1647,24 +1647,26 @@ A bank is 16.72 x 21.6 um, exactly ten 2.16 um grid steps tall. It carries its 1
      - as released
    * - ``bitmap_a``: ``u_bank_d0``, ``u_bank_d1``
      - 74.41
-     - 0, 21.6
-     - R180, MY (pins east)
+     - 0, 23.76
+     - MY (pins east)
    * - ``bitmap_b``: ``u_bank_d0``, ``u_bank_d1``
      - 115.13
-     - 0, 21.6
-     - MX, R0 (pins west)
+     - 0, 23.76
+     - R0 (pins west)
    * - ``p2_table``: ``u_bank_d0_low``, ``u_bank_d1_low``, ``u_bank_d0_high``, ``u_bank_d1_high``
      - 159.30
-     - 10.8, 32.4, 54.0, 75.6
-     - R180, MY, R180, MY (pins east)
+     - 6.48, 30.24, 54.0, 77.76
+     - MY (pins east)
    * - ``p3_table``: ``u_bank_d0_low``, ``u_bank_d1_low``, ``u_bank_d0_high``, ``u_bank_d1_high``
      - 194.02
-     - 10.8, 32.4, 54.0, 75.6
-     - MX, R0, MX, R0 (pins west)
+     - 6.48, 30.24, 54.0, 77.76
+     - R0 (pins west)
 
-Banks of one column abut, and their halos overlap. The channels keep the release's widths until placement and global routing show otherwise: 24 um between the bitmap tables, 18 um between the phase-2 and phase-3 columns and a 9 um east strip. Since the banks of a column abut, a column's halo is that of one macro of its size, so the halos cover about 30 um2 more than the release's and the macros 120 um2 more. Utilization is about 49% at the floorplan, and the die stays the release's (25,594 um2).
+Two rules of the bank's view fix the column. A bank is 450 M4 tracks tall with its first and last pins 0.06 um from its edges, so a bank mirrored about the x axis (MX or R180) puts every pin 0.036 um off the M4 tracks, and detailed routing finds no access to any of them. Every bank therefore keeps R0 (pins west) or MY (pins east). Two abutting banks leave no legal M4 access to the lowest read pin of the upper one, next to the lower bank's edge (eight spacing faults in the first routed trial, one at each abutment), so the banks of a column stand one 2.16 um grid step apart, inside their overlapping halos. A phase-2 or phase-3 column is then 92.88 um tall against the release macro's 84 um, and a bitmap column 45.36 um against 42 um.
 
-The columns stand where the release's macros stood and are 1.2 um (bitmaps) and 2.4 um (phase 2 and phase 3) taller, so the crossings are the release's. M6 has a 0.064 um pitch, and its power straps take about 14% of the tracks, which leaves about 1,160 tracks over a phase-2 or phase-3 column and 580 over a bitmap column. About 570 signals cross the phase-2 column (the update buses of both tables, the phase-2 address and the lookup's tag and select bits) and 24 the phase-3 column (result, tag and valid). The bitmap banks face the sequencer and are crossed by the array's rows only. The straps over a column are those over a release macro of its size. Three M5 straps cross each bank's width and meet its 28 pairs of M4 supply stripes, and an M6 strap pair lies every 5.4 um, 16 over a phase-2 or phase-3 column and 8 over a bitmap column. The global-route congestion map over the bank faces checks these counts.
+The channels keep the release's widths, which global routing confirms: 24 um between the bitmap columns, 18 um between the phase-2 and phase-3 columns and a 9 um east strip. The halos and gaps of the four banked columns cover about 390 um2 more than the release's halos, and the macros 120 um2 more. Utilization is 46.1% at the floorplan and 50% at the end, and the die stays the release's (25,594 um2).
+
+The columns stand where the release's macros stood, so the crossings are the release's. M6 has a 0.064 um pitch, and its power straps leave 302 tracks over each bank. The global routing of the banked base (run 014) counts 211 nets across the phase-2 column on M6, where the release's macro had 264, with the most (114, 40% of the tracks) over ``u_bank_d1_low``, and 15 across the phase-3 column. The bitmap banks face the sequencer and are crossed by the array's rows, 64 nets over ``bitmap_a`` and 100 over ``bitmap_b`` (46 and 140 over the release's macros). The straps over a bank are those of the release: three M5 straps cross each bank's width and meet its 28 pairs of M4 supply stripes, and an M6 strap pair lies every 5.4 um, four over each bank. Global routing leaves no overflow, and the tightest area (98% of what detailed routing can fill) lies in the update sequencer just north of the bitmap columns' gap, as in the release (99%).
 
 Power
 ~~~~~
@@ -1687,12 +1689,12 @@ The kit's views charge each bank's clock edge the same 1.345 pJ and 128.9 uW of 
    * - total
      - about 47 mW
 
-The limits hold the derivative to 50.0 mW and its standard cells to 6.8 mW, the 893 MHz block's. The bank figures are estimates from views with no bank-level energy.
+The limits hold the derivative to 50.0 mW and its standard cells to 6.8 mW, the 893 MHz block's. The bank figures are estimates from views with no bank-level energy. Sign-off reads 48.19 mW, 42.78 mW of it in the macros and 5.42 mW in the standard cells (run 014). The depths are not used alike. Address bit 0 of ``p2_table`` and ``p3_table`` is bit 4 of a phase-1 class, which is low for the small class numbers of most rule sets, so in the workload run their depth-0 banks are enabled in 54.6% of the cycles and their depth-1 banks in 13.1%. The bitmap banks are enabled in 41% and 35%. Every access still clocks the same number of banks, so the split changes the power little.
 
 Static drop
 ~~~~~~~~~~~
 
-The grid is the release's. The banks' current now lies on the east side of the die with the phase-2 and phase-3 columns, where the release's worst point was at ``p0_table[0]`` in the west. ``make ir-estimate`` estimates the drop on the placed design before routing, and sign-off holds each rail to 2%.
+The grid is the release's. The banks' current now lies on the east side of the die with the phase-2 and phase-3 columns, where the release's worst point was at ``p0_table[0]`` in the west. ``make ir-estimate`` on the banked placement reads 7.53 mV on ``VDD`` (at an update-queue gate near the phase-2 column) and 7.15 mV on ``VSS`` (at ``p0_table[0]``), about 1.1% of the supply, which the release's ratio of 0.71 turns into about 10.6 mV. Sign-off reads 9.67 mV (1.38%) on ``VDD`` at ``p0_table[1]`` and 9.27 mV on ``VSS`` at ``p0_table[0]``, so the worst point stays in the west, and both rails are within the 2% limit (run 014).
 
 Verification
 ------------
