@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault that a review of the specification showed with a worked case, with its severity, the fix now in the Bokaro-RFC specification and the bench run or layout run that is to cover it.
 
-Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built. Rows 27 to 31 come from a review of the compact outline plan, worked from the requirements, the specification and the scripts and records of release 1.1 before the compact floorplan was placed. Rows 32 to 39 come from a review of the spare-cell and metal-only change plan, worked from the requirements, the specification and the scripts and records of release 1.2 before the islands were placed. Rows 40 to 44 come from a review of the power recovery plan, worked from the requirements, the specification and the instance power and records of release 1.3 before the RTL was changed.
+Rows 15 to 20 come from a review of the ECO plan, worked from the requirements and the specification alone before the ECO patch was written. Rows 22 to 26 come from a review of the 1 GHz speed grade plan, worked from the requirements, the specification and the records of release 1.0 before the grade was built. Rows 27 to 31 come from a review of the compact outline plan, worked from the requirements, the specification and the scripts and records of release 1.1 before the compact floorplan was placed. Rows 32 to 39 come from a review of the spare-cell and metal-only change plan, worked from the requirements, the specification and the scripts and records of release 1.2 before the islands were placed. Rows 40 to 44 come from a review of the power recovery plan, worked from the requirements, the specification and the instance power and records of release 1.3 before the RTL was changed. Rows 45 to 49 come from a review of the banked-memory plan, worked from the requirements, the specification and the scripts and records of release 1.4 before the banked wrappers were written.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +234,28 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - minor
      - Claim dropped. The specification lists each macro output's consumers and the cycle in which they read it.
      - specification (Power, Memory clock gates); bench
+   * - 45
+     - Banked memories review. The flow could not run the derivative: its setup fixed the four release masters after the settings overlays, synthesis took its file list from ``design.json`` and a fixed macro list, and the flow checks, the macro helpers, the floorplan check, the GDS merge and the path report expected 13 macros of those masters, so the derivative stopped at linking or at its first check.
+     - serious
+     - One memory-set file for each set gives the masters and counts, the design description, the simulation models, the macro script and its settings, and every stage, check and report takes the set from it. After the change one released build's netlist and final DEF are rebuilt and shown equal to release 1.4's.
+     - the banked flow through global placement with its floorplan check in CI; the 893 MHz base rebuilt with the synthesized netlist, final netlist and final DEF of release 1.4 byte for byte (run 014)
+   * - 46
+     - Banked memories review. The ECO stage copied and patched ``design.json`` only and synthesized its file list, which names the release wrappers, so the patched netlist would have had 13 macros where the banked base has 21 banks, and the ECO configuration's bench and equivalence would have judged the release RTL. A hunk for a separate banked description would break the patch change check.
+     - serious
+     - The banked description is generated from ``design.json`` by ``scripts/banked_design.py``, in the tree and again on the ECO's patched copy. The ECO's synthesis and configuration read the generated file, and ``make check-cases`` compares the committed one with a fresh write.
+     - ``make eco MEMORIES=banked``; sign-off of ``rfc_engine_banked_eco`` with equivalence against the banked patched RTL; ``make check-cases`` and its failing case (run 014)
+   * - 47
+     - Banked memories review. With the depth on address bit 7, the ``p2_table`` bank gates would be enabled by p1(0)[5] from the ``p1_table[0]`` read and the ``p3_table`` gates by p2[5] from the phase-2 select. A gate's enable needs about 75 to 95 ps of setup at SS against 55 ps at the macro, and its clock arrives about one tree stage ahead, so each path would lose about 60 to 90 ps, which release 1.4 avoided by enabling every memory gate from registers.
+     - minor
+     - The depth is picked by address bit 0, which on ``p3_table`` comes from the register ``s4_p3_row``. The ``p2_table`` bank-gate enables (p1(1)[4]) and the select registers' inputs are timed as named paths.
+     - named paths at SS in the path report: ``p2_table`` bank-gate enables and select registers; sign-off setup (run 014)
+   * - 48
+     - Banked memories review. Run 012 left the 893 MHz ECO revision's class-match loop at +122.6 ps, because the ECO stage repairs the allocation term it changes to its own 10 ps margin, so a +150 ps loop target could not hold on the derivative's ECO revision.
+     - minor
+     - +150 ps on the base revision and at least +122.6 ps on the ECO revision.
+     - worst loop path at SS in both revisions (run 014)
+   * - 49
+     - Banked memories review. With the derivative's bench and a third flow through placement, CI was planned at 30 minutes against the requirements' aim of 20, and it already ran two flows through placement.
+     - minor
+     - The derivative's floorplan is checked on its global placement, and CI stays within the 25 minutes it took at release 1.4, with the step times recorded.
+     - ``.ci/run`` step times on a clean checkout (run 014)
