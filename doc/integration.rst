@@ -223,6 +223,14 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1 an
      - 1,125
      - 1,123
      - 422
+   * - banked base
+     - 1,126
+     - 1,120
+     - 416
+   * - banked ECO
+     - 1,126
+     - 1,120
+     - 422
 
 In every ECO revision the six new flip-flops join chain 7, and each takes the clock leaf that its register's gate gives: the three of ``CTRL.RESERVE`` a free-running ``hclk`` leaf, the three that carry the reserve to the core a leaf behind the command gate of ``cmd_sync``. The metal-only revision adds no flip-flop, since its two registers are island flip-flops already in their chains.
 
@@ -231,7 +239,7 @@ Spare cells
 
 Every base layout carries islands of 15 unloaded cells for changes after tape-out, which are then wired in metal and via layers alone. An island holds one ``SDFHx1`` flip-flop, two ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AND2x2``, one ``OR2x2``, one ``AO22x1``, one ``AOI21x1``, one ``OAI21x1``, one ``XOR2x1`` and a ``TIELOx1`` that holds every gate input and the flip-flop's D low, all of the R threshold. The cells are named ``spare_N_ROLE``: ``ff``, ``inv0``, ``inv1``, ``buf``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and``, ``or``, ``ao22``, ``aoi21``, ``oai21``, ``xor`` and ``tie``. The flip-flop is clocked from the clock of its island's nearest registers, sits in that clock's scan chain, and has ``scan_en`` on SE. The islands lie in two rows, the flip-flop, XOR, AO22, AOI21 and tie in the lower one, and every register of the fabric side, the command handshake, the update sequencer and the allocator has a whole island within 15 um, every other register within 30 um.
 
-The islands are the same in both revisions of a build. Each revision's ``spare_map.tsv`` gives every island cell with its place, clock and use, and the tables below give one row an island, the place of its lower-left cell and its clock. They are written by ``scripts/spare_map.py --rst`` from the final layouts of run 012 and of the metal-only revision (run 013), where the used cells are those of the late change.
+The islands are the same in both revisions of a build. Each revision's ``spare_map.tsv`` gives every island cell with its place, clock and use, and the tables below give one row an island, the place of its lower-left cell and its clock. They are written by ``scripts/spare_map.py --rst`` from the final layouts of run 012, of the metal-only revision (run 013) and of the banked base (run 014), where the used cells are those of the late change.
 
 .. list-table:: Islands of the 893 MHz base and ECO revisions
    :header-rows: 1
@@ -653,12 +661,140 @@ The islands are the same in both revisions of a build. Each revision's ``spare_m
      - ``clk``
      - none
 
+.. list-table:: Islands of the banked revisions
+   :header-rows: 1
+
+   * - Island
+     - x, y (um)
+     - Clock
+     - Used cells
+   * - 0
+     - 144.83, 62.64
+     - ``hclk``
+     - none
+   * - 1
+     - 119.99, 61.02
+     - ``clk``
+     - none
+   * - 2
+     - 90.83, 59.94
+     - ``clk``
+     - none
+   * - 3
+     - 103.79, 34.02
+     - ``clk``
+     - none
+   * - 4
+     - 185.87, 70.74
+     - ``clk``
+     - none
+   * - 5
+     - 181.55, 46.44
+     - ``clk``
+     - none
+   * - 6
+     - 104.87, 12.42
+     - ``clk``
+     - none
+   * - 7
+     - 145.91, 80.46
+     - ``clk``
+     - none
+   * - 8
+     - 64.91, 36.72
+     - ``clk``
+     - none
+   * - 9
+     - 101.63, 64.80
+     - ``clk``
+     - none
+   * - 10
+     - 86.51, 54.00
+     - ``clk``
+     - none
+   * - 11
+     - 104.87, 39.42
+     - ``clk``
+     - none
+   * - 12
+     - 78.95, 72.90
+     - ``clk``
+     - none
+   * - 13
+     - 144.83, 52.38
+     - ``clk``
+     - none
+   * - 14
+     - 44.39, 55.08
+     - ``clk``
+     - none
+   * - 15
+     - 67.07, 38.88
+     - ``clk``
+     - none
+   * - 16
+     - 68.15, 14.04
+     - ``clk``
+     - none
+   * - 17
+     - 144.83, 64.80
+     - ``hclk``
+     - none
+   * - 18
+     - 112.43, 97.74
+     - ``clk``
+     - none
+   * - 19
+     - 59.51, 96.66
+     - ``clk``
+     - none
+   * - 20
+     - 144.83, 2.16
+     - ``clk``
+     - none
+   * - 21
+     - 13.07, 32.94
+     - ``clk``
+     - none
+   * - 22
+     - 138.35, 84.24
+     - ``clk``
+     - none
+   * - 23
+     - 138.35, 64.26
+     - ``hclk``
+     - none
+   * - 24
+     - 139.43, 58.32
+     - ``hclk``
+     - none
+   * - 25
+     - 101.63, 69.66
+     - ``clk``
+     - none
+   * - 26
+     - 184.79, 71.82
+     - ``clk``
+     - none
+   * - 27
+     - 76.79, 77.22
+     - ``clk``
+     - none
+   * - 28
+     - 63.83, 39.96
+     - ``clk``
+     - none
+   * - 29
+     - 81.11, 83.16
+     - ``clk``
+     - none
+
 Power
 -----
 
 ``VDD`` and ``VSS`` are the straps of the M9 mesh (1.6 um wide at 21.6 um pitch), and the chip grid connects to them from above. At the bench's workload run (lookups in 67% of the cycles and 64 commands) sign-off reads the power below at TT, and the block keeps its static IR drop within 2% per rail from its M9 pins, to which the chip's drop down to those pins adds.
 
-.. list-table:: Power at TT at the workload run (run 012)
+.. list-table:: Power at TT at the workload run (runs 012 and 014)
    :header-rows: 1
 
    * - Build
@@ -677,6 +813,10 @@ Power
      - 41.4 mW
      - 4.11 mW
      - 1.20%
+   * - banked (base, ECO)
+     - 48.2 mW
+     - 5.42 mW
+     - 1.38%
 
 The totals count each SRAM at the power of its Liberty view plus the specification's figure for its size (13.8 mW at 893 MHz, 15.4 mW at 1 GHz), and the SRAM views charge every clock edge the same energy, so the share saved by the memory clock gates would be smaller on a memory compiler's SRAMs. A chip budget should take the standard cells from this table and the SRAMs from their own views at the enabled share of cycles that the workload gives (68% for the lookup tables and 76.5% for the bitmap tables).
 
@@ -817,6 +957,38 @@ The compact outline is the 893 MHz block in both revisions on a smaller die, for
      - ``build/handoff/base``, ``build/handoff/eco``
      - ``build/handoff/compact/base``, ``build/handoff/compact/eco``
 
-The pins keep their edges and their order along each edge, and only their positions along the edge change, so the exact places are those of the compact LEF. The key and tag pins lie below the phase-0 tables, up to about 75 um from the first cells that they drive, so some of their nets are long (``lookup_tag[5]``, ``[6]``, ``[7]``, ``[9]`` and ``[10]`` carry 15.6 to 19.7 fF, against at most 4.9 fF on the release die). The Liberty view gives such a pin's whole net as one pin capacitance, so a chip that drives it with a BUFx4 computes the driver's delay into that lump (about 11.9 ps against 6.3 ps into the real net) and a hold slack about 4.8 ps better than the flat analysis at FF. At ``lookup_tag[6]`` of the compact base (run 010) the view gives 27.9 ps with a BUFx4 driver where the block's netlist and SPEF give 23.1 ps, and the worst hold slack that the view run prints without a driver, 12.45 ps, is this same input path, while sign-off's worst at FF (14.4 ps) is an internal path to a bitmap macro. The chip should keep 5 ps of extra hold margin on the compact outline's key and tag inputs, or time them with the block's netlist and SPEF. The chip balances its clock at the parser and the action stage to the insertion delay that the compact Liberty view reports, which is about 50 ps longer than the release die's, because the compact tree is built to a 50 ps slew to keep the 60 ps limit over the macro columns. Static drop and power are the release's figures on the smaller die: the block draws the same power at TT, and its drop stays within its 2% share at sign-off.
+The pins keep their edges and their order along each edge, and only their positions along the edge change, so the exact places are those of the compact LEF. The key and tag pins lie below the phase-0 tables. Most of them drive an input buffer within about 3 um, but on the compact layouts of run 012 ``lookup_tag[0]`` and ``lookup_tag[10]`` drive their first cell 95 and 79 um away, and their nets carry 18.0 and 10.7 fF, against at most 5.8 fF on the release die. The Liberty view gives such a pin's whole net as one pin capacitance, so a chip that drives the pin with a BUFx4 through the view computes a hold slack up to 4.3 ps better than the flat analysis at FF (4.8 ps in release 1.3). At ``lookup_tag[0]`` of the compact base the view gives 43.1 ps with a BUFx4 driver where the block's netlist and SPEF give 38.8 ps, and at ``lookup_tag[10]`` 31.4 ps against 29.5 ps. At the other key and tag inputs the view reads 0.4 to 0.6 ps below the flat analysis. The worst hold slack that the view run prints without a driver (13.2 ps) is a register path in the class-match array, the same path and figure as sign-off's worst at FF. These figures come from ``make handoff-hold-gap`` on the hand-off views of run 012 (run 014 records them). The chip should keep 5 ps of extra hold margin on the compact outline's key and tag inputs, or time them with the block's netlist and SPEF. The chip balances its clock at the parser and the action stage to the insertion delay that the compact Liberty view reports. Static drop and power are the release's figures on the smaller die: the block draws the same power at TT, and its drop stays within its 2% share at sign-off.
 
 A slot with room for the release die may take either outline. The compact views must not be mixed with the release die's, since the layouts differ cell by cell: the SPEF, netlist, GDS, Liberty and the SDC's reference registers all belong to one outline, and the scan chains are stitched by location again, so their order must be read from the compact routed netlist.
+
+Banked memories
+---------------
+
+The banked derivative is the 893 MHz block on the release die for a chip whose memories all come from the 7-series compiler. Its bitmap tables and phase-2 and phase-3 tables are built from ``fakeram7_128x64`` banks, so it holds 21 macros where the release holds 13. It is built in both revisions from the same RTL but for the two banked wrappers, with the same ECO patch, and has no metal-only revision. The ports, their edges, order and budgets, the registers, the resets and the behaviour are the release's, so software and the chip's constraints cannot tell it from the 893 MHz block on the release die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 893 MHz block
+     - Banked derivative
+   * - macros
+     - 6 ``fakeram7_64x28``, 3 ``fakeram7_256x32``, 2 ``fakeram_256x64``, 2 ``fakeram_256x128``
+     - 6 ``fakeram7_64x28``, 3 ``fakeram7_256x32``, 12 ``fakeram7_128x64``
+   * - die, pins, supply pins
+     - 224.1 x 114.21 um, as listed under Pins, 11 ``VDD`` and 11 ``VSS`` straps on M9
+     - the same
+   * - ``clk`` insertion delay at the registers, sign-off's mean at SS
+     - 212.3 ps (run 012)
+     - 241.8 ps (run 014)
+   * - power at TT (workload), standard cells, static drop
+     - 41.6 mW, 4.36 mW, 1.38%
+     - 48.2 mW, 5.42 mW, 1.38%
+   * - spare islands
+     - 37 (4 on ``hclk``)
+     - 30 (4 on ``hclk``)
+   * - folders
+     - ``build/handoff/base``, ``build/handoff/eco``
+     - ``build/handoff/banked/base``, ``build/handoff/banked/eco``
+
+``make handoff`` writes the banked views with the others, the same files as listed under Hand-off views, with the banks as empty cells in the GDS as the release's macros are. The chip's memory list takes the twelve banks in place of the four 256-word macros. Each bank is clocked through its own gate inside the block, so the chip sees no bank clock. The chip balances its clock at the parser and the action stage to the insertion delay that the banked Liberty view reports, about 30 ps longer than the release's. The power in the table counts each bank at the power of its Liberty view, which charges a bank's clock edge as much as a whole 256-word macro, plus the specification's 0.7 mW a bank, so the macro share is an estimate. A chip budget should take the standard cells from the table and the banks from their own views at the enabled shares that the workload gives (54.6% for the depth-0 banks of the phase-2 and phase-3 tables, 13.1% for their depth-1 banks, 41% and 35% for the bitmap banks). The views, netlist, SPEF and scan order belong to the banked layout and must not be mixed with the release die's.

@@ -146,3 +146,13 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 5,806 um2 (the base's cells)
      - SIGNOFF PASS, no cell changed, 40 nets routed again, M2 to M7 and V1 to V6 changed; figures recorded in ``signoff.csv``
+   * - `014 <014_banked_memories.rst>`_
+     - ``3a312af``, ``4e696bc``
+     - banked-memory derivative, both revisions; memory-set files with the released builds rebuilt byte for byte; whole sign-off of all nine configurations; compact hand-off measurements again
+     - +104.7 ps (banked base), +85.2 ps (banked ECO)
+     - 0
+     - +12.6 ps (banked base), +12.6 ps (banked ECO)
+     - 0
+     - 0
+     - 6,043 um2 (banked base)
+     - SIGNOFF PASS for all nine (the banked ECO revision signed off again at ``4e696bc``); banked base 48.19 mW (standard cells 5.42 mW); figures recorded in ``signoff.csv``
