@@ -31,7 +31,7 @@ In all nine the lookup rate is one per cycle with a constant latency of 6 cycles
 `signoff` is the machine's sign-off command and the project's sign-off; only SIGNOFF PASS is signed off. Its configurations are in `signoff/`, with the specification's locked limits.
 
 - `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of `3a312af` rebuilt all nine configurations from the RTL and gave SIGNOFF PASS for each, with the project's own checks passing on each (run 014). The released bases' synthesized netlists, final netlists and final DEFs equal release 1.4's byte for byte. The banked ECO revision, whose setup read +70.0 ps there, was rebuilt with an ECO repair margin of 100 ps at `4e696bc` and signed off again in the same checkout (`make signoff-eco MEMORIES=banked SIGNOFF_FLAGS=--record`): SIGNOFF PASS with the project's checks passing.
-- **Release 1.5 is commit `982b1fe`.** It holds the sources of `4e696bc` with the records of run 014 (`runs/signoff.csv`), the run records, documents and pictures. `signoff run --release` on the recorded build with those sources and records gave SIGNOFF PASS for `rfc_engine` (29 checks passed), `rfc_engine_eco` (30), `rfc_engine_metal` (30), `rfc_engine_1g` (29), `rfc_engine_1g_eco` (30), `rfc_engine_compact` (29) and `rfc_engine_banked` (29), and after the release was named for `rfc_engine_compact_eco` (30); the release run of `rfc_engine_banked_eco` had not finished (see Open).
+- **Release 1.5 is commit `982b1fe`.** It holds the sources of `4e696bc` with the records of run 014 (`runs/signoff.csv`), the run records, documents and pictures. `signoff run --release` on the recorded build with those sources and records gave SIGNOFF PASS for `rfc_engine` (29 checks passed), `rfc_engine_eco` (30), `rfc_engine_metal` (30), `rfc_engine_1g` (29), `rfc_engine_1g_eco` (30), `rfc_engine_compact` (29) and `rfc_engine_banked` (29), and, finishing after the release was named, for `rfc_engine_compact_eco` (30) and `rfc_engine_banked_eco` (30).
 - Release 1.4 is `9116342`. Its seven release runs gave SIGNOFF PASS, the metal-only one run again alone after the release was named (run 013). Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released.
 - `make handoff` in the same checkout wrote the views of all nine configurations into `build/handoff/` (`base`, `eco`, `metal`, `1g/*`, `compact/*`, `banked/*`), with the pin order checked on every LEF and every manifest verified.
 - CI (`bash .ci/run`, 19 steps) passed on a clean checkout of `4e696bc` in 25.0 minutes, with three release runs and a sign-off run sharing the machine (step times in run 014).
@@ -42,7 +42,6 @@ Closed: the specification, interface, integration notes and design review (rows 
 
 Open:
 
-- Release run of release 1.5 still to finish: `rfc_engine_banked_eco` (27 checks passed and none failed when this session ended). It is to be run first in the next session.
 - The banked ECO revision's class-match loop is +107.8 ps against the +122.6 ps set for it: its patched synthesis puts the loop's select six cells before the allocation term (four in the release), and the few-cell repair stops there (run 014).
 - The banked base's tree has twice the `clk` buffers of the release's (1,127 against 549), about 30 ps more latency and 0.9 mW more clock power; not traced.
 - Mutant 109 (a bank's chip enable) survives sign-off's draw on the banked configurations: no port shows it, the wrappers' unit bench catches it, and extra-bench checks that catch it in sign-off were tried but are not in this release. Mutant 31 is shown equivalent only by `make proof-push-data`.
