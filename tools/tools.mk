@@ -14,6 +14,9 @@ SIMULATE = $(POPPY) sim
 UNIT_BENCH = $(SIMULATE) -f $(1) --top $(2)
 EQUIVALENCE_JOB = python3 tools/equivalence_job.py --gatesyn $(GATESYN) --threads $(THREADS)
 EQUIVALENCE = $(EQCHECK) --config
+# the ECO stage's proof before routing: the stage appends the netlist and the output folder
+ECO_EQUIVALENCE_HOOK := tools/eco_equivalence.sh
+ECO_EQUIVALENCE_FILES := tools/eco_equivalence.sh tools/equivalence_job.py
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version
 
 # the router's own options for the tree builder
