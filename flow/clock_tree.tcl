@@ -31,6 +31,10 @@ set tree_options {}
 if {[info exists ::env(TREE_HOOK)]} {
   source $::env(TREE_HOOK)
 }
+# a build may bound the span of the leaves' sink clusters (um); unset, the tree builder picks its own
+if {[info exists clock_cluster_diameter]} {
+  lappend tree_options -sink_clustering_max_diameter $clock_cluster_diameter
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 report_cts
 

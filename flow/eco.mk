@@ -18,7 +18,7 @@ ECO_SIGNOFF_OUT := build/signoff/$(CONFIG)_eco
 ECO_CHECKS := check-scan check-four-state check-targets check-spares \
   $(foreach target,check-clock-slew report-paths,$(if $(shell grep -s '^$(target):' Makefile),$(target)))
 
-.PHONY: eco-source eco-synth eco eco-gds signoff-eco
+.PHONY: eco-source eco-synth eco eco-gds signoff-eco check-eco-patch-fails
 
 # the base stages name their files after BUILD, so the ECO rules stand only where the two folders differ;
 # the checks' second make runs with BUILD set to the ECO folder and reads its files as they are
@@ -66,13 +66,14 @@ $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth/inputs.sha
 eco: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST)
 
 $(ECO_BUILD)/final/inputs.sha: $(ECO_SYNTH_NETLIST) $(ECO_BASE_DB) $(FLOW_COMMON) flow/eco.tcl flow/scan.tcl flow/report.tcl \
-		scripts/eco_patch.py tools/tools.mk $(SDC_ALL) FORCE
+		scripts/eco_patch.py tools/tools.mk $(ECO_EQUIVALENCE_FILES) $(ECO_SOURCE)/design.json $(SDC_ALL) FORCE
 	$(call stamp,$(THREADS))
 
 $(ECO_FINAL_DB): $(ECO_BUILD)/final/inputs.sha
 	$(LATE_STAGE_ENV) STAGE_INPUT=$(ECO_BASE_DB) STAGE_DIR=$(@D) ECO_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  ECO_EQUIVALENCE="$(ECO_EQUIVALENCE_HOOK) $(ECO_SOURCE)/$(DESIGN) $(ECO_BUILD)/synth/stages" \
 	  $(ROUTER) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	grep -E "^eco_patch:|^eco:|^timing:|^route:|^spares:" $(@D)/eco.log
+	grep -E "^eco_patch:|^eco:|^eco_equivalence:|^timing:|^route:|^spares:" $(@D)/eco.log
 
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DB)
 	test -s $@
@@ -87,11 +88,23 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py $(MEMORY_SET)
 	  || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	grep "^gds:" $(@D)/merge_gds.log
 
+# the patch's compare-tree check stops a patch of a netlist in which the gate that takes the compare tree into the
+# allocation term's cone computes another function, so that its output pairs with no database net
+ECO_COMPARE_REGISTERS := u_class_match.g_row[,u_class_match.cand_bitmap[
+check-eco-patch-fails: $(ECO_FINAL_DB)
+	python3 tests/eco/break_select.py --netlist $(ECO_SYNTH_NETLIST) --endpoint u_class_match.alloc_term \
+	  --compare-registers "$(ECO_COMPARE_REGISTERS)" --out $(ECO_BUILD)/final/broken_select.v
+	! python3 scripts/eco_patch.py --base $(ECO_BUILD)/final/base_netlist.tsv --netlist $(ECO_BUILD)/final/broken_select.v \
+	  --top $(TOP) --compare-registers "$(ECO_COMPARE_REGISTERS)" --out $(ECO_BUILD)/final/broken_patch.tsv \
+	  > $(ECO_BUILD)/final/broken_patch.log 2>&1
+	grep "copies .* gates of the compare tree" $(ECO_BUILD)/final/broken_patch.log
+
 # sign-off of the ECO revision, then the project's own checks on its final files; every part runs
 signoff-eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(CONFIG)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-eco-patch-fails || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FINAL_DB=$(ECO_FINAL_DB) \
 	    FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) SRAM_MODELS="$(addprefix $(ECO_SOURCE)/,$(MEMORY_MODELS))" \

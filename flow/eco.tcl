@@ -69,8 +69,14 @@ foreach bterm [$block getBTerms] {
 close $dump
 
 set patch_file $::env(STAGE_DIR)/patch.tsv
+# the patch may copy no gate of the compare tree (the row compares and the any-match tree); a build that names a
+# loop's select rebuilds that endpoint's cone with the select entering at its last gate
+set patch_options [list --compare-registers [join $eco_compare_registers ,]]
+if {$eco_select_last ne ""} {
+  lappend patch_options --select-last $eco_select_last
+}
 puts [exec python3 [file join [file dirname [info script]] .. scripts eco_patch.py] --base $dump_file \
-  --netlist $::env(ECO_NETLIST) --top $::env(TOP) --out $patch_file]
+  --netlist $::env(ECO_NETLIST) --top $::env(TOP) {*}$patch_options --out $patch_file]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -454,6 +460,19 @@ if {$setup_worst < 0 || $hold_worst < 0} {
 } elseif {[llength $loop_clock_pins]} {
   unset_clock_uncertainty -setup $loop_clock_pins
 }
+
+# the patched netlist, placed and repaired, is proved equivalent to the patched RTL before any wire is routed; the
+# proof's command comes from the tool hook, and a missing hook or any answer but a proof stops the stage
+if {![info exists ::env(ECO_EQUIVALENCE)] || $::env(ECO_EQUIVALENCE) eq ""} {
+  error "eco: no equivalence check before routing (ECO_EQUIVALENCE is not set)"
+}
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::env(STAGE_DIR)/eco_placed.v
+if {[catch {exec {*}$::env(ECO_EQUIVALENCE) $::env(STAGE_DIR)/eco_placed.v $::env(STAGE_DIR)/equivalence} result]} {
+  puts $result
+  error "eco: the placed patched netlist is not proved equivalent to the patched RTL"
+}
+puts $result
+puts "eco: placed patched netlist proved equivalent to the patched RTL before routing"
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1

@@ -4,9 +4,13 @@ set macro_script macros_banked.tcl
 # macro columns: banks of one table one grid step apart
 set bank_gap 2.16
 
-# the patched synthesis puts the loop's late select at the carry end of the reserve compare, so the ECO stage
-# repairs the loop's endpoints to a margin of their own
-set eco_loop_margin 130
-# the patch's load on the held command fields takes about 55 ps from the hclk to clk crossing into the walk's phase
-# flag, which the common 10 ps margin leaves as it is, so the ECO stage repairs every path to 100 ps
-set eco_setup_margin 100
+# the ECO's allocation term: its cone is rebuilt with the loop's select (taken, the input of taken_last's reset
+# gate) entering at its last gate, so no repair margin of its own is needed (see the specification's banked ECO cone)
+set eco_select_last u_class_match.alloc_term:u_class_match.taken_last
+
+# the tree builder's leaf clusters are bounded to 70 um: with its own choice the 64 row subtrees came out two and
+# three levels deep and the root was padded to balance them (see the specification's banked clock tree)
+set clock_cluster_diameter 70
+# the hclk to clk crossing is repaired to 160 ps at the base, so that the ECO's loads on the held command fields
+# (about 55 ps) leave it above the floor (see the specification's banked crossing)
+set crossing_margin 160

@@ -58,11 +58,17 @@ set hold_margin 15
 # against the constraints' setup uncertainty of clk
 set loop_margin 150
 set clk_setup_uncertainty 35
+# the hclk to clk crossing's endpoints are repaired to a margin of their own (0 leaves them at the common one)
+set crossing_margin 0
 
 # repair of the ECO's own paths on the routed database; the loop's endpoints keep the common margin unless a
 # build sets one of its own above it
 set eco_setup_margin 10
 set eco_loop_margin 0
+# the registers whose functions alone form the compare tree, which the ECO's patch may not copy, and a loop
+# endpoint whose cone the patch rebuilds with the loop's select last (ENDPOINT:REGISTER, empty for none)
+set eco_compare_registers {u_class_match.g_row[ u_class_match.cand_bitmap[}
+set eco_select_last ""
 
 # global routing
 set route_adjustment 0.25

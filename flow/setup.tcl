@@ -83,15 +83,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 # down to RVT whenever the tree leaves it above that margin, which lost 100 ps in run 010, so the loop's endpoints
 # carry extra setup uncertainty on their clock pins during the repair. On a row gate it also reaches the row's
 # flip-flops, whose data paths have several hundred ps in hand.
+#
+# A build may also hold the hclk to clk crossing to a margin of its own (crossing_margin, 0 leaves it at the common
+# one): the crossing's bound is tightened by the difference for the repair alone and put back after it.
 proc repair_after_tree {} {
-  global setup_margin hold_margin loop_margin clk_setup_uncertainty
+  global setup_margin hold_margin loop_margin clk_setup_uncertainty crossing_margin
   set loop_clock_pins {}
   if {$loop_margin > $setup_margin} {
     set loop_clock_pins [get_pins {u_class_match.g_row*u_icg/CLK u_class_match.alloc_term*/CLK
       u_class_match.first_free*/CLK u_class_match.second_free*/CLK}]
     set_clock_uncertainty -setup [expr {$clk_setup_uncertainty + $loop_margin - $setup_margin}] $loop_clock_pins
   }
+  set crossing_bound [get_property [get_clocks clk] period]
+  if {$crossing_margin > $setup_margin} {
+    set_max_delay [expr {$crossing_bound - ($crossing_margin - $setup_margin)}] -ignore_clock_latency \
+      -from [get_clocks hclk] -to [get_clocks clk]
+  }
   repair_timing -setup -setup_margin $setup_margin
+  if {$crossing_margin > $setup_margin} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+  }
   repair_timing -hold -hold_margin $hold_margin
   if {[llength $loop_clock_pins]} {
     unset_clock_uncertainty -setup $loop_clock_pins

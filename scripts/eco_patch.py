@@ -312,6 +312,94 @@ def endpoints(netlist, functions, sequential):
     return found
 
 
+REPEATER = re.compile(r"^(BUF|HB)")
+
+
+def through_repeaters(netlist, net):
+    """the net before any buffers that drive it"""
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if not driver or not driver[0] or not REPEATER.match(netlist.cells[driver[0]]):
+            return net
+        net = netlist.pins[driver[0]]["A"]
+    raise SystemExit(f"eco_patch: a chain of over 64 buffers ends at {net}")
+
+
+def select_net(netlist, register, reset_port):
+    """The net that carries a loop's select, found by name: the input of the reset gate at the D pin of the register
+    that the RTL loads with the select alone (AND2 of the reset and the select, buffers allowed on either side)."""
+    cells = [cell for cell in netlist.cells if register_key(cell) == register]
+    if len(cells) != 1:
+        raise SystemExit(f"eco_patch: {len(cells)} registers named {register}")
+    driver = netlist.driver.get(through_repeaters(netlist, netlist.pins[cells[0]].get("D")))
+    if not driver or not driver[0] or not netlist.cells[driver[0]].startswith("AND2x"):
+        raise SystemExit(f"eco_patch: {register} D is not driven by a reset gate (AND2): {driver}")
+    inputs = [netlist.pins[driver[0]][pin] for pin in ("A", "B")]
+    resets = [net for net in inputs if netlist.driver.get(through_repeaters(netlist, net)) == ("", reset_port)]
+    if len(resets) != 1:
+        raise SystemExit(f"eco_patch: the reset gate of {register} takes {len(resets)} nets from {reset_port}")
+    return next(net for net in inputs if net not in resets)
+
+
+def fan_in(netlist, net, functions, sequential):
+    """the nets of the combinational cone that ends at a net, the net included"""
+    cone = set()
+    stack = [net]
+    while stack:
+        top = stack.pop()
+        if top in cone:
+            continue
+        cone.add(top)
+        driver = netlist.driver.get(top)
+        if not driver or not driver[0]:
+            continue
+        master = netlist.cells[driver[0]]
+        if master in sequential or master not in functions:
+            continue
+        stack += [input_net for pin, input_net in netlist.pins[driver[0]].items() if pin not in functions[master]]
+    return cone
+
+
+def compare_tree(netlist, prefixes, functions, sequential):
+    """The nets that are functions of the compare registers alone (the row compares and the any-match tree), and
+    the gates that drive them."""
+    pure = {"<zero>": None, "<one>": None}
+
+    def is_pure(net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in pure:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(top)
+            if not driver or not driver[0]:
+                pure[top] = False
+                stack.pop()
+                continue
+            cell, pin = driver
+            master = netlist.cells[cell]
+            if master in sequential or master not in functions:
+                pure[top] = register_key(cell).startswith(prefixes)
+                stack.pop()
+                continue
+            inputs = [input_net for input_pin, input_net in netlist.pins[cell].items() if input_pin not in functions[master]]
+            missing = [input_net for input_net in inputs if input_net not in pure]
+            if missing:
+                stack += missing
+                continue
+            flags = [pure[input_net] for input_net in inputs]
+            pure[top] = all(flag is not False for flag in flags) and any(flag for flag in flags)
+            stack.pop()
+        return pure[net]
+
+    nets = {net for net in netlist.driver if is_pure(net)}
+    cells = {netlist.driver[net][0] for net in nets if netlist.driver[net][0]
+             and netlist.cells[netlist.driver[net][0]] in functions
+             and netlist.cells[netlist.driver[net][0]] not in sequential}
+    return nets, cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="the database's netlist, dumped by flow/eco.tcl")
@@ -319,6 +407,13 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--inserted", default="scan_out", help="output ports that only the layout drives")
     parser.add_argument("--seed", default="eco")
+    parser.add_argument("--select-last", default="",
+                        help="ENDPOINT:REGISTER: rebuild the endpoint's cone with the loop's select, the net that "
+                             "REGISTER's reset gate takes, entering at its last gate")
+    parser.add_argument("--compare-registers", default="",
+                        help="comma-separated name prefixes of the registers whose functions alone form the compare "
+                             "tree, which the patch must not copy")
+    parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -388,6 +483,9 @@ def main():
         return f"eco_{kind}_{counter[0]}"
 
     register_nets = {}
+    copied = set()
+    created_early = {}
+    base_late = set()
 
     def add_register(new_cell):
         if new_cell in register_nets:
@@ -419,16 +517,23 @@ def main():
             return f"gate:{cell.replace(chr(92), '')}"
         raise SystemExit(f"eco_patch: the clock of new register {new_cell} comes from {cell}/{pin}")
 
-    def resolve(net):
-        if net in created:
-            return created[net]
+    def resolve(net, early=False):
+        """a reference for a net of the new netlist; early: the net does not depend on the compare tree, and is
+        paired by value only with a database net that does not either (the any-match term is 0 in every random
+        pattern, so a net behind it can share the value of one without it)"""
+        cache = created_early if early else created
+        if net in cache:
+            return cache[net]
+        if net.startswith("<"):
+            early = False
+            cache = created
         if net == "<zero>" or net == "<one>":
             cell = fresh("cell")
             result = fresh("net")
             lines.append(f"cell\t{cell}\t{'TIELOx1_ASAP7_75t_R' if net == '<zero>' else 'TIEHIx1_ASAP7_75t_R'}")
             lines.append(f"connect\t{cell}\t{'L' if net == '<zero>' else 'H'}\tnew:{result}")
-            created[net] = f"new:{result}"
-            return created[net]
+            cache[net] = f"new:{result}"
+            return cache[net]
         value = new_values[net]
         driver = new.driver.get(net)
         if driver and driver[0] and (new.cells[driver[0]] in sequential or new.cells[driver[0]] not in functions):
@@ -439,49 +544,193 @@ def main():
                 base_net = base.pins[base_cell].get(pin)
                 if base_net is None:
                     raise SystemExit(f"eco_patch: {base_cell}/{pin} is unconnected in the database")
-                created[net] = f"old:{base_net}"
+                cache[net] = f"old:{base_net}"
             else:
                 add_register(cell)
-                created[net] = f"new:{register_nets[cell]}"
-            return created[net]
-        if usable(value) and value in by_value:
-            created[net] = f"old:{min(by_value[value], key=rank)}"
-            return created[net]
-        if usable(value) and (MASK ^ value) in by_value:
-            source = min(by_value[MASK ^ value], key=rank)
+                cache[net] = f"new:{register_nets[cell]}"
+            return cache[net]
+        candidates = [b for b in by_value.get(value, []) if not early or b not in base_late]
+        inverse_candidates = [b for b in by_value.get(MASK ^ value, []) if not early or b not in base_late]
+        if usable(value) and candidates:
+            cache[net] = f"old:{min(candidates, key=rank)}"
+            return cache[net]
+        if usable(value) and inverse_candidates:
+            source = min(inverse_candidates, key=rank)
             cell = fresh("cell")
             result = fresh("net")
             lines.append(f"cell\t{cell}\tINVx2_ASAP7_75t_R")
             lines.append(f"connect\t{cell}\tA\told:{source}")
             lines.append(f"connect\t{cell}\tY\tnew:{result}")
-            created[net] = f"new:{result}"
-            return created[net]
+            cache[net] = f"new:{result}"
+            return cache[net]
         if driver is None or driver[0] == "":
             if driver and driver[0] == "" and f"{driver[1]}" in base.ports:
-                created[net] = f"old:{base.ports[driver[1]][1]}"
-                return created[net]
+                cache[net] = f"old:{base.ports[driver[1]][1]}"
+                return cache[net]
             raise SystemExit(f"eco_patch: net {net} of the new netlist has no counterpart and no gate")
         gate, out_pin = driver
+        copied.add(gate)
         cell = fresh("cell")
         result = fresh("net")
-        created[net] = f"new:{result}"
+        cache[net] = f"new:{result}"
         connections = []
         for pin, input_net in new.pins[gate].items():
             if pin == out_pin:
                 continue
             if new.driver.get(input_net) == (gate, pin):
                 raise SystemExit(f"eco_patch: {gate} has a second output {pin}, which this patch does not copy")
-            connections.append((pin, resolve(input_net)))
+            connections.append((pin, resolve(input_net, early)))
         lines.append(f"cell\t{cell}\t{new.cells[gate]}")
         for pin, reference in connections:
             lines.append(f"connect\t{cell}\t{pin}\t{reference}")
         lines.append(f"connect\t{cell}\t{out_pin}\tnew:{result}")
-        return created[net]
+        return cache[net]
+
+    def gate_cell(master, inputs):
+        """a new gate on resolved inputs; returns its output reference"""
+        cell = fresh("cell")
+        result = fresh("net")
+        lines.append(f"cell\t{cell}\t{master}")
+        for pin, reference in inputs:
+            lines.append(f"connect\t{cell}\t{pin}\t{reference}")
+        lines.append(f"connect\t{cell}\tY\tnew:{result}")
+        return f"new:{result}"
+
+    def select_last(net, select_register):
+        """The endpoint's cone as select ? F1 : F0. The any-match term enters the cone at one net, the frontier of
+        the compare tree; it is 0 in every random pattern, so its value there stands for the select's 1 (no match:
+        an allocation or a load) and its complement for 0. F1 and F0 are the cone copied with the frontier tied
+        to those constants, from the early signals alone; the select comes from the database by name."""
+        cone = fan_in(new, net, functions, sequential)
+        def outputs(cell):
+            return [out for out_pin, out in new.pins[cell].items() if new.driver.get(out) == (cell, out_pin)]
+
+        frontier = sorted(n for n in cone if n in tree_nets and any(
+            load_cell and new.cells[load_cell] in functions and new.cells[load_cell] not in sequential
+            and any(out in cone and out not in tree_nets for out in outputs(load_cell))
+            for load_cell, _ in new.loads.get(n, [])))
+        if len(frontier) != 1:
+            raise SystemExit(f"eco_patch: the compare tree enters the cone of {net} at {len(frontier)} nets: "
+                             f"{', '.join(frontier[:5])}")
+        frontier = frontier[0]
+        constant = new_values[frontier]
+        if constant not in (0, MASK):
+            raise SystemExit(f"eco_patch: the compare tree's net {frontier} toggles under the random patterns")
+        late_flags = {}
+
+        def is_late(n):
+            stack = [n]
+            while stack:
+                top = stack[-1]
+                if top in late_flags:
+                    stack.pop()
+                    continue
+                driver = new.driver.get(top)
+                if top == frontier:
+                    late_flags[top] = True
+                elif top in tree_nets or not driver or not driver[0] or new.cells[driver[0]] in sequential \
+                        or new.cells[driver[0]] not in functions:
+                    late_flags[top] = False
+                else:
+                    inputs = [i for p, i in new.pins[driver[0]].items()
+                              if p not in functions[new.cells[driver[0]]] and i in cone]
+                    missing = [i for i in inputs if i not in late_flags]
+                    if missing:
+                        stack += missing
+                        continue
+                    late_flags[top] = any(late_flags[i] for i in inputs)
+                stack.pop()
+            return late_flags[n]
+
+        late = {n for n in cone if is_late(n)}
+
+        forced_values = {}
+
+        def forced_value(n, side):
+            if n not in late:
+                return new_values[n]
+            if (n, side) in forced_values:
+                return forced_values[(n, side)]
+            if n == frontier:
+                value = constant if side else MASK ^ constant
+            else:
+                gate, out_pin = new.driver[n]
+                function, inputs = functions[new.cells[gate]][out_pin]
+                pins = new.pins[gate]
+                value = function({name: forced_value(pins[name], side) if name in pins else 0 for name in inputs},
+                                 MASK) & MASK
+            forced_values[(n, side)] = value
+            return value
+
+        forced_created = {}
+
+        def resolve_forced(n, side):
+            if n not in late:
+                return resolve(n, early=True)
+            if (n, side) in forced_created:
+                return forced_created[(n, side)]
+            if n == frontier:
+                reference = resolve("<one>" if (constant if side else MASK ^ constant) else "<zero>")
+            else:
+                gate, out_pin = new.driver[n]
+                copied.add(gate)
+                inputs = [(pin, resolve_forced(input_net, side)) for pin, input_net in new.pins[gate].items()
+                          if pin != out_pin]
+                cell = fresh("cell")
+                result = fresh("net")
+                lines.append(f"cell\t{cell}\t{new.cells[gate]}")
+                for pin, reference in inputs:
+                    lines.append(f"connect\t{cell}\t{pin}\t{reference}")
+                lines.append(f"connect\t{cell}\t{out_pin}\tnew:{result}")
+                reference = f"new:{result}"
+            forced_created[(n, side)] = reference
+            return reference
+
+        one, zero = resolve_forced(net, 1), resolve_forced(net, 0)
+        select = f"old:{select_net(base, select_register, args.reset)}"
+        if forced_value(net, 1) & ~forced_value(net, 0) & MASK == 0:
+            # F1 implies F0 in every pattern: select ? F1 : F0 is F0 & (F1 | ~select), one AOI21 on the inverses
+            final = gate_cell("AOI21x1_ASAP7_75t_R", [("A1", select), ("A2", gate_cell("INVx1_ASAP7_75t_R", [("A", one)])),
+                                                      ("B", gate_cell("INVx1_ASAP7_75t_R", [("A", zero)]))])
+            form = "AOI21 of the select and the inverted cofactors (F1 implies F0 in every pattern)"
+        else:
+            inverse = gate_cell("INVx1_ASAP7_75t_R", [("A", select)])
+            final = gate_cell("AO22x1_ASAP7_75t_R", [("A1", select), ("A2", one), ("B1", inverse), ("B2", zero)])
+            form = "AO22 of the select, its inverse and the cofactors"
+        late_gates = len({new.driver[n][0] for n in late if n != frontier})
+        print(f"eco_patch: {net} rebuilt with the select last: compare tree enters at {frontier} (constant "
+              f"{'1' if constant else '0'}), {late_gates} gates behind it copied for each cofactor, select "
+              f"{select[4:]} from {select_register}'s reset gate, final gate {form}")
+        return final
+
+    tree_nets, tree_cells = set(), set()
+    if args.compare_registers:
+        tree_nets, tree_cells = compare_tree(new, tuple(args.compare_registers.split(",")), functions, sequential)
+    if args.select_last:
+        # database nets behind the database's compare tree, which an early net of a rebuilt cone never takes
+        base_tree, _ = compare_tree(base, tuple(args.compare_registers.split(",")), functions, sequential)
+        pending = list(base_tree)
+        while pending:
+            net = pending.pop()
+            if net in base_late:
+                continue
+            base_late.add(net)
+            for cell, _ in base.loads.get(net, []):
+                master = base.cells.get(cell, "")
+                if not cell or master in sequential or master not in functions:
+                    continue
+                pending += [out for pin, out in base.pins[cell].items() if pin in functions[master]]
+    select_endpoint, _, select_register = args.select_last.partition(":")
+    if args.select_last and not (select_endpoint and select_register and args.compare_registers):
+        raise SystemExit("eco_patch: --select-last takes ENDPOINT:REGISTER and needs --compare-registers")
 
     rewires = []
     for key in changed:
         cell, pin = key
         net = new_ends[key]
+        if cell == select_endpoint and pin == "D":
+            rewires.append(f"rewire\t{base_cells_by_key[cell]}\t{pin}\t{select_last(net, select_register)}")
+            continue
         if cell and cell not in base_cells_by_key:
             add_register(new_cell_of_key[cell])
             name = new_cell_of_key[cell].replace("[", "\\[").replace("]", "\\]")
@@ -500,6 +749,18 @@ def main():
             else:
                 rewires.append(f"rewire_port\t{pin}\t{reference}")
     lines += rewires
+
+    if args.compare_registers:
+        if not tree_cells:
+            raise SystemExit(f"eco_patch: no gate is a function of the registers {args.compare_registers} alone")
+        copied_tree = sorted(copied & tree_cells)
+        print(f"eco_patch: {len(copied)} gates of the new netlist copied, {len(copied_tree)} of them in the compare "
+              f"tree ({len(tree_cells)} gates)")
+        if copied_tree:
+            raise SystemExit(f"eco_patch: the patch copies {len(copied_tree)} gates of the compare tree: "
+                             f"{', '.join(copied_tree[:5])}")
+    if select_endpoint and (select_endpoint, "D") not in changed:
+        raise SystemExit(f"eco_patch: {select_endpoint} D is not among the changed endpoints")
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
