@@ -10,8 +10,45 @@ import def_reader
 ROWS = 64
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 ROW_GATE = re.compile(r"^u_class_match\.g_row\[(\d+)\]\.u_gate\.")
-PHASE1_COLUMN = ("p1_table[0].u_sram.u_macro", "p1_table[1].u_sram.u_macro")
-BITMAP_COLUMN = ("bitmap_a.u_macro", "bitmap_b.u_macro")
+# the tables whose macros bound the count, by instance name; the macros are those of the memory set's masters
+PHASE1_TABLES = re.compile(r"^p1_table\[[01]\]\.")
+BITMAP_TABLES = re.compile(r"^bitmap_[ab]\.")
+
+
+def read_memory_set(path):
+    """masters and counts of a memory-set file (NAME := value lines)"""
+    memories = {}
+    for line in open(path):
+        if re.match(r"\s*(#|$)", line):
+            continue
+        match = re.match(r"([A-Z_]+)\s*:=\s*(.*?)\s*$", line)
+        if not match:
+            sys.exit(f"count_row_gates: unread line in {path}: {line.strip()}")
+        memories[match.group(1)] = match.group(2)
+    if "MEMORY_MASTERS" not in memories or "MEMORY_COUNTS" not in memories:
+        sys.exit(f"count_row_gates: {path} gives no MEMORY_MASTERS or MEMORY_COUNTS")
+    counts = {}
+    for word in memories["MEMORY_COUNTS"].split():
+        master, _, count = word.partition("=")
+        counts[master] = int(count)
+    return memories["MEMORY_MASTERS"].split(), counts
+
+
+def memory_macros(design, masters, counts):
+    """the DEF's macros of the memory set, checked against its counts"""
+    found = collections.defaultdict(list)
+    for name, component in design["components"].items():
+        if component["master"] in masters:
+            found[component["master"]].append(def_reader.unescape(name))
+    others = sorted({component["master"] for component in design["components"].values()
+                     if component["master"].startswith("fakeram") and component["master"] not in masters})
+    if others:
+        sys.exit(f"count_row_gates: the DEF holds macros of {', '.join(others)}, outside the memory set")
+    for master in masters:
+        if len(found[master]) != counts.get(master):
+            sys.exit(f"count_row_gates: {len(found[master])} macros of {master} in the DEF, the memory set counts "
+                     f"{counts.get(master)}")
+    return [name for names in found.values() for name in names]
 
 
 def read_halos(path, names):
@@ -50,6 +87,7 @@ def main():
         description="row gates of the class-match array with flip-flops on both sides of the phase-1 and bitmap columns")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True, help="table of the rows")
+    parser.add_argument("--memories", required=True, help="memory-set file: the masters and counts of the macros")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef"))
     parser.add_argument("--point", choices=("origin", "centre", "east"), default="origin",
                         help="the point of a flip-flop that is held to the bounds; release 1.3's count took the origin")
@@ -58,20 +96,27 @@ def main():
     # macro outlines from the LEF of each column master
     design = def_reader.read_def(args.def_path)
     cells = def_reader.read_lef(os.path.join(args.lef_dir, "asap7sc7p5t_28_R_1x_220121a.lef"))
-    masters = {def_reader.cell_type(component["master"]) for name, component in design["components"].items()
-               if def_reader.unescape(name) in PHASE1_COLUMN + BITMAP_COLUMN}
-    for master in sorted(masters):
+    masters, counts = read_memory_set(args.memories)
+    macros = memory_macros(design, masters, counts)
+    phase1_column = tuple(sorted(name for name in macros if PHASE1_TABLES.match(name)))
+    bitmap_column = tuple(sorted(name for name in macros if BITMAP_TABLES.match(name)))
+    if len(phase1_column) != 2 or len(bitmap_column) < 2:
+        sys.exit(f"count_row_gates: phase-1 macros {list(phase1_column)}, bitmap macros {list(bitmap_column)}")
+    for master in masters:
         cells.update(def_reader.read_lef(os.path.join(args.lef_dir, master + ".lef")))
-    halos = read_halos(args.def_path, PHASE1_COLUMN + BITMAP_COLUMN)
-    phase1 = column(design, cells, halos, PHASE1_COLUMN)
-    bitmap = column(design, cells, halos, BITMAP_COLUMN)
+    halos = read_halos(args.def_path, phase1_column + bitmap_column)
+    phase1 = column(design, cells, halos, phase1_column)
+    bitmap = column(design, cells, halos, bitmap_column)
+    print(f"macros from {args.memories}: phase-1 {', '.join(phase1_column)}; bitmaps {', '.join(bitmap_column)}")
 
     # bounds, with each macro's own halo
     west_bound = min(box[0] for box in phase1)
     east_bound = max(box[2] for box in bitmap)
     column_top = max(box[3] for box in phase1 + bitmap)
-    lower_top = max(phase1[0][3], bitmap[0][3])
-    upper_bottom = min(phase1[1][1], bitmap[1][1])
+    # the gap between the lower and upper macro of each column, where each column holds two
+    gap = None
+    if len(bitmap) == 2:
+        gap = (max(phase1[0][3], bitmap[0][3]), min(phase1[1][1], bitmap[1][1]))
     if min(box[0] for box in bitmap) < max(box[2] for box in phase1):
         sys.exit("bitmap column is not east of the phase-1 column")
 
@@ -132,8 +177,8 @@ def main():
     print(f"  their flip-flops: west {totals['west']}, east {totals['east']}, between {totals['between']} "
           f"(above the columns {totals['above']})")
     if between_y:
-        print(f"  flip-flops between the bounds lie at y {min(between_y):.2f} to {max(between_y):.2f} um "
-              f"(gap between the columns' macros with halos: {lower_top:.2f} to {upper_bottom:.2f} um)")
+        print(f"  flip-flops between the bounds lie at y {min(between_y):.2f} to {max(between_y):.2f} um" +
+              (f" (gap between the columns' macros with halos: {gap[0]:.2f} to {gap[1]:.2f} um)" if gap else ""))
     print(f"all row-gate flip-flops: west {sum(1 for x, _ in placed if x < west_bound)}, "
           f"east {sum(1 for x, _ in placed if x > east_bound)}, between {len(between_y)}")
 
