@@ -259,3 +259,28 @@ Rows 15 to 20 come from a review of the ECO plan, worked from the requirements a
      - minor
      - The derivative's floorplan is checked on its global placement, and CI stays within the 25 minutes it took at release 1.4, with the step times recorded.
      - ``.ci/run`` step times on a clean checkout (run 014)
+   * - 50
+     - Banked closure review. The tree stage takes every SRAM and its gate off before the tree builder runs and builds the 21 macro chains after its report, so neither the chains nor the bank gates explain 1,127 buffers, and a target that added the chains to the builder's count, with "or the rest explained", would let any figure pass. ``scripts/count_row_gates.py`` named ``bitmap_a.u_macro`` and stopped on the banked layout.
+     - serious
+     - The target is the builder's own count, at most about 605, split by clock net in both builds; the row-gate count takes its macros from the memory-set file and runs on release 1.5's banked layout first.
+     - ``make tree-nets`` on both builds, stopping unless the split adds up to the builder's count (``tree-nets-fails``); ``make count-row-gates MEMORIES=banked`` and ``count-row-gates-fails`` (run 015)
+   * - 51
+     - Banked closure review. The plan froze the banked arrangement and then put the tree's fix in the arrangement or its placement settings, so a fix at the likeliest cause was ruled out.
+     - serious
+     - The banked RTL, memory-set file and ``eco/`` patch are frozen; ``flow/macros_banked.tcl`` and ``flow/memories_banked.tcl`` may change, and both banked revisions are rebuilt. The trace found the cause in the shape that the tree builder picks for the row subtrees, not in the arrangement, and the fix is a bound on the leaf clusters in ``flow/memories_banked.tcl``.
+     - both banked revisions rebuilt and signed off with ``--release`` (run 015)
+   * - 52
+     - Banked closure review. The ECO stage repairs only when a path is negative at its own estimate, and the loop made it negative. Fixed structurally, the loop no longer triggers the repair, and the crossing ``cmd_op[0]`` to ``table_phase3`` (+124.8 ps on the banked base) falls to about +70 ps under the patch's loads, below the +77.9 ps floor.
+     - serious
+     - The crossing's cause is named (the repair left its cells at RVT and LVT) and fixed on the banked base by a crossing margin of its own; the repair of every path to 100 ps is gone; ECO trials ran only on the rebuilt base.
+     - crossing slack on the banked base and ECO revision at sign-off (run 015)
+   * - 53
+     - Banked closure review. The ECO stage pairs nets by their values under 4,096 random patterns and ignores nets with fewer than 64 ones. The any-match term is 0 in every pattern, so a cone rebuilt with the select last would either copy the OR tree and row compares or pair the allocation term with a net that lacks the match term, caught only by sign-off's equivalence after routing.
+     - serious
+     - The select is connected by name (the input of ``taken_last``'s reset gate); the cofactors tie the compare tree's output and pair their early nets only with database nets outside the compare tree; the stage stops if the patch copies a gate of the compare tree; the placed patched netlist is proved equivalent before routing.
+     - ECO stage log (cells copied, compare tree untouched, proof before routing); ``make check-eco-patch-fails``; sign-off equivalence; disturbance counts (run 015)
+   * - 54
+     - Banked closure review. The buffer target could be met by raising the tree builder's skew bound (20 ps) or slew aim (45 ps), which spends hold at FF, slew margin over the macros and the row gates' early clock in the loop.
+     - minor
+     - Both stay; the one tree setting that changes, the leaf-cluster bound, is listed with its cost in hold, slew and loop.
+     - hold at FF in both modes, worst tree-pin slew and the loop at SS (run 015)

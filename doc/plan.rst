@@ -1696,6 +1696,44 @@ Static drop
 
 The grid is the release's. The banks' current now lies on the east side of the die with the phase-2 and phase-3 columns, where the release's worst point was at ``p0_table[0]`` in the west. ``make ir-estimate`` on the banked placement reads 7.53 mV on ``VDD`` (at an update-queue gate near the phase-2 column) and 7.15 mV on ``VSS`` (at ``p0_table[0]``), about 1.1% of the supply, which the release's ratio of 0.71 turns into about 10.6 mV. Sign-off reads 9.67 mV (1.38%) on ``VDD`` at ``p0_table[1]`` and 9.27 mV on ``VSS`` at ``p0_table[0]``, so the worst point stays in the west, and both rails are within the 2% limit (run 014).
 
+Clock tree
+~~~~~~~~~~
+
+The tree stage takes every SRAM and its gate off the clock before the tree builder runs and hangs them on branches of their own after its report, so the builder's count is the register tree: the root tree of ``clk``, the subtree under each of the 64 row gates and the subtrees under the register gates. ``make tree-nets`` splits that count by clock net from the tree stage's layout and stops unless the split adds up to the builder's own count.
+
+.. list-table:: Tree builder's ``clk`` buffers by clock net (release 1.5 layouts, run 015)
+   :header-rows: 1
+
+   * - Clock net
+     - 893 MHz base
+     - Banked base, release 1.5
+   * - root tree: buffers, levels
+     - 163, 6
+     - 326, 9
+   * - 64 row-gate subtrees: buffers, levels
+     - 281, 1
+     - 631, 2 or 3
+   * - 90 register-gate subtrees: buffers, levels
+     - 105, 2
+     - 170, 3
+   * - all
+     - 549
+     - 1,127
+
+On the 893 MHz base each row gate drives four or five leaf buffers of about 15 flip-flops each. On the release 1.5 banked base the builder's own leaf clusters held about 9 flip-flops, a row needed about 7.6 leaves, and 49 row gates got a second or third level. The root then padded the free-running registers with two levels of delay buffers (117 buffers about 1.4 um from their drivers) to balance the deeper rows, and the register-gate subtrees grew a level. The whole tree went from 6 to 9 levels and the mean latency rose by about 30 ps. The rows themselves are only about 12% wider on the banked placement, no row gate has flip-flops on both sides of the phase-1 and bitmap columns (``make count-row-gates``), and the same builder makes 957 to 997 buffers on the 893 MHz base's own placement when its leaf clusters are bounded to 60 to 80 um. The count follows the shape that the builder picks for the row subtrees, one level or two and three, more than the arrangement.
+
+The banked base bounds the leaf clusters to 70 um (``clock_cluster_diameter`` in its settings file). Its rows then take one level under every row gate (262 buffers) and the root needs no padding: the builder makes 541 ``clk`` buffers (182 root, 262 row, 97 register) and 53 ``hclk`` buffers. The builder's skew bound (20 ps) and slew aim (45 ps) are unchanged. The bound is a choice between the builder's two shapes, not a setting that holds at any placement: on the release 1.5 banked placement, bounds of 40 to 55 um and 65 or 80 um gave 1,005 to 1,132 buffers and 60 um gave 506. Any new banked placement has to be counted again with ``make tree-nets``.
+
+Command crossing
+~~~~~~~~~~~~~~~~
+
+The crossing from the held command fields into the walk's phase flag (``cmd_op`` to ``table_phase3``) is about 20 cells deep in both builds. On the 893 MHz base its cells stay SLVT from placement to the end and it keeps +431 ps. On the release 1.5 banked base the repair after the tree and at global routing left it in RVT and LVT x1 cells at +124.8 ps, since it kept more than the common 60 ps margin and no other path held those cells fast. The ECO's reserve compare adds loads to the same command fields and took it to +70 ps. The banked base therefore repairs the ``hclk`` to ``clk`` crossing to a margin of its own, 160 ps at the repair's estimate (``crossing_margin``): the crossing's bound is tightened by 100 ps for the repair alone and restored after it. The ECO stage then repairs only what the patch breaks.
+
+ECO allocation cone
+~~~~~~~~~~~~~~~~~~~
+
+In the patched RTL the allocation term's next value is ``clear ? A : (taken ? B : C)``, where ``taken`` comes late from the any-match tree and A, B and C from registers. The banked patched synthesis mapped the reserve compare with ``taken`` six cells ahead of the allocation term. The banked ECO stage rebuilds that cone with the select last: the compare tree (the gates that are functions of the row registers and the candidate bitmap alone) enters the cone at one net, whose value is constant under the stage's random patterns since no random row matches. The stage copies the gates behind that net twice, once with the net tied to its no-match value (F1) and once to its match value (F0), pairs their early inputs only with database nets outside the compare tree, and ends the cone in one AOI21 of ``taken`` and the inverted cofactors, since F1 implies F0. ``taken`` itself is connected by name: it is the input of ``taken_last``'s reset gate, found in the database from that register. The stage stops if the patch would copy a gate of the compare tree (``make check-eco-patch-fails`` shows it stopping a netlist whose gate at the tree's output was changed), and the placed patched netlist is proved equivalent to the patched RTL before routing. The released ECO revisions keep their cones as before, and their patches come out the same.
+
 Verification
 ------------
 
