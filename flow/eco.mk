@@ -89,7 +89,9 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py $(MEMORY_SET)
 	grep "^gds:" $(@D)/merge_gds.log
 
 # the patch's compare-tree check stops a patch of a netlist in which the gate that takes the compare tree into the
-# allocation term's cone computes another function, so that its output pairs with no database net
+# allocation term's cone computes another function, so that its output pairs with no database net. make signoff
+# runs it on the build whose ECO rebuilds that cone (the banked memories): on the 1 GHz ECO revision the broken
+# netlist's neighbours still pair by value, so the patch never reaches the compare tree there (run 015)
 ECO_COMPARE_REGISTERS := u_class_match.g_row[,u_class_match.cand_bitmap[
 check-eco-patch-fails: $(ECO_FINAL_DB)
 	python3 tests/eco/break_select.py --netlist $(ECO_SYNTH_NETLIST) --endpoint u_class_match.alloc_term \
@@ -104,7 +106,7 @@ signoff-eco: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(CONFIG)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-eco-patch-fails || status=1; \
+	$(if $(MEMORIES),$(MAKE) --no-print-directory check-eco-patch-fails || status=1;) \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FINAL_DB=$(ECO_FINAL_DB) \
 	    FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) SRAM_MODELS="$(addprefix $(ECO_SOURCE)/,$(MEMORY_MODELS))" \

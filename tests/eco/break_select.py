@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""A bad input for the ECO patch's compare-tree check: a copy of the patched netlist in which the gate that takes the
-compare tree's output into an endpoint's cone computes another function (AND for OR, or OR for AND). Its output no
-longer pairs with a database net by value, so a patch of this netlist copies the compare tree behind it, and the
-check must stop the patch."""
+"""A bad input for the ECO patch's compare-tree check: a copy of the patched netlist in which the two-input gate that
+takes the compare tree's output into an endpoint's cone computes another function (AND, OR, NAND or NOR), chosen so
+that its output is constant under the random patterns and differs from the gate's own. The compare tree's output is
+constant there too, with either polarity, so the new output pairs with no database net by value, a patch of this
+netlist copies the compare tree behind it, and the check must stop the patch."""
 import argparse
 import os
 import re
@@ -32,14 +33,27 @@ cells = [cell for cell in netlist.cells if eco_patch.register_key(cell) == args.
 if len(cells) != 1:
     sys.exit(f"break_select: {len(cells)} registers named {args.endpoint}")
 cone = eco_patch.fan_in(netlist, netlist.pins[cells[0]]["D"], functions, sequential)
+values = eco_patch.simulate(netlist, functions, sequential, "eco")
+mask = eco_patch.MASK
 for net in sorted(cone & tree_nets):
     for cell, _ in netlist.loads.get(net, []):
         master = netlist.cells.get(cell, "")
-        swapped = re.sub(r"^(AND|OR)(\d)", lambda m: ("OR" if m.group(1) == "AND" else "AND") + m.group(2), master)
-        if swapped == master or swapped not in functions or cell in tree_nets:
-            continue
+        match = re.match(r"^(AND|OR|NAND|NOR)2x\d+_ASAP7_75t_(R|L|SL)$", master)
         outputs = [out for out in netlist.pins[cell].values() if netlist.driver.get(out, ("", ""))[0] == cell]
-        if not outputs or outputs[0] in tree_nets or outputs[0] not in cone:
+        if not match or not outputs or outputs[0] in tree_nets or outputs[0] not in cone:
+            continue
+        pins = {pin: values[input_net] for pin, input_net in netlist.pins[cell].items() if pin in ("A", "B")}
+        swapped = None
+        for kind in ("AND", "OR", "NAND", "NOR"):
+            candidate = f"{kind}2x2_ASAP7_75t_{match.group(2)}"
+            if kind == match.group(1) or candidate not in functions:
+                continue
+            function, inputs = functions[candidate]["Y"]
+            value = function({name: pins[name] for name in inputs}, mask) & mask
+            if value in (0, mask) and value != values[outputs[0]]:
+                swapped = candidate
+                break
+        if swapped is None:
             continue
         text = open(args.netlist).read()
         pattern = re.compile(r"\b" + re.escape(master) + r"(\s+\\?" + re.escape(cell) + r"\s)")
@@ -49,4 +63,4 @@ for net in sorted(cone & tree_nets):
         open(args.out, "w").write(text)
         print(f"break_select: {cell} ({master}, taking {net} of the compare tree) made a {swapped} in {args.out}")
         sys.exit(0)
-sys.exit("break_select: no AND or OR gate takes the compare tree into the cone")
+sys.exit("break_select: no two-input AND, OR, NAND or NOR gate takes the compare tree into the cone")
