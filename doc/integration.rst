@@ -794,7 +794,7 @@ Power
 
 ``VDD`` and ``VSS`` are the straps of the M9 mesh (1.6 um wide at 21.6 um pitch), and the chip grid connects to them from above. At the bench's workload run (lookups in 67% of the cycles and 64 commands) sign-off reads the power below at TT, and the block keeps its static IR drop within 2% per rail from its M9 pins, to which the chip's drop down to those pins adds.
 
-.. list-table:: Power at TT at the workload run (runs 012 and 014)
+.. list-table:: Power at TT at the workload run (runs 012 and 015)
    :header-rows: 1
 
    * - Build
@@ -814,8 +814,8 @@ Power
      - 4.11 mW
      - 1.20%
    * - banked (base, ECO)
-     - 48.2 mW
-     - 5.42 mW
+     - 47.5 mW
+     - 4.77 mW
      - 1.38%
 
 The totals count each SRAM at the power of its Liberty view plus the specification's figure for its size (13.8 mW at 893 MHz, 15.4 mW at 1 GHz), and the SRAM views charge every clock edge the same energy, so the share saved by the memory clock gates would be smaller on a memory compiler's SRAMs. A chip budget should take the standard cells from this table and the SRAMs from their own views at the enabled share of cycles that the workload gives (68% for the lookup tables and 76.5% for the bitmap tables).
@@ -980,10 +980,10 @@ The banked derivative is the 893 MHz block on the release die for a chip whose m
      - the same
    * - ``clk`` insertion delay at the registers, sign-off's mean at SS
      - 212.3 ps (run 012)
-     - 241.8 ps (run 014)
+     - 212.0 ps (run 015)
    * - power at TT (workload), standard cells, static drop
      - 41.6 mW, 4.36 mW, 1.38%
-     - 48.2 mW, 5.42 mW, 1.38%
+     - 47.5 mW, 4.77 mW, 1.38% (run 015)
    * - spare islands
      - 37 (4 on ``hclk``)
      - 30 (4 on ``hclk``)
@@ -991,4 +991,4 @@ The banked derivative is the 893 MHz block on the release die for a chip whose m
      - ``build/handoff/base``, ``build/handoff/eco``
      - ``build/handoff/banked/base``, ``build/handoff/banked/eco``
 
-``make handoff`` writes the banked views with the others, the same files as listed under Hand-off views, with the banks as empty cells in the GDS as the release's macros are. The chip's memory list takes the twelve banks in place of the four 256-word macros. Each bank is clocked through its own gate inside the block, so the chip sees no bank clock. The chip balances its clock at the parser and the action stage to the insertion delay that the banked Liberty view reports, about 30 ps longer than the release's. The power in the table counts each bank at the power of its Liberty view, which charges a bank's clock edge as much as a whole 256-word macro, plus the specification's 0.7 mW a bank, so the macro share is an estimate. A chip budget should take the standard cells from the table and the banks from their own views at the enabled shares that the workload gives (54.6% for the depth-0 banks of the phase-2 and phase-3 tables, 13.1% for their depth-1 banks, 41% and 35% for the bitmap banks). The views, netlist, SPEF and scan order belong to the banked layout and must not be mixed with the release die's.
+``make handoff`` writes the banked views with the others, the same files as listed under Hand-off views, with the banks as empty cells in the GDS as the release's macros are. The chip's memory list takes the twelve banks in place of the four 256-word macros. Each bank is clocked through its own gate inside the block, so the chip sees no bank clock. The chip balances its clock at the parser and the action stage to the insertion delay that the banked Liberty view reports, The banked tree was rebuilt in run 015: sign-off's mean ``clk`` arrival at the registers is now 212.0 ps against the release's 212.3 ps, where release 1.5's banked layout had 241.8 ps. The power in the table counts each bank at the power of its Liberty view, which charges a bank's clock edge as much as a whole 256-word macro, plus the specification's 0.7 mW a bank, so the macro share is an estimate. A chip budget should take the standard cells from the table and the banks from their own views at the enabled shares that the workload gives (54.6% for the depth-0 banks of the phase-2 and phase-3 tables, 13.1% for their depth-1 banks, 41% and 35% for the bitmap banks). The views, netlist, SPEF and scan order belong to the banked layout and must not be mixed with the release die's.

@@ -156,3 +156,13 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 6,043 um2 (banked base)
      - SIGNOFF PASS for all nine (the banked ECO revision signed off again at ``4e696bc``); banked base 48.19 mW (standard cells 5.42 mW); figures recorded in ``signoff.csv``
+   * - `015 <015_banked_closure.rst>`_
+     - ``c8ea2bd``
+     - banked derivative's clock tree traced and rebuilt (leaf clusters bounded), command crossing repaired on the base, ECO allocation cone rebuilt with the select last with a compare-tree check and a proof before routing; released builds rebuilt byte for byte; whole sign-off of all nine configurations
+     - +91.1 ps (banked base), +91.1 ps (banked ECO)
+     - 0
+     - +11.0 ps (banked base), +10.2 ps (banked ECO)
+     - 0
+     - 0
+     - 5,913 um2 (banked base)
+     - SIGNOFF PASS for all nine; banked base 47.55 mW (standard cells 4.77 mW), 541 ``clk`` tree buffers, loop +182.7 / +182.8 ps; figures recorded in ``signoff.csv``

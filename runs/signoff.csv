@@ -61,41 +61,41 @@ rfc_engine_banked,bench_latency_max_cycles,6
 rfc_engine_banked,bench_latency_min_cycles,6
 rfc_engine_banked,bench_peak_lookups_per_cycle,1
 rfc_engine_banked,bench_update_max_cycles,11381
-rfc_engine_banked,cell_area_um2,6043.05
+rfc_engine_banked,cell_area_um2,5912.79
 rfc_engine_banked,core_area_um2,24151.6
 rfc_engine_banked,die_area_um2,25594.5
 rfc_engine_banked,excepted_endpoints,2796
 rfc_engine_banked,exceptions,6
-rfc_engine_banked,hold_slack_ns,0.012593
+rfc_engine_banked,hold_slack_ns,0.01097
 rfc_engine_banked,latency_spread_cycles,0
 rfc_engine_banked,max_delays_ns,1.119
 rfc_engine_banked,period_ns,1.119
-rfc_engine_banked,power_mw,48.1937
-rfc_engine_banked,setup_slack_ns,0.104713
-rfc_engine_banked,standard_cell_power_mw,5.41583
+rfc_engine_banked,power_mw,47.5451
+rfc_engine_banked,setup_slack_ns,0.091143
+rfc_engine_banked,standard_cell_power_mw,4.76697
 rfc_engine_banked,synth_cells,27653
 rfc_engine_banked,timed_endpoints,36048
-rfc_engine_banked,wire_length_um,330717
+rfc_engine_banked,wire_length_um,327308
 rfc_engine_banked_eco,bench_latency_max_cycles,6
 rfc_engine_banked_eco,bench_latency_min_cycles,6
 rfc_engine_banked_eco,bench_peak_lookups_per_cycle,1
 rfc_engine_banked_eco,bench_update_max_cycles,11408
-rfc_engine_banked_eco,cell_area_um2,6047.99
+rfc_engine_banked_eco,cell_area_um2,5919.67
 rfc_engine_banked_eco,core_area_um2,24151.6
 rfc_engine_banked_eco,die_area_um2,25594.5
-rfc_engine_banked_eco,eco_cells_changed,83
+rfc_engine_banked_eco,eco_cells_changed,80
 rfc_engine_banked_eco,excepted_endpoints,2800
 rfc_engine_banked_eco,exceptions,6
-rfc_engine_banked_eco,hold_slack_ns,0.012574
+rfc_engine_banked_eco,hold_slack_ns,0.010231
 rfc_engine_banked_eco,latency_spread_cycles,0
 rfc_engine_banked_eco,max_delays_ns,1.119
 rfc_engine_banked_eco,period_ns,1.119
-rfc_engine_banked_eco,power_mw,48.1937
-rfc_engine_banked_eco,setup_slack_ns,0.085167
-rfc_engine_banked_eco,standard_cell_power_mw,5.41883
+rfc_engine_banked_eco,power_mw,47.5453
+rfc_engine_banked_eco,setup_slack_ns,0.091125
+rfc_engine_banked_eco,standard_cell_power_mw,4.77014
 rfc_engine_banked_eco,synth_cells,28037
 rfc_engine_banked_eco,timed_endpoints,36072
-rfc_engine_banked_eco,wire_length_um,331901
+rfc_engine_banked_eco,wire_length_um,328405
 rfc_engine_compact,bench_latency_max_cycles,6
 rfc_engine_compact,bench_latency_min_cycles,6
 rfc_engine_compact,bench_peak_lookups_per_cycle,1
