@@ -335,7 +335,7 @@ The six new flip-flops stand on their registers' leaves and in chain 7 as before
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``c8ea2bd`` gave SIGNOFF PASS for all nine configurations: the bases with 28 checks passed each, the ECO and metal-only revisions with 29. The project's own checks passed on each (scan shift through every chain, four-state run, targets, clock slew at every tree pin in both modes at three corners, spare cover, the path report) but one: ``check-eco-patch-fails``, then run on every ECO revision, failed on the 1 GHz ECO revision, so ``make signoff`` ended with an error. There the broken netlist did not make the patch copy the compare tree: the compare tree's output has the other polarity, so the changed gate passed its other input through, and the gates after it still paired with database nets by value. The check itself let a patch through that copies no gate of the tree, as it should; the bad input was not bad. The generator now picks the gate function that makes the changed output constant under the random patterns, but on the 1 GHz ECO revision the neighbours still pair, so ``make signoff`` runs the target on the banked ECO revision only, where the cone is rebuilt; it failed as it should there and on the 893 MHz and compact ECO revisions (the patch copying 1,181 and 1,331 gates of the tree). The records in ``signoff.csv`` change only for the two banked configurations. ``make handoff`` on the same build wrote the views of all nine, with the pin order checked on every LEF and every manifest verified.
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``c8ea2bd`` gave SIGNOFF PASS for all nine configurations: the bases with 28 checks passed each, the ECO and metal-only revisions with 29. The project's own checks passed on each (scan shift through every chain, four-state run, targets, clock slew at every tree pin in both modes at three corners, spare cover, the path report) but one: ``check-eco-patch-fails``, then run on every ECO revision, failed on the 1 GHz ECO revision, so ``make signoff`` ended with an error. There the broken netlist did not make the patch copy the compare tree: the compare tree's output has the other polarity, so the changed gate passed its other input through, and the gates after it still paired with database nets by value. The check itself let a patch through that copies no gate of the tree, as it should; the bad input was not bad. The generator now picks the gate function that makes the changed output constant under the random patterns, but on the 1 GHz ECO revision the neighbours still pair, so ``make signoff`` runs the target on the banked ECO revision only, where the cone is rebuilt; it failed as it should there (the patch copying 1,181 gates of the tree) and, run by hand, on the 893 MHz and compact ECO revisions (1,331 gates). The records in ``signoff.csv`` change only for the two banked configurations. ``make handoff`` on the same build wrote the views of all nine, with the pin order checked on every LEF and every manifest verified.
 
 .. list-table:: Power by group at TT, workload run (``scripts/power_report.py``, mW)
    :header-rows: 1

@@ -31,7 +31,7 @@ In all nine the lookup rate is one per cycle with a constant latency of 6 cycles
 `signoff` is the machine's sign-off command and the project's sign-off; only SIGNOFF PASS is signed off. Its configurations are in `signoff/`, with the specification's locked limits.
 
 - `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of `c8ea2bd` rebuilt all nine configurations from the RTL and gave SIGNOFF PASS for each, with the project's own checks passing on each but for one bad-input case on the 1 GHz ECO revision, whose broken netlist did not reach the compare tree; that case now runs on the banked ECO revision only (run 015). The seven released configurations' synthesized netlists, final netlists and final DEFs equal release 1.5's byte for byte; the banked base and ECO revision are new layouts from the tree stage on.
-- Release 1.6 holds the sources of `c8ea2bd` with the records of run 015 (`runs/signoff.csv`), the run records, documents and pictures; its commit and release runs are named in a later commit. Release 1.5 is `982b1fe`; its nine release runs gave SIGNOFF PASS (run 014). Release 1.4 is `9116342` (run 013). Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released.
+- Release 1.6 holds the sources of `c8ea2bd` (with the compare-tree bad-input case of `6f8e6a7`, which changes no build) with the records of run 015 (`runs/signoff.csv`), the run records, documents and pictures; its commit and release runs are named in a later commit. Release 1.5 is `982b1fe`; its nine release runs gave SIGNOFF PASS (run 014). Release 1.4 is `9116342` (run 013). Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released.
 - `make handoff` on the same build wrote the views of all nine configurations into `build/handoff/` (`base`, `eco`, `metal`, `1g/*`, `compact/*`, `banked/*`), with the pin order checked on every LEF and every manifest verified.
 - CI: see run 015.
 
