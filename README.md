@@ -48,7 +48,7 @@ Open:
 - The compact views stay up to 4.3 ps optimistic for hold at `lookup_tag[0]` with a BUFx4 driver, within the 5 ps that the integration notes ask for; only `func` was measured.
 - The metal change sits at its 40-net limit; the ECO and metal stages match base nets by random patterns, and the ECO stage proves its placed netlist equivalent before routing; the metal stage relies on sign-off's equivalence.
 - The 893 MHz bench has no phase-0 overflow under lookups; the worst-update figure has about 30 cycles of noise; DRC runs on sampled windows; the kit has no antenna rules; IR estimates rest on ratios (0.78 measured on the banked base).
-- The new measurements' failing cases (`tree-nets-fails`, `count-row-gates-fails`) need a layout and run outside CI; `check-eco-patch-fails` runs in `make signoff` on every ECO revision.
+- The new measurements' failing cases (`tree-nets-fails`, `count-row-gates-fails`) need a layout and run outside CI; `check-eco-patch-fails` runs in `make signoff` on the banked ECO revision.
 - Releases 1.0 to 1.3 were not rebuilt at their commits in this session.
 - The locked limits were not found to misstate the requirements, and `signoff/pending` lists nothing.
 
