@@ -173,7 +173,7 @@ Each trial ran the tree stage up to the builder's report on release 1.5's detail
 
 The count does not fall steadily with the bound: it takes one of two shapes, and the bound picks one. At 60 um the rows take one level but the root grows deep and the latency reaches 263 ps. At 70 um the rows take one level (4.1 leaves a row), the root needs no padding and the latency matches the 893 MHz base's (207.6 to 223.4 ps). The banked base keeps 70 um. The bound holds for this placement only; a new banked placement has to be counted again with ``make tree-nets``, and a listed weakness is that a small change can flip the shape back.
 
-The placement stages do not read the bound, so the rebuilt banked base has release 1.5's placement up to the tree, and its tree is the one of the 70 um trial.
+The placement stages do not read the bound, so the rebuilt banked base has release 1.5's placement up to the tree, and its tree is the one of the 70 um trial. Global routing of the rebuilt base leaves its tightest area at 99% of what detailed routing can fill (release 1.5: 98%), with 2 tracks over on 2 gcell edges in its last pass and no edge short of tracks; the crossings over the bank faces are release 1.5's (114 nets across ``p2_table.u_bank_d1_low`` on M6), and detailed routing is clean. The cause above was written into this record after the trial builds, not before the first layout change as planned.
 
 Banked base, before and after
 -----------------------------
@@ -321,6 +321,10 @@ At sign-off the allocation term's own worst path reads +271.1 ps (release 1.5: +
      - +12.6
      - +10.2
      - positive
+   * - hold at FF, ``func`` path report; ``shift`` (ps)
+     - +12.4; (not read)
+     - +7.7 (at ``scan_in[6]``, as on the base); +12.6
+     - positive
    * - cells added or resized; moved; removed
      - 83; 8
      - 80; 0; 26
@@ -376,11 +380,32 @@ Sign-off
      - 47.55
      - 47.55
 
+Release runs
+------------
+
+Release 1.6 is commit ``bedd0fa``. ``signoff run --release`` on the recorded build of this run, in a checkout of that commit, four runs side by side, gave SIGNOFF PASS for ``rfc_engine_banked`` (29 checks passed, record 21 of 21 items passed); SIGNOFF PASS for ``rfc_engine_banked_eco`` (30 checks passed, record 22 of 22 items passed); SIGNOFF PASS for ``rfc_engine`` (29 checks passed, record 21 of 21 items passed); SIGNOFF PASS for ``rfc_engine_eco`` (30 checks passed, record 22 of 22 items passed). The release runs of ``rfc_engine_metal``, ``rfc_engine_1g``, ``rfc_engine_1g_eco``, ``rfc_engine_compact`` and ``rfc_engine_compact_eco`` did not fit in the session; their layouts equal release 1.5's byte for byte, and they are to be run first in the next.
+
+CI
+--
+
+``bash .ci/run`` on a clean checkout of ``787474b`` (the sources of the release, with a README line that changed after it), with an empty ``HOME``, on a machine with no other runs, passed all 19 steps in 1,460 s (24.3 minutes), against the aim of 20 minutes.
+
+.. code-block:: text
+
+   tools 1  model 83  cases 74  cases-bad-input 38  signoff-function 386  grade-function 60  eco-function 64
+   patch-change 2  patch-change-bad-input 1  flow 43  equivalence 16  early 211  floorplan 87
+   floorplan-bad-input 1  flow-bad-input 3  compact-floorplan 112  compact-spares 12  banked 99  metal-function 167
+   ci: 19 passed, 0 failed
+
+The base revision's bench with coverage and mutants (``signoff-function``, 386 s), the early sign-off (211 s) and the metal-only bench (167 s) take over half of it. Release 1.4's CI took 893 s on a quiet machine; the banked step (99 s) came after it, and the rest of the difference was not traced. CI was not shortened in this run.
+
 Not run or not met
 ------------------
 
 * The tree's fix is a bound that picks one of the tree builder's two shapes on this placement, not a property of the arrangement, and it costs 13.6 ps of setup, 4.7 ps of ``func`` hold and 2.2 ps of ``shift`` hold at FF and 4.7 ps of tree-pin slew (56.9 ps of 60). Why the ``p2_table`` bank-gate enables lost 60 ps was not traced.
 * The lobes of the array were not changed: the trace showed that they do not set the count, and no arrangement trial was built.
+* CI takes 24.3 minutes on a quiet machine, over the 20 minutes aimed at.
+* Five release runs of release 1.6 are open (above).
 * The new measurements' failing cases (``tree-nets-fails``, ``count-row-gates-fails``) need a layout and are not in CI; each was run once here and failed as it should.
 * Sign-off's mutant draw still leaves mutant 109 on the banked configurations and mutant 31 everywhere (run 014).
 * The compare-tree check takes the compare tree to be the gates that are functions of the row registers and the candidate bitmap alone; a compare built from other registers would need its prefixes named.

@@ -31,9 +31,9 @@ In all nine the lookup rate is one per cycle with a constant latency of 6 cycles
 `signoff` is the machine's sign-off command and the project's sign-off; only SIGNOFF PASS is signed off. Its configurations are in `signoff/`, with the specification's locked limits.
 
 - `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of `c8ea2bd` rebuilt all nine configurations from the RTL and gave SIGNOFF PASS for each, with the project's own checks passing on each but for one bad-input case on the 1 GHz ECO revision, whose broken netlist did not reach the compare tree; that case now runs on the banked ECO revision only (run 015). The seven released configurations' synthesized netlists, final netlists and final DEFs equal release 1.5's byte for byte; the banked base and ECO revision are new layouts from the tree stage on.
-- Release 1.6 holds the sources of `c8ea2bd` (with the compare-tree bad-input case of `6f8e6a7`, which changes no build) with the records of run 015 (`runs/signoff.csv`), the run records, documents and pictures; its commit and release runs are named in a later commit. Release 1.5 is `982b1fe`; its nine release runs gave SIGNOFF PASS (run 014). Release 1.4 is `9116342` (run 013). Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released.
+- **Release 1.6 is commit `bedd0fa`.** It holds the sources of `c8ea2bd` (with the compare-tree bad-input case of `6f8e6a7`, which changes no build) with the records of run 015 (`runs/signoff.csv`), the run records, documents and pictures. `signoff run --release` on the recorded build with those sources and records gave SIGNOFF PASS for `rfc_engine_banked` (29 checks passed), SIGNOFF PASS for `rfc_engine_banked_eco` (30 checks passed), SIGNOFF PASS for `rfc_engine` (29 checks passed), SIGNOFF PASS for `rfc_engine_eco` (30 checks passed). The release runs of `rfc_engine_metal`, `rfc_engine_1g`, `rfc_engine_1g_eco`, `rfc_engine_compact` and `rfc_engine_compact_eco` did not fit in this session and are open; their layouts equal release 1.5's byte for byte, whose release runs passed. Release 1.5 is `982b1fe`; its nine release runs gave SIGNOFF PASS (run 014). Release 1.4 is `9116342` (run 013). Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released.
 - `make handoff` on the same build wrote the views of all nine configurations into `build/handoff/` (`base`, `eco`, `metal`, `1g/*`, `compact/*`, `banked/*`), with the pin order checked on every LEF and every manifest verified.
-- CI: see run 015.
+- CI (`bash .ci/run`, 19 steps) passed on a clean checkout of `787474b` on a machine with no other runs in 1,460 s (24.3 minutes, against the aim of 20; step times in run 015).
 
 ## Status
 
@@ -49,6 +49,8 @@ Open:
 - The metal change sits at its 40-net limit; the ECO and metal stages match base nets by random patterns, and the ECO stage proves its placed netlist equivalent before routing; the metal stage relies on sign-off's equivalence.
 - The 893 MHz bench has no phase-0 overflow under lookups; the worst-update figure has about 30 cycles of noise; DRC runs on sampled windows; the kit has no antenna rules; IR estimates rest on ratios (0.78 measured on the banked base).
 - The new measurements' failing cases (`tree-nets-fails`, `count-row-gates-fails`) need a layout and run outside CI; `check-eco-patch-fails` runs in `make signoff` on the banked ECO revision.
+- Five release runs of release 1.6 did not fit in this session and are to be run first in the next: `rfc_engine_metal`, `rfc_engine_1g`, `rfc_engine_1g_eco`, `rfc_engine_compact`, `rfc_engine_compact_eco`.
+- CI takes 24.3 minutes on a quiet machine, over the 20 minutes aimed at (run 015).
 - Releases 1.0 to 1.3 were not rebuilt at their commits in this session.
 - The locked limits were not found to misstate the requirements, and `signoff/pending` lists nothing.
 
