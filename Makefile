@@ -527,7 +527,8 @@ check-patch-change:
 	  grep -v '^PASS' build/ci/patch_change.log; \
 	done; exit $$status
 
-# one added line of the ECO patch changed must fail the comparison
+# one added line of the ECO patch changed must fail the comparison, and so must one word changed in an added
+# line that the working tree words differently
 check-patch-change-fails:
 	@mkdir -p build/ci
 	@sed '0,/^+  /{/^+  /s/$$/ changed/}' eco/$(TOP)_eco.patch > build/ci/changed_eco.patch
@@ -535,6 +536,13 @@ check-patch-change-fails:
 	    --new-patch build/ci/changed_eco.patch > build/ci/patch_change_fails.log; then \
 	  echo "FAIL: a changed patch passed the comparison"; exit 1; \
 	else grep FAIL build/ci/patch_change_fails.log | head -2; echo "patch change check fails on a changed patch: PASS"; fi
+	@sed '/^+ .*CTRL.RESERVE`` to 4/s/to 4/to 5/' eco/$(TOP)_eco.patch > build/ci/changed_word_eco.patch
+	@if cmp -s eco/$(TOP)_eco.patch build/ci/changed_word_eco.patch; then echo "FAIL: the reworded-line case changed nothing"; exit 1; fi
+	@if python3 scripts/patch_change.py --old-ref $(PATCH_REFERENCE) --patch eco/$(TOP)_eco.patch \
+	    --new-patch build/ci/changed_word_eco.patch > build/ci/patch_change_word_fails.log; then \
+	  echo "FAIL: a changed word in a reworded line passed the comparison"; exit 1; \
+	else grep FAIL build/ci/patch_change_word_fails.log | head -2; \
+	  echo "patch change check fails on a changed word in a reworded line: PASS"; fi
 
 # protocol models, outside CI
 model:

@@ -4,7 +4,8 @@
 Each side is the release's (or the working tree's) files with that side's patch applied at fuzz 0.
 For every file that either patch touches, the lines removed and added between the unpatched and the
 patched file are listed hunk by hunk, without line numbers or context, and both lists must be equal,
-or equal but for the indentation of their lines.
+or equal but for the indentation of their lines, or, where a line that the patch changes was itself
+reworded on the working tree, equal in the words that each hunk removes and adds within its lines.
 """
 import argparse
 import difflib
@@ -63,6 +64,25 @@ def unindented(change):
     return [(tuple(line.strip() for line in removed), tuple(line.strip() for line in added)) for removed, added in change]
 
 
+def words(lines):
+    tokens = []
+    for line in lines:
+        tokens.extend(line.split())
+        tokens.append("\n")
+    return tokens
+
+
+def word_edits(change):
+    """Each hunk's edit as the runs of words that it removes and adds, without the words it keeps."""
+    edits = []
+    for removed, added in change:
+        before, after = words(removed), words(added)
+        matcher = difflib.SequenceMatcher(a=before, b=after, autojunk=False)
+        edits.append(tuple((tuple(before[a0:a1]), tuple(after[b0:b1]))
+                           for tag, a0, a1, b0, b1 in matcher.get_opcodes() if tag != "equal"))
+    return edits
+
+
 def side(ref, patch_text, work):
     base = work / "base"
     patched = work / "patched"
@@ -106,6 +126,11 @@ def main():
             # a gate takes the hold multiplexer's if away, so a line that the patch adds can sit one level out
             if unindented(old_change) == unindented(new_change):
                 print(f"PASS {name}: {len(old_change)} hunks, {count} lines changed, the same at both but for indentation")
+                continue
+            # a line that the patch changes may have been reworded since; the patch's own words must be the same
+            if len(old_change) == len(new_change) and word_edits(old_change) == word_edits(new_change):
+                print(f"PASS {name}: {len(old_change)} hunks, {count} lines changed, the same words removed and added "
+                      "at both, in lines worded differently in the working tree")
                 continue
             failed += 1
             print(f"FAIL {name}: the change differs")
