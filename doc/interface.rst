@@ -174,7 +174,7 @@ The key is cut into six 8-bit chunks. Chunk k is ``lookup_key[47-8k -: 8]``, so 
 Rule set seen by a lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lookup sees one rule set whole. A lookup presented before a command is accepted sees the rule set before the command. A lookup presented after ``STATUS.DONE`` has been read as 1 for that command sees the rule set after it. A lookup presented while an insert or delete runs gets exactly the answer of the set before or of the set after, and never a mixture. A lookup presented in the cycle in which a ``CLEAR`` command starts (the first cycle that ``CYCLES`` counts), or in any later cycle up to its last phase-0 write, is forced to miss. The same holds from the first cycle of the initialization that follows a core reset. Afterwards lookups see the empty rule set.
+Every lookup sees one rule set whole. A lookup presented before a command is accepted sees the rule set before the command. A lookup presented after a command is accepted and before it starts sees the rule set before it, or, for a ``CLEAR``, the set before or a miss. A lookup presented after ``STATUS.DONE`` has been read as 1 for that command sees the rule set after it. A lookup presented while an insert or delete runs gets exactly the answer of the set before or of the set after, and never a mixture. A lookup presented in the cycle in which a ``CLEAR`` command starts (the first cycle that ``CYCLES`` counts), or in any later cycle up to its last phase-0 write, is forced to miss. The same holds from the first cycle of the initialization that follows a core reset. Afterwards lookups see the empty rule set.
 
 Fabric interface
 ----------------
@@ -236,7 +236,7 @@ Registers
      - 0x0000_0000
      - core clock cycles taken by the last command that the core answered
 
-``STATUS.BUSY`` reads 1 while a command request is open or the core is not yet idle after one, including the time after a fabric reset until the core is seen idle. ``STATUS.READY`` reads 1 once the core is out of reset and initialized. ``OVERFLOW``, ``ABORTED`` and ``REJECTED`` give the outcome of the last answered command and are cleared when a command is accepted; a successful command leaves all three at 0. ``DONE`` is set when a command is answered. A write of 1 to ``DONE`` in the same cycle as an answer leaves it set. ``CMD`` reads back the fields of the last accepted command.
+``STATUS.BUSY`` reads 1 while a command request is open or the core is not yet idle after one, including the time after a fabric reset until the core is seen idle. BUSY also reads 1 while READY reads 0. The two pass separate synchronizers, so either can change one ``hclk`` cycle before the other. ``STATUS.READY`` reads 1 once the core is out of reset and initialized. ``OVERFLOW``, ``ABORTED`` and ``REJECTED`` give the outcome of the last answered command and are cleared when a command is accepted; a successful command leaves all three at 0. ``DONE`` is set when a command is answered. A write of 1 to ``DONE`` in the same cycle as an answer leaves it set. ``CMD`` reads back the fields of the last accepted command.
 
 ``TABLE_ADDR.MACRO`` selects a macro: 0 to 5 ``p0_table[0]`` to ``p0_table[5]``, 6 to 8 ``p1_table[0]`` to ``p1_table[2]``, 9 ``p2_table``, 10 ``p3_table``, 11 ``bitmap_a``, 12 ``bitmap_b``. For the 64-word macros only ``WORD[5:0]`` is used. Bits above a macro's width read as zero in ``TABLE_DATA``. The word layouts are given in the specification, section Memories.
 
@@ -278,7 +278,7 @@ Contention and ordering
      - the lookup takes the macro, and the update waits for a cycle in which that lookup stage is idle; lookups are never delayed
    * - ``CMD`` written while a command runs or its request is open
      - ERROR response, no effect
-   * - ``CMD`` written while the core is in reset or initializing (``READY`` = 0)
+   * - ``CMD`` written while ``READY`` reads 0
      - ERROR response, no effect
    * - ``CMD`` written after a fabric reset, before the core is seen idle
      - ERROR response, no effect
@@ -291,7 +291,7 @@ Contention and ordering
    * - lookups during ``CLEAR`` or the initialization after a core reset
      - forced to miss until the last phase-0 write, then the empty rule set
    * - core reset while a request is open
-     - the fabric answers ``ABORTED`` once it sees ``READY`` low; a request still open when the initialization ends is answered ``ABORTED`` by the core
+     - the fabric answers ``ABORTED`` once it sees ``READY`` low, including a ``CMD`` taken after ``rst_n`` fell and before ``READY`` reads 0, which never runs; a request still open when the initialization ends is answered ``ABORTED`` by the core
    * - fabric reset in the middle of a walk
      - the walk completes and the rule set is the one after it; its outcome is discarded, and ``BUSY`` reads 1 until the core is seen idle
    * - insert at a present rule index, or delete of an absent one
@@ -314,7 +314,7 @@ Both resets are asserted and released synchronously to their own clocks by the r
      - lookups are dropped, and results still in the pipeline are not presented (``result_valid`` = 0); a running walk is abandoned; ``READY`` reads 0 once the fabric sees it
      - a lookup presented in the first cycle after release is taken and forced to miss; the core clears every table, then sets ``READY``
    * - ``hresetn`` alone
-     - no transfer is taken; the fabric registers return to their reset values and the request is withdrawn
+     - no transfer is taken, and a transfer whose data phase ends at the first edge that samples ``hresetn`` low has no effect; the fabric registers return to their reset values and the request is withdrawn
      - a transfer in the first cycle after release is taken; a walk in progress finishes, its outcome is discarded, and ``BUSY`` reads 1 until the core is seen idle
    * - both
      - as above

@@ -386,7 +386,7 @@ A walk runs from cycle S+1 through the steps below, table by table, each step st
    * - flush, until no candidate is in the five-stage answer pipeline
      - 6
      - 6
-     - up to 6
+     - 1 to 6, ending in the first cycle with no candidate in the answer pipeline
    * - new rows written back
      - 2 with none, N+4
      - 2 with none, N+4
@@ -404,9 +404,9 @@ A walk runs from cycle S+1 through the steps below, table by table, each step st
      - 1
      -
 
-A phase-0 table fetches its 64 words in order through the queue from the first cycle of its live-vector read until its last candidate. A word is pushed in a cycle in which fewer than four words are fetched and not yet used and the queue holds fewer than four entries. A word returned in cycle r can be used from cycle r+1, and a word is used up with its fourth value. A pair whose answer completes a written word (the last pair of a group whose x or any y is new) issues only while the queue's entries and the words pending in the answer pipeline are fewer than four, and the word is pushed with that pair's answer, five cycles after the issue. A candidate that finds no free row stops the walk with its answer five cycles after its issue. The walk then waits for the answer pipeline and the queue to empty, and with o the first cycle in which both are empty, E is o+2.
+A phase-0 table fetches its 64 words in order through the queue from the first cycle of its live-vector read until its last candidate. A word is pushed in a cycle in which fewer than four words are fetched and not yet used and the queue holds fewer than four entries. A word returned in cycle r can be used from cycle r+1, and a word is used up with its fourth value. A pair whose answer completes a written word (the last pair of a group whose x or any y is new) issues only while the queue's entries and the words pending in the answer pipeline are fewer than four, and the word is pushed with that pair's answer, five cycles after the issue. A candidate that finds no free row stops the walk with its answer five cycles after its issue. Candidates go on issuing under the same rules through the cycle of that answer, and their answers are dropped. The walk then waits for the answer pipeline and the queue to empty, and with o the first cycle in which both are empty, E is o+2.
 
-Phase 3 is followed by the switch, chunk 0 first. Each chunk takes six cycles to read its remap and one cycle after its words. A chunk with no changed class, or an insert with an empty range in that chunk, has no words. Otherwise the words from 0 (delete) or low[7:2] (insert) to 63 (delete) or high[7:2] (insert) are fetched under the phase-0 rule, except that no word is pushed in the cycle of a switch write. One value is stepped per cycle while its word is available, and at the fourth value of a changed word its write is pushed, which waits while the queue holds four entries. After chunk 5 the drain waits for an empty queue and then counts six cycles with the queue empty. With d the last of them, the release copies the four after-vector words in cycles d+2 to d+13 and E is d+14.
+Phase 3 is followed by the switch, chunk 0 first. Each chunk takes six cycles to read its remap and one cycle after its words. A chunk with no changed class, or an insert with an empty range in that chunk, has no words. Otherwise the words from 0 (delete) or low[7:2] (insert) to 63 (delete) or high[7:2] (insert) are fetched under the phase-0 rule from the first cycle after the remap read, except that no word is pushed in the cycle of a switch write. One value is stepped per cycle while its word is available, and at the fourth value of a changed word its write is pushed, which waits while the queue holds four entries. After chunk 5 the drain waits for an empty queue and then counts six cycles with the queue empty. With d the last of them, the release copies the four after-vector words in cycles d+2 to d+13 and E is d+14.
 
 Fabric interface and crossings
 ------------------------------
