@@ -11,6 +11,7 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# the SRAM views are typical only: 10% on their delays
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
@@ -27,9 +28,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # the slew limit holds at every pin of the built trees, at every corner; before them the clocks are ideal
+#
+# With the trees built, and so at sign-off, the SRAM views' setup and hold checks are 10% larger too, at both
+# sides (an early check factor below 1 would shrink the hold check). Before the trees no hold is timed or
+# repaired and the SRAM inputs' setup keeps over 100 ps, so the stages up to placement take the views' checks.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
   set_max_transition -clock_path $clock_slew_limit [get_clocks {clk hclk}]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
 }
 source /opt/signoff/sdc.tcl
 
