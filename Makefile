@@ -60,7 +60,7 @@ STAGE_ENV = TOP=$(TOP) SDC="$(SDC_FUNC)" GRADE_SETTINGS="$(GRADE_SETTINGS)" OUTL
 LATE_STAGE_ENV = $(STAGE_ENV) CORNERS="SS FF" $(ROUTER_HOOKS)
 
 .PHONY: spares ci-grade ir-estimate signoff-grade all synth floorplan place clock-tree global-route route final gds signoff signoff-base check-scan check-four-state \
-	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
+	check-targets check-scan-fails check-four-state-fails check-targets-fails check-clock-slew check-clock-slew-fails layout-picture cell-units report-paths sram-checks sram-checks-fails ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails picture tool-versions clean FORCE \
 	ci check-tools check-patch-change check-patch-change-fails check-model check-cases cases ci-signoff ci-eco model handoff
 .DELETE_ON_ERROR:
 
@@ -354,6 +354,7 @@ signoff-base: $(FINAL_GDS) $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-clock-slew || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory report-paths || status=1; \
+	$(MAKE) --no-print-directory sram-checks || status=1; \
 	exit $$status
 
 # scan shift through every chain of the final netlist
@@ -380,6 +381,30 @@ report-paths: $(FINAL_NETLIST)
 	    || { grep -i error $(PATHS_OUT)/func_$$corner.log; exit 1; }; \
 	  cat $(PATHS_OUT)/func_$$corner.tsv; \
 	done
+
+# setup and hold at the SRAM inputs of a final layout in func mode at both corners, on sign-off's parasitics: the
+# worst slack of each check and the library check time on its path, for the run records
+SRAM_CHECKS_OUT := $(BUILD)/checks/sram
+sram-checks: $(FINAL_NETLIST)
+	@mkdir -p $(SRAM_CHECKS_OUT)
+	@for corner in SS FF; do \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner SDC=$(SDC_FUNC) \
+	    MODE=func MEMORY_SET=$(MEMORY_SET) OUT=$(SRAM_CHECKS_OUT)/func_$$corner.tsv \
+	    sta -no_init -exit scripts/sram_checks.tcl > $(SRAM_CHECKS_OUT)/func_$$corner.log 2>&1 \
+	    || { grep -i error $(SRAM_CHECKS_OUT)/func_$$corner.log; exit 1; }; \
+	  cat $(SRAM_CHECKS_OUT)/func_$$corner.tsv; \
+	done
+
+# the same report on a memory set of one kit macro that the netlist does not hold must fail
+SRAM_CHECKS_ABSENT := $(if $(filter fakeram7_128x64,$(MACROS)),fakeram_256x128,fakeram7_128x64)
+sram-checks-fails: $(FINAL_NETLIST)
+	@mkdir -p $(SRAM_CHECKS_OUT)
+	sed -e 's/^MEMORY_MASTERS :=.*/MEMORY_MASTERS := $(SRAM_CHECKS_ABSENT)/' \
+	  -e 's/^MEMORY_COUNTS :=.*/MEMORY_COUNTS := $(SRAM_CHECKS_ABSENT)=1/' $(MEMORY_SET) > $(SRAM_CHECKS_OUT)/absent.mk
+	! NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CORNER=SS SDC=$(SDC_FUNC) MODE=func \
+	  MEMORY_SET=$(SRAM_CHECKS_OUT)/absent.mk OUT=$(SRAM_CHECKS_OUT)/bad.tsv \
+	  sta -no_init -exit scripts/sram_checks.tcl > $(SRAM_CHECKS_OUT)/bad.log 2>&1
+	grep "sram_checks: no macro" $(SRAM_CHECKS_OUT)/bad.log
 
 # cells of the synthesized and the final netlist by design unit
 cell-units: $(SYNTH_NETLIST) $(FINAL_NETLIST)

@@ -16,7 +16,7 @@ ECO_SIGNOFF_OUT := build/signoff/$(CONFIG)_eco
 
 # the project's own checks of a final layout and the path report, run on the ECO revision's files by a second make
 ECO_CHECKS := check-scan check-four-state check-targets check-spares \
-  $(foreach target,check-clock-slew report-paths,$(if $(shell grep -s '^$(target):' Makefile),$(target)))
+  $(foreach target,check-clock-slew report-paths sram-checks,$(if $(shell grep -s '^$(target):' Makefile),$(target)))
 
 .PHONY: eco-source eco-synth eco eco-gds signoff-eco check-eco-patch-fails
 
