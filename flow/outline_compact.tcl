@@ -24,9 +24,9 @@ set clock_build_slew 50
 set hold_margin 20
 set eco_setup_margin 40
 
-# the walk's vector paths on the denser middle end about 45 ps above the repair's margin at sign-off, and the
-# release 1.3 figure here is +96.9 ps
-set setup_margin 70
+# the release 1.3 figure here is +96.9 ps; at a margin of 70 the repair left the walk's phase-3 result, a chain of
+# 21 AND gates on the denser middle, at +84.7 ps in the flow's estimate and +93.1 ps at sign-off, so it holds 90
+set setup_margin 90
 
 # planned utilization (cells, taps and macros over the core) at the floorplan, which the floorplan check holds
 # the placement to, and after the tree, hold and repair buffers, which the target check holds the final layout to
