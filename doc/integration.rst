@@ -185,7 +185,7 @@ The SPEF is extracted by OpenROAD's extractor from the final DEF, with the platf
 
 The committed mode files source the port-budget helper of the sign-off installation by an absolute path (``/opt/signoff/sdc.tcl``), which a chip team does not have. The hand-off SDC is therefore generated: the mode file with the common file in place of its ``source`` line, the helper left out, and each mean clock arrival replaced by the register clock pin that the helper chooses on this layout with the three corners loaded (``-reference_pin``). The generated files read in OpenROAD without the helper, and the Liberty files are written from them. Sign-off chooses that pin at each corner on its own, so its port budgets may refer to a different register near the same mean arrival.
 
-The SRAM macros have a typical Liberty view only, derated by 10% at sign-off. Timing arcs of the block's Liberty that pass through an SRAM are therefore estimates.
+The SRAM macros have a typical Liberty view only, derated by 10% at sign-off: clock to output 240 ps, setup and hold 55 ps. Timing arcs of the block's Liberty that pass through an SRAM are therefore estimates. The hand-off SDC sets ``::clock_tree_built`` for the built layout, which turns on the propagated clocks, the clock slew limit and the SRAM check derates.
 
 Scan
 ----

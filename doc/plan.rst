@@ -192,7 +192,7 @@ Bit r of a class bitmap is set when rule r covers the class. Class c of a table 
 
 Bit c of a live vector is set when class c is live. The after-vectors hold the classes live after the running walk and are written at the end of each table's candidate step. Each chunk's remap takes four words, and word w of the four holds classes 8w to 8w+7, one byte each (byte i in bits 8i+7:8i for class 8w+i). Bit 7 of a byte is set when the class changes and bits 4:0 give the class its values go to. A class that does not change has a zero byte. The remap words are written at the end of each phase-0 table's candidate step.
 
-The SRAM Liberty views are typical only, with 218 ps from clock to output and 50 ps setup. Sign-off derates them by 10% at every corner, to 240 ps and 55 ps, and every figure in this document that rests on them is an estimate.
+The SRAM Liberty views are typical only, with 218 ps from clock to output and 50 ps setup and hold. Sign-off derates them by 10% at every corner, to 240 ps and 55 ps, and every figure in this document that rests on them is an estimate.
 
 Class-match array and allocator
 -------------------------------
@@ -498,7 +498,7 @@ No chain mixes clocks, and no chain ends on a synchronizer's first stage, so tha
 Timing constraints
 ------------------
 
-The constraints are written in ps and fF, one set per mode. Inputs are driven by a BUFx4 and outputs carry 4 fF. The derates are 5% early and late on cells and nets, and 10% on the SRAM macros, which have a typical view only.
+The constraints are written in ps and fF, one set per mode. Inputs are driven by a BUFx4 and outputs carry 4 fF. The derates are 5% early and late on cells and nets, and 10% on the SRAM macros, which have a typical view only: on their delays, and, once the clock trees are built (from the tree stage's repair on and at sign-off), on their setup and hold checks, both made larger.
 
 .. list-table::
    :header-rows: 1
