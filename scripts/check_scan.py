@@ -103,8 +103,8 @@ def reach(net, instances, loads, outputs):
             cell, pins = instances[name]
             if cell.startswith("SDFH") and pin == "SI":
                 found.append(("flop", name, inversions))
-            elif re.match(r"(BUF|INV|HB)", cell) and pin == "A":
-                front.append((pins["Y"], inversions + cell.startswith("INV")))
+            elif re.match(r"(BUF|INV|HB|CKINV)", cell) and pin == "A":
+                front.append((pins["Y"], inversions + bool(re.match(r"(INV|CKINV)", cell))))
     return found
 
 
