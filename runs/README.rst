@@ -166,3 +166,13 @@ Each row is a run that decided something. Slacks are the worst at the corner nam
      - 0
      - 5,913 um2 (banked base)
      - SIGNOFF PASS for all nine; banked base 47.55 mW (standard cells 4.77 mW), 541 ``clk`` tree buffers, loop +182.7 / +182.8 ps; figures recorded in ``signoff.csv``
+   * - `016 <016_sram_check_derate.rst>`_
+     - ``1655dd1``, ``b62579e``
+     - SRAM setup and hold checks derated by 10% from the tree stage on and at sign-off; first trial with the derates in every stage changed synthesis and placement and was dropped; all nine configurations rebuilt from the tree stage on, compact setup margin 90; whole sign-off of all nine configurations
+     - +59.7 ps (1 GHz ECO) to +127.5 ps (banked base); compact base +108.9 ps
+     - 0
+     - +7.3 ps (1 GHz ECO) to +14.3 ps (1 GHz base)
+     - 0
+     - 0
+     - 5,840 um2 (893 MHz base)
+     - SIGNOFF PASS for all nine; SRAM-input hold at FF +12.4 to +18.3 ps with the 55 ps check (release 1.6 layouts: +4.3 to +12.2 ps under it); figures recorded in ``signoff.csv``
