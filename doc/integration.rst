@@ -957,7 +957,7 @@ The compact outline is the 893 MHz block in both revisions on a smaller die, for
      - ``build/handoff/base``, ``build/handoff/eco``
      - ``build/handoff/compact/base``, ``build/handoff/compact/eco``
 
-The pins keep their edges and their order along each edge, and only their positions along the edge change, so the exact places are those of the compact LEF. The key and tag pins lie below the phase-0 tables. Most of them drive an input buffer within about 3 um, but on the compact layouts of run 012 ``lookup_tag[0]`` and ``lookup_tag[10]`` drive their first cell 95 and 79 um away, and their nets carry 18.0 and 10.7 fF, against at most 5.8 fF on the release die. The Liberty view gives such a pin's whole net as one pin capacitance, so a chip that drives the pin with a BUFx4 through the view computes a hold slack up to 4.3 ps better than the flat analysis at FF (4.8 ps in release 1.3). At ``lookup_tag[0]`` of the compact base the view gives 43.1 ps with a BUFx4 driver where the block's netlist and SPEF give 38.8 ps, and at ``lookup_tag[10]`` 31.4 ps against 29.5 ps. At the other key and tag inputs the view reads 0.4 to 0.6 ps below the flat analysis. The worst hold slack that the view run prints without a driver (13.2 ps) is a register path in the class-match array, the same path and figure as sign-off's worst at FF. These figures come from ``make handoff-hold-gap`` on the hand-off views of run 012 (run 014 records them). The chip should keep 5 ps of extra hold margin on the compact outline's key and tag inputs, or time them with the block's netlist and SPEF. The chip balances its clock at the parser and the action stage to the insertion delay that the compact Liberty view reports. Static drop and power are the release's figures on the smaller die: the block draws the same power at TT, and its drop stays within its 2% share at sign-off.
+The pins keep their edges and their order along each edge, and only their positions along the edge change, so the exact places are those of the compact LEF. The key and tag pins lie below the phase-0 tables. Most of them drive an input buffer within about 3 um, but on the compact layouts ``lookup_tag[0]`` and ``lookup_tag[10]`` drive long nets, 19.4 and 10.2 fF on the compact base, against at most 5.8 fF on the release die (run 012). The Liberty view gives such a pin's whole net as one pin capacitance, so a chip that drives the pin with a BUFx4 through the view computes a hold slack up to 4.8 ps better than the flat analysis at FF. At ``lookup_tag[0]`` of the compact base the view gives 42.6 ps with a BUFx4 driver where the block's netlist and SPEF give 37.9 ps, and at ``lookup_tag[10]`` 30.1 ps against 28.4 ps. At the other key and tag inputs the view reads up to 0.65 ps below the flat analysis. The worst hold slack that the view run prints without a driver (12.4 ps) equals sign-off's worst at FF, which is an SRAM input of ``p1_table[2]``. These figures come from ``make handoff-hold-gap`` on the hand-off views of run 016, in ``func`` mode. The chip should keep 5 ps of extra hold margin on the compact outline's key and tag inputs, or time them with the block's netlist and SPEF. The chip balances its clock at the parser and the action stage to the insertion delay that the compact Liberty view reports. Static drop and power are the release's figures on the smaller die: the block draws the same power at TT, and its drop stays within its 2% share at sign-off.
 
 A slot with room for the release die may take either outline. The compact views must not be mixed with the release die's, since the layouts differ cell by cell: the SPEF, netlist, GDS, Liberty and the SDC's reference registers all belong to one outline, and the scan chains are stitched by location again, so their order must be read from the compact routed netlist.
 

@@ -383,7 +383,7 @@ Sign-off
 Release runs
 ------------
 
-Release 1.6 is commit ``bedd0fa``. ``signoff run --release`` on the recorded build of this run, in a checkout of that commit, four runs side by side, gave SIGNOFF PASS for ``rfc_engine_banked`` (29 checks passed, record 21 of 21 items passed); SIGNOFF PASS for ``rfc_engine_banked_eco`` (30 checks passed, record 22 of 22 items passed); SIGNOFF PASS for ``rfc_engine`` (29 checks passed, record 21 of 21 items passed); SIGNOFF PASS for ``rfc_engine_eco`` (30 checks passed, record 22 of 22 items passed). The release runs of ``rfc_engine_metal``, ``rfc_engine_1g``, ``rfc_engine_1g_eco``, ``rfc_engine_compact`` and ``rfc_engine_compact_eco`` did not fit in the session; their layouts equal release 1.5's byte for byte, and they are to be run first in the next.
+Release 1.6 is commit ``bedd0fa``. ``signoff run --release`` on the recorded build of this run, in a checkout of that commit, four runs side by side, gave SIGNOFF PASS for ``rfc_engine_banked`` (29 checks passed, record 21 of 21 items passed); SIGNOFF PASS for ``rfc_engine_banked_eco`` (30 checks passed, record 22 of 22 items passed); SIGNOFF PASS for ``rfc_engine`` (29 checks passed, record 21 of 21 items passed); SIGNOFF PASS for ``rfc_engine_eco`` (30 checks passed, record 22 of 22 items passed). The other five ran later on a rebuild of ``bedd0fa`` whose synthesized netlists, final netlists and final DEFs equal this run's byte for byte, three side by side: SIGNOFF PASS for ``rfc_engine_metal`` (30 checks passed, record 22 of 22), ``rfc_engine_1g`` (29, record 21 of 21), ``rfc_engine_1g_eco`` (30, 22 of 22), ``rfc_engine_compact`` (29, 21 of 21) and ``rfc_engine_compact_eco`` (30, 22 of 22).
 
 CI
 --
@@ -405,7 +405,6 @@ Not run or not met
 * The tree's fix is a bound that picks one of the tree builder's two shapes on this placement, not a property of the arrangement, and it costs 13.6 ps of setup, 4.7 ps of ``func`` hold and 2.2 ps of ``shift`` hold at FF and 4.7 ps of tree-pin slew (56.9 ps of 60). Why the ``p2_table`` bank-gate enables lost 60 ps was not traced.
 * The lobes of the array were not changed: the trace showed that they do not set the count, and no arrangement trial was built.
 * CI takes 24.3 minutes on a quiet machine, over the 20 minutes aimed at.
-* Five release runs of release 1.6 are open (above).
 * The new measurements' failing cases (``tree-nets-fails``, ``count-row-gates-fails``) need a layout and are not in CI; each was run once here and failed as it should.
 * Sign-off's mutant draw still leaves mutant 109 on the banked configurations and mutant 31 everywhere (run 014).
 * The compare-tree check takes the compare tree to be the gates that are functions of the row registers and the candidate bitmap alone; a compare built from other registers would need its prefixes named.

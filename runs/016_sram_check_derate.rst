@@ -36,7 +36,8 @@ What changed
 * ``scripts/sram_checks.tcl`` and ``make sram-checks`` (run by ``make signoff`` on every configuration): worst setup and hold slack over every macro input pin with the library check time of that path, func mode, SS and FF, on sign-off's parasitics. ``sram-checks-fails`` gives it a memory set of one kit macro that the netlist does not hold, and it was seen failing there.
 * ``flow/outline_compact.tcl``: setup repaired to 90 ps (was 70); see the compact outline below.
 * ``scripts/check_scan.py`` follows CKINV cells as inverters; see the banked builds below.
-* ``flow/handoff.tcl``: the generated hand-off SDC sets ``::clock_tree_built``, so that a chip's timer takes the built layout's propagated clocks, slew limit and SRAM check derates. The hand-off views were not regenerated in this run.
+* The ECO and metal-only stages ran unchanged on the new base layouts (the same patches, whose document lines carry the interface's and specification's current wording, and the same spare-island rules); no ECO or metal script or patch was left without a layout to run on.
+* ``flow/handoff.tcl``: the generated hand-off SDC sets ``::clock_tree_built``, so that a chip's timer takes the built layout's propagated clocks, slew limit and SRAM check derates.
 
 First trial: the check derates in every stage
 ---------------------------------------------
@@ -46,7 +47,7 @@ The first build put the two lines beside the delay derates, where synthesis and 
 SRAM inputs before and after
 ----------------------------
 
-Before: release 1.6's layouts (rebuilt this session, byte for byte equal to its recorded build), with release 1.6's constraints and with this run's, func mode on the sign-off parasitics of each layout (``scripts/sram_checks.tcl``). After: this run's layouts and constraints, from the sign-off run's parasitics. Every figure is the worst slack over all macro input pins; setup at SS and FF, hold at SS and FF.
+Before: release 1.6's layouts (rebuilt for this run, byte for byte equal to its recorded build), with release 1.6's constraints and with this run's, func mode on the sign-off parasitics of each layout (``scripts/sram_checks.tcl``). After: this run's layouts and constraints, from the sign-off run's parasitics. Every figure is the worst slack over all macro input pins; setup at SS and FF, hold at SS and FF.
 
 .. list-table:: Worst SRAM-input slack in func mode (ps): release 1.6 layout with its constraints / the same layout with the derated checks / this run's layout
    :header-rows: 1
@@ -138,7 +139,7 @@ In shift mode the standalone timer, loaded from a netlist or a DEF as the projec
      - not among the 10 worst; at least +10.2
      - not among the 10 worst; at least +12.4
 
-In shift mode at SS (setup and hold) and in setup at FF no SRAM input is among the reported paths in any configuration, before or after; each report's worst path bounds it from below (setup at SS +75.0 ps or more before and +169.5 ps or more after, hold at SS +14.3 and +25.0 ps or more, setup at FF +537.2 and +566.2 ps or more). The release 1.6 figures of ``rfc_engine``, ``rfc_engine_eco`` and the two banked configurations come from ``signoff run --only timing`` on their release 1.6 layouts with release 1.6's constraints, those of the other five from this session's release runs of release 1.6.
+In shift mode at SS (setup and hold) and in setup at FF no SRAM input is among the reported paths in any configuration, before or after; each report's worst path bounds it from below (setup at SS +75.0 ps or more before and +169.5 ps or more after, hold at SS +14.3 and +25.0 ps or more, setup at FF +537.2 and +566.2 ps or more). The release 1.6 figures of ``rfc_engine``, ``rfc_engine_eco`` and the two banked configurations come from ``signoff run --only timing`` on their release 1.6 layouts with release 1.6's constraints, those of the other five from the release runs of release 1.6 made beside this run.
 
 What failed and what was repaired
 ---------------------------------
@@ -288,6 +289,11 @@ Checksums
      - ``d56cf9d53f9f``
      - ``9e19d96947e7``
 
+Hand-off and CI
+---------------
+
+``make handoff`` on this run's recorded build wrote the view sets of all nine configurations, with the pin order checked on all nine LEF files; ``sha256sum -c`` passed on every manifest, and the generated SDC files set ``::clock_tree_built``. ``make handoff-hold-gap OUTLINE=compact`` on the compact base's views: ``lookup_tag[0]`` 19.40 fF, flat 37.86 ps, view 42.62 ps (+4.76 ps); ``lookup_tag[10]`` 10.20 fF, 28.35 against 30.07 ps (+1.72 ps); the other inputs -0.46 to -0.65 ps; worst hold through the views 19.43 ps at ``lookup_valid`` against 19.96 ps flat. ``bash .ci/run`` on a clean checkout of ``9451e93`` with an empty HOME passed 19 of 19 steps in 1,170 s, with three release runs and ``make handoff`` running beside it.
+
 Open
 ----
 
@@ -295,4 +301,4 @@ Open
 * The compact ECO revision reads +82.1 ps (release 1.6: +86.2 ps), and the 893 MHz ECO revision +118.5 ps (+122.6 ps); both are their allocation terms under the ECO stage's margins.
 * On the compact outline the SRAM inputs' hold at FF is now the worst hold path (+12.4 ps), 1.4 ps under release 1.6's figure with the 50 ps check.
 * The project's own timing scripts run in func mode only at the SRAM inputs; in shift mode the standalone timer, as they load it, disables the clock gates' clock arcs under ``scan_en`` = 1, so shift-mode figures come from sign-off's reports, which list 10 to 15 paths a corner: where no SRAM input is among them, only a bound is known.
-* The hand-off views were not regenerated for this run's layouts.
+* The compact hand-off views read up to 4.8 ps optimistic for hold at ``lookup_tag[0]`` with a BUFx4 driver (``make handoff-hold-gap``), within the integration notes' 5 ps; only ``func`` was measured.

@@ -32,9 +32,9 @@ In all nine the lookup rate is one per cycle with a constant latency of 6 cycles
 
 - `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of `1655dd1` rebuilt the configurations from the RTL with the SRAM check derates and gave SIGNOFF PASS for `rfc_engine`, `rfc_engine_eco`, `rfc_engine_metal`, `rfc_engine_1g`, `rfc_engine_1g_eco`, `rfc_engine_banked` and `rfc_engine_banked_eco`. The compact stream was stopped after its base (+93.1 ps, under its release 1.3 figure), and `make signoff-grade OUTLINE=compact SIGNOFF_FLAGS=--record` at `b62579e` (setup repaired to 90 ps on the compact outline) gave SIGNOFF PASS for `rfc_engine_compact` and `rfc_engine_compact_eco`. The project's own checks passed on all nine, except the scan check on both banked revisions, which stopped at a clock inverter on chain 4; with the check fixed (`7de118b`) it passed on both in the same checkout (run 016). Every build equals release 1.6's byte for byte through detailed placement and differs from the tree stage's repair on.
 - **Release 1.7** is the commit that adds run 016's records (`runs/signoff.csv`) to the sources of `7de118b` with the documents, the layout pictures and the hand-off SDC's line; its release runs are to follow on the recorded build.
-- **Release 1.6 is commit `bedd0fa`**: `signoff run --release` on its rebuilt build (byte for byte the recorded one) gave SIGNOFF PASS for all nine configurations, `rfc_engine` (29 checks passed), `rfc_engine_eco` (30), `rfc_engine_banked` (29) and `rfc_engine_banked_eco` (30) in run 015's session and `rfc_engine_metal` (30), `rfc_engine_1g` (29), `rfc_engine_1g_eco` (30), `rfc_engine_compact` (29) and `rfc_engine_compact_eco` (30) in run 016's. Release 1.5 is `982b1fe`; its nine release runs gave SIGNOFF PASS (run 014). Release 1.4 is `9116342` (run 013). Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released.
-- The hand-off views in `build/handoff/` were last written by `make handoff` for release 1.6's layouts (run 015); they have not been written for run 016's layouts.
-- CI (`bash .ci/run`, 19 steps) passed on a clean checkout of `787474b` on a machine with no other runs in 1,460 s (24.3 minutes, against the aim of 20; step times in run 015).
+- **Release 1.6 is commit `bedd0fa`**: `signoff run --release` on its rebuilt build (byte for byte the recorded one) gave SIGNOFF PASS for all nine configurations, `rfc_engine` (29 checks passed), `rfc_engine_eco` (30), `rfc_engine_banked` (29) and `rfc_engine_banked_eco` (30) with run 015's records and `rfc_engine_metal` (30), `rfc_engine_1g` (29), `rfc_engine_1g_eco` (30), `rfc_engine_compact` (29) and `rfc_engine_compact_eco` (30) beside run 016. Release 1.5 is `982b1fe`; its nine release runs gave SIGNOFF PASS (run 014). Release 1.4 is `9116342` (run 013). Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released.
+- `make handoff` on run 016's recorded build wrote the views of all nine configurations into `build/handoff/` (`base`, `eco`, `metal`, `1g/*`, `compact/*`, `banked/*`), with the pin order checked on every LEF and every manifest verified (`sha256sum -c`); the hand-off SDC sets `::clock_tree_built`.
+- CI (`bash .ci/run`, 19 steps) passed on a clean checkout of `9451e93` with an empty HOME in 1,170 s (19.5 minutes, against the aim of 20), with three release runs and `make handoff` running beside it.
 
 ## Status
 
@@ -45,14 +45,13 @@ Open:
 - The 1 GHz ECO revision's allocation term reads +59.7 ps, 11.6 ps under release 1.6 and 14.6 ps under its release 1.3 figure; the banked derivative's select-last rebuild of that cone does not apply to the 1 GHz synthesis (run 016). The 893 MHz and compact ECO revisions read +118.5 and +82.1 ps, 4.1 ps under release 1.6.
 - On the compact outline the SRAM inputs' hold at FF is the block's worst hold path (+12.4 ps), 1.4 ps under release 1.6's figure with the undervalued check; hold at FF is +7.3 to +14.3 ps in all nine.
 - The project's SRAM-input report (`make sram-checks`) runs in `func` mode only: the standalone timer, as the project's scripts load it, takes the clock gates' clock arcs as constant under `scan_en` = 1 and times no gated register or macro in shift, while sign-off's timer propagates them. Shift-mode SRAM figures come from sign-off's reports, which list the 10 to 15 worst paths of each corner, so where no SRAM input is among them only a bound is known.
-- The hand-off views have not been written for run 016's layouts, and the compact views' hold gap at `lookup_tag[0]` (up to 4.3 ps optimistic with a BUFx4 driver, within the 5 ps that the integration notes ask for) was measured in `func` on release 1.5's layouts only.
+- The compact views stay up to 4.8 ps optimistic for hold at `lookup_tag[0]` with a BUFx4 driver (run 016's hand-off views, `make handoff-hold-gap`), within the 5 ps that the integration notes ask for; only `func` was measured.
 - The banked tree's fix is a bound on the leaf clusters (70 um) that picks the one-level shape of the row subtrees on this placement; the builder's count flips between two shapes with small changes (506 to 1,132 buffers over bounds of 40 to 80 um), so a new banked placement has to be counted again (`make tree-nets`). In run 015 it cost 13.6 ps of banked setup, 4.7 ps of hold at FF and 4.7 ps of tree-pin slew (56.9 ps against 60).
 - Mutant 109 (a bank's chip enable) survives sign-off's draw on the banked configurations: no port shows it, the wrappers' unit bench catches it, and extra-bench checks that catch it in sign-off were tried but are not in this release. Mutant 31 is shown equivalent only by `make proof-push-data`.
 - Bank and macro power rest on views that charge every clock edge alike, and the macro consumer list comes from reading the RTL.
 - The metal change sits at its 40-net limit; the ECO and metal stages match base nets by random patterns, and the ECO stage proves its placed netlist equivalent before routing; the metal stage relies on sign-off's equivalence.
 - The 893 MHz bench has no phase-0 overflow under lookups; the worst-update figure has about 30 cycles of noise; DRC runs on sampled windows; the kit has no antenna rules; IR estimates rest on ratios (0.78 measured on the banked base).
 - The failing cases that need a layout (`tree-nets-fails`, `count-row-gates-fails`, `sram-checks-fails`) run outside CI; `check-eco-patch-fails` runs in `make signoff` on the banked ECO revision.
-- CI takes 24.3 minutes on a quiet machine, over the 20 minutes aimed at (run 015); not timed again.
 - Releases 1.0 to 1.3 were not rebuilt at their commits.
 - The locked limits were not found to misstate the requirements, and `signoff/pending` lists nothing.
 
