@@ -289,6 +289,11 @@ Checksums
      - ``d56cf9d53f9f``
      - ``9e19d96947e7``
 
+Release runs
+------------
+
+Release 1.7 is commit ``9451e93``. ``signoff run --release`` on this run's recorded build, in a checkout of that commit, three runs side by side, gave SIGNOFF PASS for ``rfc_engine`` (29 checks passed, record 21 of 21), ``rfc_engine_eco`` (30, 22 of 22), ``rfc_engine_metal`` (30, 22 of 22), ``rfc_engine_1g`` (29, 21 of 21), ``rfc_engine_1g_eco`` (30, 22 of 22), ``rfc_engine_compact`` (29, 21 of 21), ``rfc_engine_compact_eco`` (30, 22 of 22), ``rfc_engine_banked`` (29, 21 of 21) and ``rfc_engine_banked_eco`` (30, 22 of 22).
+
 Hand-off and CI
 ---------------
 
