@@ -34,7 +34,7 @@ In all nine the lookup rate is one per cycle with a constant latency of 6 cycles
 - **Release 1.7 is commit `9451e93`**: the sources of `7de118b` with run 016's records (`runs/signoff.csv`), run record, documents and layout pictures. `signoff run --release` on the recorded build in a checkout of that commit, three runs side by side, gave SIGNOFF PASS for all nine: `rfc_engine` (29 checks passed), `rfc_engine_eco` (30), `rfc_engine_metal` (30), `rfc_engine_1g` (29), `rfc_engine_1g_eco` (30), `rfc_engine_compact` (29), `rfc_engine_compact_eco` (30), `rfc_engine_banked` (29) and `rfc_engine_banked_eco` (30), each with its record passing. The integration notes' compact hold-gap figures were measured again on run 016's hand-off views after it (`2381feb`: up to 4.8 ps against the 4.3 ps that release 1.7's notes give from run 012's views).
 - **Release 1.6 is commit `bedd0fa`**: `signoff run --release` on its rebuilt build (byte for byte the recorded one) gave SIGNOFF PASS for all nine configurations, `rfc_engine` (29 checks passed), `rfc_engine_eco` (30), `rfc_engine_banked` (29) and `rfc_engine_banked_eco` (30) with run 015's records and `rfc_engine_metal` (30), `rfc_engine_1g` (29), `rfc_engine_1g_eco` (30), `rfc_engine_compact` (29) and `rfc_engine_compact_eco` (30) beside run 016. Release 1.5 is `982b1fe`; its nine release runs gave SIGNOFF PASS (run 014). Release 1.4 is `9116342` (run 013). Releases 1.0 (`faf52d9`), 1.1 (`e21af75`), 1.2 (`b346b97`) and 1.3 (`93cfdff`) stay as released.
 - `make handoff` on run 016's recorded build wrote the views of all nine configurations into `build/handoff/` (`base`, `eco`, `metal`, `1g/*`, `compact/*`, `banked/*`), with the pin order checked on every LEF and every manifest verified (`sha256sum -c`); the hand-off SDC sets `::clock_tree_built`.
-- CI (`bash .ci/run`, 19 steps) passed on a clean checkout of `9451e93` with an empty HOME in 1,170 s (19.5 minutes, against the aim of 20), with three release runs and `make handoff` running beside it.
+- CI (`bash .ci/run`, 19 steps) passed on a clean checkout of `2128769` with an empty HOME on a machine with no other runs in 692 s (11.5 minutes, against the aim of 20), and on `9451e93` in 1,170 s with three release runs and `make handoff` running beside it.
 
 ## Status
 
